@@ -1,0 +1,914 @@
+===========================
+Crabapple-CTX specification
+===========================
+
+The design
+==========
+
+Crabapple-CTX is one 100GbE client slice of a 400G OTN transponder. It
+receives a 100GBASE-R client on four SerDes lanes, aligns and deskews the 20
+PCS lanes, and finds the PTP event messages in the frame stream. From the
+correctionField of each event message it subtracts the ingress timestamp, the
+time at which the frame's start block crossed the SerDes pins. It then
+updates the UDP checksum, regenerates the FCS, and hands a 256b/257b
+transcoded and scrambled stream to the line-side mapper. A 544-bit bus from
+the line FEC passes through the block on its way east.
+
+The block is one flat level in ASAP7, clocked at 1.0 GHz, with about 50,000
+placed instances and seven SRAM macros. Its ports, registers and the outcome
+of every request that can meet another are given in *Crabapple-CTX interface*.
+What the chip's top level needs is in *Crabapple-CTX integration notes*.
+
+The client brings 1.5625 G blocks per second. From the deskew read onward the
+data path carries two 66-bit blocks per core cycle (2.0 G blocks per second),
+so the staging buffer drains after a gap of the mapper.
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Value
+     - Derived in
+   * - Elastic buffer (EB_DEPTH)
+     - 8 entries of 40 bits per lane
+     - Lane receive
+   * - Deskew ring
+     - 25 blocks per virtual lane
+     - Deskew and reorder
+   * - Write queue (WQ_DEPTH)
+     - 4 entries of four blocks
+     - Edit and write queue
+   * - Staging
+     - 256 entries, 1,024 blocks, 655 ns
+     - Staging
+   * - Drain ceiling
+     - 2.0 blocks per core cycle
+     - Staging
+   * - Ingress timestamp error
+     - -1.68 to +0.68 ns against +/-2 ns
+     - Ingress timestamp
+
+Normal operation
+================
+
+The units are described in the order in which the data passes them. Bit 0 of
+every bus is the first bit on the wire. A 66-bit block is held as
+{payload[63:0], sync[1:0]}, with sync 2'b10 for a data block and 2'b01 for a
+control block. Payload byte n is
+payload[8n+7:8n], and a control block's type is payload[7:0]. Times are in
+units of 2^-16 ns, the unit of the time of day and of correctionField.
+
+Lane receive and elastic buffer
+-------------------------------
+
+Each lane has its own recovered clock rx_clkN (644.53125 MHz, a period of
+1.5515 ns, +/-100 ppm). The 40-bit word on rx_dataN is captured at the pins in
+a port register on rx_clkN. At the next rx_clkN edge it is written into the
+entry of the elastic buffer at the write pointer, and the write pointer
+advances. The buffer has EB_DEPTH entries (8, a power of two from 8 to 16).
+Its pointers have log2(EB_DEPTH)+1 bits, and the write pointer is kept in
+binary and in Gray code. Storage and write pointer are in the rx_clkN domain.
+
+The Gray write pointer crosses to core_clk through a two-stage synchronizer.
+The core side reads one word as soon as the synchronized write pointer differs
+from its read pointer, at most one word per core cycle and never ahead of the
+synchronized pointer. The word goes to the lane's demux together with its
+arrival time (see Ingress timestamp). The core side checks the occupancy that
+it sees (synchronized write pointer minus read pointer). If that is ever above
+EB_DEPTH-1, it counts an elastic buffer error (EB_ERRORS). In normal operation
+the seen occupancy is 0 or 1.
+
+The depth follows from the residence of a word. The pointer path is at most
+0.8 ns (the crossing budget). The first synchronizer stage samples at the next
+core edge, or at the one after if its sample resolves to the old value. The
+second stage and the read take one core cycle each. A word is therefore read
+between 2.0 and 0.8 + 2 + 1 + 1 = 4.8 ns after it was written. Words are
+written every 1.5514 to 1.5517 ns (+100 to -100 ppm), so between 1 and
+floor(4.8 / 1.5514) + 1 = 4 entries are written and not yet read at any
+instant. The read side follows the write pointer rather than a rate of its
+own, so the +/-100 ppm offset does not accumulate and the range is 1 to 4 at
+both ends of the tolerance. With 8 entries, the writer comes back to an entry
+8 x 1.5514 = 12.4 ns after writing it, which leaves 7.6 ns (four entries)
+above the longest residence. The same figures qualify the data crossing. An
+entry is stable for at least 2 ns (two core cycles) before it is read and for
+12.4 ns in all.
+
+Demux and block lock
+--------------------
+
+Bit i of a word belongs to virtual lane (i mod 5) of its lane, so virtual lane
+v receives bits v, v+5, ..., v+35 of each word, 8 bits per word, oldest first.
+The 20 virtual lanes are numbered 5N+v in receive order. Each has a 66-bit
+gearbox with sync-header block lock, in the manner of IEEE 802.3 clause 82. A
+sync header is valid when it is 2'b01 or 2'b10.
+
+* While unlocked, an invalid header slips the gearbox by one bit and restarts
+  the count. Block lock is gained after BLOCK_LOCK_GOOD (64) consecutive valid
+  headers.
+* While locked, headers are counted in windows of BLOCK_LOCK_WINDOW (64).
+  Block lock is lost when BLOCK_LOCK_BAD (16) headers of one window are
+  invalid, and the gearbox then slips by one bit.
+
+Marker lock and BIP
+-------------------
+
+An alignment marker of PCS lane p (0 to 19) is a control block whose payload
+bytes 0 to 2 equal am_code(p) (payload[23:0], as listed in ctx_pkg for
+the 20 lanes of IEEE 802.3 table 82-2) and whose bytes 4 to 6 are their
+complement. Byte 3 is BIP3 and byte 7 is BIP7.
+
+* While a virtual lane has block lock and no marker lock, a marker of any
+  lane p starts a search. At the start of a search the lane takes the value
+  of the AM_PERIOD register and keeps it until it next loses marker lock.
+  If the block AM_PERIOD blocks later is a marker of the same p, the lane
+  gains marker lock with PCS lane number p. Otherwise the search restarts at
+  the next marker found.
+* While locked, the block every AM_PERIOD blocks is the expected marker. A
+  marker of p there clears the miss count. Any other block there counts a
+  miss, and AM_MISS_LOSS (4) consecutive misses lose marker lock.
+* Loss of block lock or of the lane (lane down) clears marker lock.
+
+While a virtual lane has marker lock, its block at each expected position is
+marked as a marker for the deskew, whether it matches or not. A single
+corrupted marker is therefore removed like the others and does not end the
+alignment. Blocks of a virtual lane without marker lock are not passed on.
+
+BIP3 is the even parity over the lane's blocks from the previous expected
+marker position (included) to this one (excluded). BIP3 bit j covers the block
+bits k from 2 to 65 with (k - 2) mod 8 = j, and the sync bits 0 and 1 are
+added to BIP3 bits 3 and 4, as in IEEE 802.3 table 82-3. The parity starts at
+the marker that starts a search. Every matching marker at an expected
+position, including the one that completes the lock, is checked against it,
+and a mismatch in any bit counts one BIP error for the virtual lane.
+
+Deskew and reorder
+------------------
+
+Each lane has one two-port SRAM of 128 x 64 bits on core_clk. The five
+virtual lanes of lane N use five rings of 25 entries (rows 25v to 25v+24) for
+their payloads, and the sync headers are kept in flops beside it. A holding
+register per virtual lane and one round-robin writer per SRAM take the
+blocks, since the five virtual lanes of a lane can finish blocks in the same
+cycle. The writer serves them in at most five cycles, well within the 12.8 ns
+between two blocks of one virtual lane. The average load is 5 / 12.8 = 0.39
+writes per cycle per SRAM.
+
+Alignment is attempted once all 20 virtual lanes have marker lock with 20
+distinct PCS lane numbers. Each virtual lane then remembers the ring entry of
+the next marker that it writes. When every virtual lane has written its
+marker, the unit is aligned and reading starts at the marker row. The
+reference virtual lane is the one whose marker has the latest arrival time
+(the ties go to the lower PCS lane number). An attempt is abandoned, without
+an alignment loss, if any marker lock falls (the fall wins over a completion
+in the same cycle), or if a ring would overwrite its remembered marker before
+the last marker is written. A new attempt then takes the next marker of every
+virtual lane, which puts the markers of one round together even if the first
+attempt mixed two rounds.
+
+Once aligned, all virtual lanes are read in lockstep. A head register per
+virtual lane holds its next block and is refilled from the SRAM. A row is the
+20 blocks of one round, one per PCS lane. A 20-to-2 mux selects the heads of
+PCS lanes 2i and 2i+1 by the lane map, so each row leaves as ten pairs in PCS
+lane order, two blocks per cycle while data is present. The output pair is
+block0 (PCS lane 2i) and block1 (PCS lane 2i+1) with the ingress time of
+block0 (see Ingress timestamp). The first pair after an alignment is the one
+right after the marker row.
+
+The ring depth covers 180 ns of lane skew, which is 14.1 blocks of 12.8 ns.
+The earliest virtual lane holds at most 15 blocks of skew, one block while
+the latest lane's block waits for its writer, and one more while the row is
+read (ten cycles plus the SRAM read and the head refill). That is 17 of 25
+entries, 8 blocks (102 ns) of margin, so the rings would take about 280 ns of
+skew. Five rings use 125 of the 128 rows.
+
+Marker removal and descrambling
+-------------------------------
+
+A row in which all 20 blocks are markers is dropped. The payloads are
+descrambled with the self-synchronous descrambler of x^58 + x^39 + 1, 128 bits
+per cycle, block0's payload first. Sync headers and markers are not
+scrambled, and the descrambler state is kept across a dropped marker row. The
+first 58 payload bits after an alignment depend on the state before it and are
+undefined.
+
+Frame delineation and PTP parse
+-------------------------------
+
+A frame is the bytes from the first byte of the destination address to the
+last FCS byte. The start block /S/ (type 0x78) carries the preamble and SFD in
+payload bytes 1 to 7, and frame byte k is payload byte (k mod 8) of block
+s+1+floor(k/8), where s is the start block. A terminate block /Tk/ (types
+0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF for k = 0 to 7) holds the last
+k frame bytes in payload bytes 1 to k and ends the frame.
+
+* /S/ starts a frame. An /S/ inside a frame ends the open frame as errored
+  and starts a new one.
+* An error block, any other control block, an invalid sync header or an
+  alignment loss inside a frame ends it as errored. Such a frame gets no FCS
+  check and no FCS regeneration.
+* Data and control blocks outside a frame pass unchanged.
+
+The parser reads the frame bytes as they pass. The EtherType is at byte 12. A
+VLAN tag (0x8100 or 0x88A8) moves it by four bytes, up to two tags. Then:
+
+* 0x88F7 puts the PTP header at the next byte.
+* 0x0800 is IPv4 when the version is 4, IHL is 5 or more, the protocol is 17
+  and the packet is not a fragment (MF clear, offset zero). The UDP header is
+  at 14 + 4t + 4 IHL, for t tags.
+* 0x86DD is IPv6 when the next header is 17. The UDP header is at 14 + 4t +
+  40.
+* A UDP destination port of 319 puts the PTP header 8 bytes after the UDP
+  header.
+
+A PTP message is an event message when the low nibble of its first byte
+(messageType) is 0 to 3. Its correctionField is PTP bytes 8 to 15, a
+big-endian signed 64-bit value in 2^-16 ns.
+
+The received FCS is checked with the CRC-32 of IEEE 802.3 clause 3 (reflected,
+initial value all ones, complemented, sent least significant bit first in the
+four bytes after the data), 128 bits per cycle with the loop closed in one
+cycle. The verdict is known at the terminate block. A frame with fewer than
+four bytes counts as an FCS error and is left as it is.
+
+Edit and write queue
+--------------------
+
+The pair stream is grouped into entries of four blocks (two pairs). Entry
+boundaries fall on even pairs counted from the first pair after an alignment.
+An entry carries its four payloads (256 bits, block 0 lowest), its four sync
+headers (8 bits) and a 7-bit tag:
+
+.. list-table:: Entry tag
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - [4:0]
+     - Position of the frame's first FCS byte in the entry, 8j + b for payload
+       byte b of block j
+   * - [5]
+     - The entry holds the first FCS byte of a frame
+   * - [6]
+     - That frame's received FCS failed
+
+Each entry waits in a queue of flops before it is written to staging. The
+queue moves one place each time a new entry is complete, so an entry leaves
+exactly WQ_DEPTH entries after it entered, whatever gaps the input has. While
+an entry waits, the edit writes into it:
+
+* correctionField minus the ingress timestamp, modulo 2^64, when CONTROL bit 0
+  (edit_enable) was set at the frame's start block and the message is an
+  event message whose correctionField lies wholly within the frame.
+* The UDP checksum (two bytes at UDP offset 6), updated by the incremental
+  rule of RFC 1624 (equation 3) over the four changed 16-bit words. A zero
+  checksum is left zero, and a result of 0x0000 is sent as 0xFFFF.
+* The tag of the entry that holds the frame's first FCS byte.
+
+The depth follows from the deepest header that the parser accepts, two VLAN
+tags and IPv4 with 40 bytes of options. The UDP checksum is then at frame
+bytes 88 and 89 (block s+12) and correctionField at bytes 98 to 105 (blocks
+s+13 and s+14). The last byte that the edit needs is two blocks after the
+first that it changes, so it is at most one entry later. For IPv6 and for
+Ethernet the distance is smaller. The first FCS byte and the terminate block
+are at most one block apart, so the verdict also comes at most one entry
+later. The result must reach the entry before it leaves. Entries complete at
+most once every two cycles, so with WQ_DEPTH = 4 an entry stays at least
+2 x (4 - 1) = 6 cycles after the entry that completes its data, and the edit
+and verdict pipelines may take up to 5 cycles. Every frame that the parser
+can recognize is therefore edited completely before it leaves.
+
+After an alignment loss, the partial entry is completed with error blocks and
+every entry in the queue leaves within 16 cycles (five entries at one every
+two cycles, after the edit pipeline has finished).
+
+Staging
+-------
+
+Staging holds entries until the line port takes them. Two 256 x 128
+single-port SRAMs addressed together hold the payloads of 256 entries (8 KB),
+and one 256 x 32 single-port SRAM holds each entry's sync headers (bits 7:0)
+and tag (bits 14:8). Every entry is complete when written, so a read never
+waits on an edit.
+
+Write and read slots alternate cycle by cycle. A write slot writes the entry
+that waits for it (at most one waits, in a register). A read slot reads the
+oldest entry when the line side has room for it. Staging is a first-in,
+first-out buffer, and an entry is written only if one free entry remains
+after it. That last free entry is reserved for the overflow rule.
+
+The drain ceiling is one entry of four blocks every two cycles, exactly 2.0
+blocks per cycle, against 1.5625 blocks per cycle coming in. 256 entries
+hold 1,024 blocks, which is 655 ns of client traffic at 1.5625 G blocks/s.
+The reserved entry is made up by the entry held at the line port, so a mapper
+gap of up to about 650 ns that starts with staging empty loses nothing. After
+the gap, staging drains at 2.0 - 1.5625 = 0.4375 blocks per ns, so a full
+staging empties in 2.34 us with line_ready high. Over any long interval
+line_ready must be high in at least 78.1% of the cycles (1.5625 / 2.0).
+
+The testbench measures the drain rate as FIGURE line_blocks_per_cycle V, where
+V is 4 x transfers / cycles, counted over whole transfers from the first
+transfer after a mapper gap to two cycles after the last transfer before
+staging is empty. The goal is at least 2.0, so the read side must deliver an
+entry every other cycle without a gap.
+
+FCS regeneration
+----------------
+
+As entries leave staging, the CRC-32 is computed over each frame, 128 bits
+per cycle, after the edit. Where a tag marks a first FCS byte, the four FCS
+bytes are replaced by the new FCS, even where they run into the next entry.
+The new FCS is complemented (all 32 bits) when the tag says that the received
+FCS failed. Frames without a mark (errored frames, and the second of two
+frames whose first FCS bytes fall in one entry, which only frames shorter
+than 16 bytes can do) leave unchanged. With edit_enable clear, a frame with a
+good FCS leaves unchanged and a frame with a bad FCS leaves with the
+complement of its correct FCS.
+
+Transcoder and scrambler
+------------------------
+
+Each entry becomes one 257-bit block in the manner of IEEE 802.3 clause 91. A
+block with an invalid sync header is first replaced by the error block (type
+0x1E with eight /E/ characters).
+
+* If all four blocks are data blocks, bit 0 is 1 and bits 256:1 hold the four
+  payloads in order.
+* Otherwise bit 0 is 0 and bits 4:1 are the block flags (1 for a data block,
+  bit 1 for block 0). From bit 5 the blocks follow in order. A data block
+  gives its 64 payload bits. The first control block gives {payload[63:8],
+  type[7:4]} (60 bits, type[4] first), and any later control block gives its
+  64 payload bits.
+
+The 257-bit block is scrambled with the self-synchronous scrambler of x^58 +
+x^39 + 1 over all 257 bits, bit 0 first. The scrambler state is set to all
+ones by the core reset.
+
+Line port
+---------
+
+The scrambled block is offered on line_data with line_valid and is held,
+unchanged, until line_ready is high at a core_clk edge. The rule is given in
+*Crabapple-CTX interface*. Once staging holds entries and line_ready stays
+high, a transfer takes place every other cycle.
+
+Pass-through
+------------
+
+pt_in reaches pt_out through exactly two flop stages on core_clk, the first at
+the west pins and the second at the east pins. The flops have no reset and no
+enable, and no other logic lies on the path. Both neighbours' schedules count
+these two stages.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge on mgmt_clk. The
+request level and its held address, write flag and data cross to core_clk,
+where the registers live. The acknowledge level and the held read data cross
+back. The front end takes a new request only when its synchronized copy of
+the core acknowledge is low and its synchronized flag shows core_clk's domain
+out of reset. The core side performs an access only out of reset, and answers
+it with one acknowledge. The register map and the protocol are in
+*Crabapple-CTX interface*.
+
+Clocks and resets
+=================
+
+.. list-table:: Clock domains
+   :header-rows: 1
+   :widths: 15 25 15 45
+
+   * - Clock
+     - Source
+     - Period (func)
+     - Contents
+   * - core_clk
+     - chip PLL, north edge center
+     - 1.000 ns
+     - everything not listed below
+   * - rx_clk0 to rx_clk3
+     - SerDes CDR of each lane
+     - 1.5513 ns
+     - the lane's port register, elastic buffer storage, write pointer and
+       reset chain
+   * - mgmt_clk
+     - chip management
+     - 10 ns
+     - the register port's front end
+
+The rx period is that of 644.53125 MHz at +100 ppm, so every rx path is closed
+at the fastest legal recovered clock. All six clocks are asynchronous to each
+other. In scan shift the tester drives every clock port at 100 MHz.
+
+Reset structure
+---------------
+
+Every domain has its own active-low reset pin, asserted asynchronously and
+released through a reset synchronizer (two stages) in that domain. The
+synchronizer's output passes through two ordinary flops on the same clock,
+and the second of them drives every synchronous reset of the domain. The first
+flop may go metastable when the synchronizer asserts asynchronously, and the
+second gives it a cycle to resolve. The domain reset therefore asserts at the
+second or third clock edge after the pin falls, and releases at the fourth or
+fifth edge after the pin rises. Only the synchronizer flops have an
+asynchronous reset.
+
+Each rx domain takes the AND of rx_rst_nN and core_rst_n. The core side of
+each lane has a chain of the same kind on core_clk, fed from the same AND,
+that holds the lane down (the lane hold). This lets the core side see an rx
+reset before the rx side zeroes its write pointer.
+
+Each reset alone
+----------------
+
+The minimum lengths below are the time the pin must stay low while every clock
+named runs. You must keep the clocks running for that time.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 50 14 22
+
+   * - Pin
+     - Effect
+     - Minimum
+     - Clocks that must run
+   * - core_rst_n
+     - Resets every core-side unit and register, clears every counter,
+       takes every lane down, ends the alignment, empties the write queue and
+       staging (their contents are lost), drops line_valid without a
+       transfer, and resets every rx domain. A register request that is
+       waiting is performed after the reset, against the reset state.
+     - 50 ns
+     - core_clk, rx_clk0 to rx_clk3, mgmt_clk
+   * - rx_rst_nN
+     - Holds lane N's write pointer at zero and drops its words. On the core
+       side, lane N goes down as described under Lane loss. Other lanes and
+       the registers are not affected.
+     - 10 ns
+     - rx_clkN, core_clk
+   * - mgmt_rst_n
+     - Resets the register port's front end. mgmt_ack falls and no request is
+       taken. A request that was waiting may have been performed once, and is
+       not acknowledged. The registers keep their values.
+     - 80 ns
+     - mgmt_clk, core_clk
+
+The lengths are derived as follows.
+
+* rx_rst_nN. The rx domain zeroes the write pointer at the third or fourth
+  rx_clkN edge after the pin falls, which is at least 3.1 ns and at most
+  4 x 1.5517 = 6.2 ns later. The core side uses a synchronized pointer at
+  least two core edges after it arrives, so not before 5.1 ns, while the lane
+  hold acts at the third or fourth core edge, by 4.0 ns. The jump from the
+  old pointer to zero (several Gray steps at once) is therefore held off by at
+  least one core cycle. The zero pointer is visible at the core side by 6.2 +
+  0.8 + 2 = 9.0 ns after the pin falls, and the lane hold releases at least
+  3 ns after the pin rises. The pin must stay low for 9.0 - 3 = 6 ns, and
+  10 ns leaves 4 ns of margin.
+* core_rst_n. The register port sets the length. An acknowledge raised
+  just before the reset can be seen by the front end up to 31 ns later (0.8 ns
+  of path and three mgmt_clk edges), which then drops its request level. That
+  drop reaches the core side within 4 ns more. If the core side left reset
+  first, it would see the old request and perform it a second time, and its
+  late acknowledge could answer the next request. The core domain must
+  therefore stay in reset until 35 ns after the pin falls. It leaves reset at
+  least 3 ns after the pin rises, so the pin must stay low 32 ns. The lanes
+  need 6 ns as above, and the front end must see the core out of reset flag
+  low for at least one mgmt_clk edge (over 10 ns). 50 ns covers all three
+  with 18 ns of margin.
+* mgmt_rst_n. The front end clears its request level at the third or fourth
+  mgmt_clk edge after the pin falls, by 40 ns. The core side sees this within
+  4 ns, finishes an access that it had begun and drops its acknowledge within
+  6 more core cycles, by 50 ns. The acknowledge synchronizer may still show
+  that acknowledge for up to three mgmt_clk edges, until 80 ns. The front end
+  leaves reset at least 30 ns after the pin rises, so the pin must stay low
+  50 ns, and 80 ns leaves 30 ns of margin.
+
+Resets may be asserted together and in any order. Each still needs its own
+minimum length.
+
+Ports in reset
+--------------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+* rx_dataN words are not written while lane N's rx domain is in reset, and are
+  not read while lane N is down.
+* The register port takes no request while mgmt_clk's domain is in reset or
+  while its flag shows core_clk's domain in reset. A request that was already
+  on its way waits at the core side until the core reset ends.
+* line_valid is low while core_clk's domain is in reset, and line_ready is
+  ignored.
+* The pass-through has no reset and passes data in every mode.
+
+Lane loss
+---------
+
+A lane goes down on the core side when its lane hold is set (rx_rst_nN or
+core_rst_n), or when no word has been read for TIMEOUT (8) core cycles while
+the lane is up. The timeout runs only after the lane has read its first word
+since it came up. A stopped rx_clkN is found by this timeout within 8 ns, and
+at 0.645 words per cycle a running lane never reads fewer than one word in
+three cycles. While a lane is down:
+
+* its read pointer is held at zero and no word is read,
+* its five virtual lanes lose block lock and marker lock,
+* the alignment is lost if the unit was aligned (see Alignment loss), which
+  ends the frame in flight as errored so that staging releases it,
+* each rising edge of a lane's down state counts once in LANE_DOWNS.
+
+The lane comes up when its lane hold is released and the synchronized write
+pointer is zero. Reading then resumes from entry zero. After an rx reset the
+pointer is zero already. After a stopped clock that resumes without a reset,
+the pointer is still Gray-coded and comes up at its next pass through zero.
+The write pointer can change by more than one Gray step only while the rx
+domain is in reset, and the lane hold is set by then.
+
+Ingress timestamp
+=================
+
+Definition
+----------
+
+Word n of a lane is the word that the SerDes launches at rising edge E(n) of
+rx_clkN at the pin. Bit b of that word crossed the pins at E(n) + b UI, where
+one unit interval (UI) is 1/25.78125 GHz = 38.788 ps. The pin time of a block
+is the pin time of its first bit.
+
+The reference virtual lane is the virtual lane whose marker arrived last at
+the alignment. The ingress timestamp of a frame is the pin time of the
+reference virtual lane's block in the row that holds the frame's start block,
+plus 0.64 ns times the PCS lane number of the start block. While the lane skew
+is constant, the reference lane's block is the latest block of each row, so
+the testbench's ideal is the latest pin time in the row plus 0.64 ns times the
+start block's PCS lane. The timestamp therefore does not depend on which PCS
+lane carried the start block, which would otherwise move it by up to 180 ns.
+
+Computation
+-----------
+
+* Each word read from an elastic buffer gets an arrival time, the time of day
+  at the read minus RESIDENCE, the mean time from E(n) to the read. RESIDENCE
+  is two rx cycles (the port register and the buffer write) plus about 2.5 core
+  cycles of synchronizer and read, plus the mean routed pointer delay, less
+  one core cycle for each register stage of tod_in before the read. It is set
+  from the timestamp-error run so that the mean error is zero.
+* A virtual lane gives each block the arrival time of the word that holds its
+  first bit, plus (5p + v) UI for bit position p (0 to 7) of that bit within
+  its virtual lane's 8 bits (UI_TIME, 2542 units).
+* At the deskew read, the pin time of the reference virtual lane's block of a
+  row is the time of its last written block, less 12.8 ns (BLOCK_TIME, 838,861
+  units) for each block written after the row's block. Pair i of the row
+  carries this time plus 2i x 0.64 ns (ROW_SLOT_TIME, 41,943 units).
+* The parser adds 0.64 ns when the start block is block1 of its pair, and
+  subtracts the result from correctionField.
+
+No timestamp is stored per block. The arrival times are referred back to the
+pins through the buffer and deskew depth by these subtractions.
+
+Error budget
+------------
+
+.. list-table:: Timestamp error against the ideal
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Term
+     - Bound
+   * - Synchronizer phase, uniform over one core cycle after the mean is
+       removed
+     - +/-0.500 ns
+   * - Choice of the reference lane when two lanes' markers reach the pins
+       within 1 ns of each other (the estimated times can order them
+       wrongly, so the reference can be up to 1 ns early)
+     - 0 to -1.000 ns
+   * - Lane-to-lane spread of rx insertion delay and pointer path delay in
+       the routed design, with the mean taken into RESIDENCE (the layout
+       keeps the four lanes within 0.3 ns)
+     - +/-0.150 ns
+   * - BLOCK_TIME at +/-100 ppm, 12.8 ns x 100 ppm x up to 25 blocks back
+     - +/-0.032 ns
+   * - Rounding of UI_TIME, BLOCK_TIME and ROW_SLOT_TIME, and UI at
+       +/-100 ppm within a word (39 UI)
+     - under 0.001 ns
+   * - Total
+     - -1.683 to +0.683 ns
+
+The total stays within the +/-2 ns target with 0.32 ns of margin. In RTL
+simulation the routed delays are absent and the bound is -1.533 to
++0.533 ns. The timestamp-error run sweeps the lane skew to 180 ns and the
+recovered clocks to +/-100 ppm, with start blocks on every PCS lane and with
+two lanes' markers set to arrive together.
+
+Special cases
+=============
+
+Staging overflow
+----------------
+
+When an entry arrives at a write slot and only the reserved entry is free, an
+overflow event begins.
+
+* The entry is dropped, and OVERFLOWS counts the event once.
+* If the last entry written left a frame open, the reserved entry is written
+  with four error blocks and no FCS mark. The frame cut by the drop is
+  therefore ended as errored, and FCS regeneration cannot make it valid. If no
+  frame was open, nothing is written.
+* Every following entry is dropped until one arrives that holds a start block
+  while staging has room for it (two free entries). That entry is written
+  with the blocks before its start block replaced by error blocks, and its
+  FCS mark cleared if the mark lies before the start block.
+* Staging tracks the frame boundaries from the block types that it writes.
+
+Alignment loss
+--------------
+
+Once aligned, the unit loses alignment when a row holds markers in some but
+not all of its lanes, when a ring would overwrite a block that has not been
+read (skew beyond the rings), or when any marker lock falls (which includes a
+lane going down). Then:
+
+* the aligned state falls and ALIGN_LOSSES counts one,
+* one pair of error blocks is output if a row had been output since the
+  alignment,
+* the parser ends the frame in flight as errored, completes the partial entry
+  with error blocks, and empties the write queue within 16 cycles,
+* the unit waits for a new alignment, and the entry count starts again from
+  the first pair after it.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Name
+     - Value
+     - Use
+   * - EB_DEPTH
+     - 8
+     - elastic buffer entries per lane (8 or 16)
+   * - RESIDENCE
+     - from the timestamp run
+     - mean time from the launch edge to the read, about 5.6 ns before the tod
+       stages are taken off
+   * - TIMEOUT
+     - 8 cycles
+     - no-word timeout of a lane
+   * - BLOCK_LOCK_GOOD
+     - 64
+     - valid headers for block lock
+   * - BLOCK_LOCK_WINDOW, BLOCK_LOCK_BAD
+     - 64, 16
+     - invalid headers in one window that lose block lock
+   * - AM_MISS_LOSS
+     - 4
+     - consecutive missed markers that lose marker lock
+   * - WQ_DEPTH
+     - 4
+     - entries in the write queue, with an edit and verdict pipeline of at
+       most 5 cycles
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is a rectangle of 2.5:1 with its long side east to west. The core is
+inset by 2.16 um on every side and its edges lie on a 2.16 um grid. At RTL
+freeze the core is sized so that the synthesized cells, counted with their
+scan flops, and the seven macros fill 54% of it. The staging SRAMs are 84 um
+tall, so the core is never less than 95 um tall.
+
+The macros take 2 x 1,404.5 + 351.1 + 4 x 280.9 = 4,283.7 um². With the
+planned 10,000 um² of cells (9,500 um² and 500 um² for the write queue) the
+core needs 26,451 um², which gives a core of about 259.2 by 101.5 um and a
+die of about 263.5 by 105.8 um. The outline is set from the first synthesis
+and recorded with the runs.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Region
+     - Place
+     - Contents
+   * - Lane strip
+     - south, the western 64% of the core width, lanes 0 to 3 from the west
+       (about 41.5 um each)
+     - each lane's capture flops and elastic buffer at its pins, demux, five
+       gearboxes, lock and BIP logic, holding registers, and its deskew SRAM
+       at the east end of its slice
+   * - Deskew read
+     - above the lane strip, centered on the four SRAMs
+     - head registers, 20-to-2 mux, marker removal, descrambler, timestamp
+       arithmetic
+   * - Parse and edit
+     - die center
+     - delineation, parser, FCS check, edit, write queue control
+   * - Staging
+     - north edge of the eastern part, against the east strip
+     - write queue on its west side, the tag SRAM, the two payload SRAMs
+       facing a shared channel with the staging control in it
+   * - Line output
+     - under the staging SRAMs and the southern half of the east strip
+     - FCS regeneration, transcoder, scrambler, line port registers
+   * - Pass-through
+     - west and east edges, northern half
+     - stage 1 at the west pins, stage 2 in the east strip at the east pins,
+       and the 544 wires between them along the north side
+   * - Register port
+     - west edge, north of the lane strip
+     - mgmt_clk front end and the core-side registers
+
+The 544 wires take horizontal tracks across the parse region, as the known
+risk says, and cross the staging SRAMs on M6, since the SRAMs block M1 to M4.
+Over the SRAMs' northern half (about 50 um) M6 has about 780 tracks, so the
+bus takes about 70% of them there.
+
+Macros
+------
+
+Every macro pin is on the macro's west edge (in R0) on M4, and the pin edge
+faces a channel of at least 6 um that holds no other macro, for its hold
+buffers. A 1.08 um halo surrounds every macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Macro
+     - Size (um)
+     - Placement
+   * - fakeregfile_128x64, one per lane
+     - 8.36 x 33.6
+     - on the south core edge at the east end of its lane's slice, R0, so its
+       pin edge faces the lane's logic to the west
+   * - fakeram_256x128, east
+     - 16.72 x 84.0
+     - at the north core edge, 17.28 um (the east strip) from the east core
+       edge, R0, pins to the west
+   * - fakeram_256x128, west
+     - 16.72 x 84.0
+     - at the north core edge, 12.96 um west of the east one, MY, pins to the
+       east, so both pin edges face the shared channel (two 6 um channels)
+   * - fakeram7_256x32
+     - 8.36 x 42.0
+     - at the north core edge against the west payload SRAM, R0, pins to the
+       west facing the write queue
+
+The shared channel holds the staging control at a density of at most 50%. The
+band under the staging SRAMs is about 17.5 um tall, enough for tap cells and
+for the line output.
+
+Pins
+----
+
+You can find each port's edge in *Crabapple-CTX interface*. The pin order
+is:
+
+* West, northern half, from the top down: pt_in[0] to pt_in[543].
+* West, southern half, from the middle down: mgmt_clk, mgmt_rst_n, mgmt_req,
+  mgmt_we, mgmt_addr[0..11], mgmt_wdata[0..31], mgmt_ack, mgmt_err,
+  mgmt_rdata[0..31], scan_in[20], scan_out[20], tod_in[0..63].
+* East, northern half: pt_out[k] at the height and on the layer of pt_in[k],
+  so the bus runs straight.
+* East, southern half, from the middle down: line_valid, line_ready,
+  line_data[0..256].
+* South, for each lane from the west, centered on the lane's logic at a pitch
+  of 0.432 um: scan_in[16+N], rx_dataN[0..19], rx_clkN, rx_rst_nN,
+  rx_dataN[20..39], scan_out[16+N].
+* North: scan_en, core_clk and core_rst_n at the center, 0.864 um apart, and
+  scan_in[k] and scan_out[k] over the middle of scan strip k (k = 0 to 15,
+  from the west).
+
+Pins on the west and east edges alternate between M4 and M6, and pins on the
+north and south edges between M5 and M7.
+
+Power grid
+----------
+
+The cell rails are on M1 and M2 (0.018 um wide) along every row. The block's
+supply pins are its M9 straps. VDD and VSS straps of 1.6 um, 3.2 um apart,
+stand in pairs no more than 20 um apart, with a pair centered over every
+macro, because a macro narrower than the pitch could otherwise miss one of its
+nets. The straps reach the rails through via stacks from M2 to M9 with two
+columns of cuts, which leave most signal tracks under a strap free. Over each
+macro, M5 straps of 0.12 um at a pitch of 2.16 um join its M4 supply pins, and
+M8 straps of 0.8 um at a pitch of 5.4 um join those to the M9 pair above. M8
+and M9 carry nothing else.
+
+The static drop must stay under 3% of 0.63 V, 18.9 mV, on each of VDD and
+VSS at the slow corner. The macros are taken at 3 mW for each single-port
+macro (4.8 mA) and 2 mW for each two-port macro (3.2 mA), 17 mW in all, and
+the cells at the activity of the sustained workload. An estimate by hand
+gives about 11 mV with strap pairs 40 um apart, and the 20 um pitch lowers the
+straps' share of it. Most of the remaining drop is in the rails and via
+stacks. The figure is an estimate until the sign-off run measures it, and it
+rests on macro powers rather than SRAM models.
+
+Routing layers
+--------------
+
+Signals stay within M1 to M7. The router uses M2 to M7, and M1 only inside
+the cells and for their pins. Clock nets route on M4 to M7. M1 and M2 also
+carry the rails, M3 to M8 carry the via stacks, and M5 over the macros
+carries their straps.
+
+Clocking
+========
+
+.. list-table:: Clock trees
+   :header-rows: 1
+   :widths: 15 35 25 25
+
+   * - Clock
+     - Root and sinks
+     - Limit (insertion, skew)
+     - Plan
+   * - core_clk
+     - pin at the north edge center, sinks over the whole die, the macros'
+       clock pins on the register tree, clock gates as tree nodes
+     - 350 ps, 80 ps
+     - 300 ps, 60 ps
+   * - rx_clkN
+     - pin at the middle of lane N's pins, about 380 sinks in the lane's
+       receive logic near the pins
+     - 350 ps, 80 ps
+     - 150 ps, 30 ps
+   * - mgmt_clk
+     - pin on the west edge, the front end beside it
+     - sign-off slew only
+     - 200 ps, 50 ps
+
+All limits are at the slow corner. The clock pin slew is held to the sign-off
+limit at every register and macro pin. Clock gates (an integrated clock gate
+whose test enable is scan_en) serve register banks of 32 bits or more that
+load rarely, such as the registers and the held crossing data.
+
+Port budgets
+------------
+
+The budgets of the core_clk and mgmt_clk ports count from the mean clock
+arrival at the registers, so each port register must sit within 30 ps of that
+mean (the plan keeps them all on the tree's last level near their pins). A
+core_clk output then has T - 30 ps - output delay for clock-to-output and
+wire, 470 ps for pt_out and 520 ps for line_data and line_valid. An input has
+T - 30 ps - input delay for wire, logic and setup, 470 ps for pt_in and
+line_ready and 420 ps for tod_in. line_ready enables the 258 line port
+registers in the same cycle, so its buffer tree stays within the line output
+region.
+
+rx_dataN is budgeted against rx_clkN at the pin. Data changes no earlier than
+150 ps after the edge, so hold requires the data path to exceed the rx
+insertion plus the flop's hold time plus 8 ps, less 150 ps. With the planned
+150 ps insertion, the data path needs only the hold time plus 8 ps. Setup has
+1.5513 ns + insertion - 0.6 ns - 30 ps for path and setup, about 1.0 ns,
+which leaves room for hold buffers. This is why the rx trees stay small.
+
+Every crossing between clocks, pointer or data, must take under 800 ps from
+launch to capture, and each Gray pointer's bits must arrive within 200 ps of
+each other. The project's crossing script reports both from the routed
+database.
+
+Scan
+====
+
+The block has 21 scan chains. No chain mixes clocks, so no lockup latch is
+needed. Every flop except the synchronizer stages (data and reset) becomes a
+scan flop. The clock gates take scan_en as their test enable, so every gated
+clock runs during shift. In shift mode the tester drives every clock port at
+100 MHz, and every port has 3 ns (30% of the period) for input and output.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 15 15 40 30
+
+   * - Chain
+     - Clock
+     - Contents
+     - Pins
+   * - 0 to 15
+     - core_clk
+     - the core_clk flops of sixteen strips of equal width, west to east
+     - north edge, over the middle of each strip
+   * - 16 to 19
+     - rx_clk0 to rx_clk3
+     - the lane's rx domain flops
+     - south edge, at the two ends of the lane's pins
+   * - 20
+     - mgmt_clk
+     - the register port's front end
+     - west edge, after the register port pins
+
+The pass-through stages are scan flops in the westmost and eastmost strips,
+so chains 0 and 15 are about 544 flops longer than the others. During shift
+pt_out carries chain 15's data. The project's scan script shifts a pattern
+through every chain.
