@@ -26,33 +26,29 @@ module ctx_lane_rx
   localparam int POINTER_BITS = INDEX_BITS + 1;
   localparam int TIMEOUT = 8;
 
-  // Two rx cycles to the write plus half a core cycle of mean sync phase (3.603 ns), as tod lags one cycle like the second sync stage.
+  // Two rx cycles and 2.5 core cycles of synchronizer and read, less the two register stages of tod_in (3.603 ns)
   localparam logic [63:0] RESIDENCE = 64'd236128;
 
   // Reset the rx domain from either reset pin
-  logic [3:0] rx_ready_chain;
-  logic       rx_ready;
-  logic [2:0] rx_hold_q;
-  logic       rx_rst;
+  logic rx_rst_n_any;
+  logic rx_rst;
 
-  assign rx_ready_chain[0] = rx_rst_n & core_rst_n;
+  assign rx_rst_n_any = rx_rst_n & core_rst_n;
 
-  // Chain three synchronizers so that ready rises only after the write pointer has settled at zero, however short the pulse
-  for (genvar stage = 0; stage < 3; stage++) begin : g_rx_reset_sync
-    ctx_reset_sync u_reset_sync (
-      .clk       (rx_clk),
-      .rst_n_in  (rx_ready_chain[stage]),
-      .rst_n_out (rx_ready_chain[stage+1])
-    );
-  end
+  ctx_domain_reset u_rx_reset (
+    .clk   (rx_clk),
+    .rst_n (rx_rst_n_any),
+    .rst   (rx_rst)
+  );
 
-  assign rx_ready = rx_ready_chain[3];
+  // Hold the lane on the core side from the same pins
+  logic lane_hold;
 
-  // Hold the write side until four edges after ready
-  always_ff @(posedge rx_clk) begin
-    rx_hold_q <= {rx_hold_q[1:0], ~rx_ready};
-    rx_rst <= |rx_hold_q;
-  end
+  ctx_domain_reset u_lane_hold (
+    .clk   (core_clk),
+    .rst_n (rx_rst_n_any),
+    .rst   (lane_hold)
+  );
 
   // Capture the word at the pins
   logic [39:0] rx_data_q;
@@ -102,10 +98,9 @@ module ctx_lane_rx
     assign storage[entry] = entry_q;
   end
 
-  // Synchronize the Gray pointer and the rx reset state
+  // Synchronize the Gray pointer
   logic [POINTER_BITS-1:0] write_gray_sync;
   logic [POINTER_BITS-1:0] write_sync;
-  logic                    rx_up;
 
   for (genvar index = 0; index < POINTER_BITS; index++) begin : g_pointer_sync
     ctx_sync_bit u_sync (
@@ -114,12 +109,6 @@ module ctx_lane_rx
       .q   (write_gray_sync[index])
     );
   end
-
-  ctx_sync_bit u_rx_up_sync (
-    .clk (core_clk),
-    .d   (rx_ready),
-    .q   (rx_up)
-  );
 
   always_comb begin
     for (int index = 0; index < POINTER_BITS; index++) begin
@@ -132,7 +121,7 @@ module ctx_lane_rx
   logic                    available;
   logic                    word_clk;
 
-  assign available = !core_rst && !lane_down && rx_up && write_sync != read_pointer;
+  assign available = !core_rst && !lane_hold && !lane_down && write_sync != read_pointer;
 
   ctx_clock_gate u_word_gate (
     .clk     (core_clk),
@@ -160,31 +149,29 @@ module ctx_lane_rx
     end
   end
 
-  // Take the lane down on rx reset or a missing word
+  // Take the lane down on its hold or a missing word
   logic [3:0] idle_count;
-  logic       rearm;
+  logic       armed;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       lane_down <= 1'b1;
-      rearm <= 1'b1;
+      armed <= 1'b0;
       idle_count <= '0;
     end else if (lane_down) begin
+      armed <= 1'b0;
       idle_count <= '0;
-      if (!rx_up || write_sync != '0) begin
-        rearm <= 1'b1;
-      end
-      if (rearm && rx_up && write_sync == '0) begin
+      if (!lane_hold && write_sync == '0) begin
         lane_down <= 1'b0;
       end
     end else begin
-      rearm <= 1'b0;
       if (available) begin
+        armed <= 1'b1;
         idle_count <= '0;
-      end else begin
+      end else if (armed) begin
         idle_count <= idle_count + 1'b1;
       end
-      if (!rx_up || (idle_count == 4'(TIMEOUT - 1) && !available)) begin
+      if (lane_hold || (armed && !available && idle_count == 4'(TIMEOUT - 1))) begin
         lane_down <= 1'b1;
       end
     end

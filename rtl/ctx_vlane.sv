@@ -215,9 +215,12 @@ module ctx_vlane
   logic [1:0]  miss_next;
   logic [15:0] am_count;
   logic [15:0] am_count_next;
+  logic [15:0] am_limit;
+  logic [15:0] am_limit_next;
   logic        expect_marker;
   logic [7:0]  bip_sum;
   logic [7:0]  bip_sum_next;
+  logic        at_marker;
   logic        accept;
 
   assign parity_error = payload[31:24] != bip_sum;
@@ -227,7 +230,9 @@ module ctx_vlane
     lane_next = vl_lane_id;
     miss_next = miss_count;
     am_count_next = am_count + 1'b1;
+    am_limit_next = am_limit;
     bip_sum_next = bip_sum ^ parity;
+    at_marker = 1'b0;
     accept = 1'b0;
     if (block_done) begin
       case (am_state)
@@ -236,6 +241,7 @@ module ctx_vlane
             am_state_next = AM_CONFIRM;
             lane_next = code_lane;
             am_count_next = 16'd1;
+            am_limit_next = am_period;
             bip_sum_next = parity;
           end
         end
@@ -246,9 +252,8 @@ module ctx_vlane
             if (marker_match) begin
               am_state_next = AM_LOCKED;
               miss_next = '0;
+              at_marker = 1'b1;
               accept = 1'b1;
-            end else if (marker_found) begin
-              lane_next = code_lane;
             end else begin
               am_state_next = AM_SEARCH;
             end
@@ -258,6 +263,7 @@ module ctx_vlane
           if (expect_marker) begin
             am_count_next = 16'd1;
             bip_sum_next = parity;
+            at_marker = 1'b1;
             if (marker_match) begin
               miss_next = '0;
               accept = 1'b1;
@@ -271,7 +277,6 @@ module ctx_vlane
       endcase
       if (!lock_next) begin
         am_state_next = AM_SEARCH;
-        accept = 1'b0;
       end
     end
   end
@@ -310,17 +315,17 @@ module ctx_vlane
       vl_lane_id <= lane_next;
       miss_count <= miss_next;
       vl_valid <= block_done && am_state_next == AM_LOCKED;
-      vl_am <= accept;
-      bip_error <= accept && parity_error;
+      vl_am <= at_marker && am_state_next == AM_LOCKED;
+      bip_error <= accept && lock_next && parity_error;
     end
   end
 
   // Compare the marker count once it settles
   always_ff @(posedge clk) begin
-    expect_marker <= am_count == am_period;
+    expect_marker <= am_count == am_limit;
   end
 
-  // Load the block time and marker sums once per block
+  // Load the block time and marker counts once per block
   logic             time_clk;
   logic [SPLIT:0]   time_low;
 
@@ -337,6 +342,7 @@ module ctx_vlane
     vl_time[SPLIT-1:0] <= time_low[SPLIT-1:0];
     vl_time[63:SPLIT] <= time_low[SPLIT] ? time_base_inc : time_base[63:SPLIT];
     am_count <= am_count_next;
+    am_limit <= am_limit_next;
     bip_sum <= bip_sum_next;
   end
 
