@@ -1,0 +1,28 @@
+// Deskew register file
+
+module ctx_regfile_128x64 (
+  input  logic        clk,
+
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  // Both ports run on the core clock. Every write is a whole row.
+  fakeregfile_128x64 u_macro (
+    .rdata_out (read_data),
+    .raddr_in  (read_address),
+    .ren_in    (read_enable),
+    .rclk      (clk),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .wen_in    (write_enable),
+    .wclk      (clk)
+  );
+
+endmodule
