@@ -61,7 +61,7 @@ synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
-report_checks -path_count 10 -format end > $out_dir/worst_ends.txt
+report_checks -path_count 200 -format end > $out_dir/worst_ends.txt
 report_checks -path_count 10 > $out_dir/worst_paths.txt
 report_check_types > $out_dir/limits.txt
 
