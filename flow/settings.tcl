@@ -1,0 +1,97 @@
+# Layout settings by stage
+
+# Design
+set top_module ctx_top
+set site_name asap7sc7p5t
+set vt_flavors {R L SL}
+set lane_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+
+# Floorplan
+set core_utilization 0.54
+set die_aspect 2.5
+set core_margin 2.16
+set floorplan_grid 2.16
+set core_height_min 95.0
+
+# Macro masters
+set regfile_master fakeregfile_128x64
+set payload_master fakeram_256x128
+set tag_master fakeram7_256x32
+
+# Macro placement
+set macro_grid_x 0.432
+set macro_halo 1.08
+set pin_channel_min 6.0
+set lane_strip_share 0.64
+set staging_channel 12.96
+set staging_channel_density 50
+set east_strip 17.28
+set tap_row_min 14.0
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_pitch_min 0.08
+set lane_pin_pitch 0.432
+set north_pin_pitch 0.864
+set scan_pin_offset 0.432
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m9_width 1.6
+set m9_pitch 20.0
+set m9_pair_spacing 6.0
+set stack_columns 2
+set macro_m5_width 0.12
+set macro_m5_pitch 2.16
+set macro_m5_offset 1.08
+set macro_m8_width 0.8
+set macro_m8_pitch 5.4
+set macro_m8_offset 2.7
+set cut_pitch_stack 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Scan
+set scan_flop_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFHQx4 SDFHx4
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+  DFFLQx4 SDFLx4
+}
+set scan_inverter INVx1
+set scan_enable_port scan_en
+set synchronizer_stages 2
+set scan_chains {
+  core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+  rx_clk0 {16}
+  rx_clk1 {17}
+  rx_clk2 {18}
+  rx_clk3 {19}
+  mgmt_clk {20}
+}
+set scan_column_width 12.0
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_group 24
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.62
+set place_seed 1
+set repair_slew_margin 10
+set repair_cap_margin 10
+
+# Reports
+set report_path_count 10
+set image_resolution 0.25
