@@ -1,0 +1,6 @@
+# Router hooks
+
+# Have every step and report time the design as sign-off reads it
+proc hook_constraints {} {
+  set_signoff_aim
+}
