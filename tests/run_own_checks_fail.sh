@@ -1,0 +1,71 @@
+#!/bin/bash
+# Project checks on bad inputs
+
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+cases=tests/cases/own_checks_bad
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+failures=0
+
+# Run one check that must fail and print each expected message
+expect_failure() {
+  local name=$1
+  shift
+  local messages=()
+  while [ "$1" != "--" ]; do
+    messages+=("$1")
+    shift
+  done
+  shift
+  echo "own checks: $name on its bad input"
+  "$@" > "$work/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ]; then
+    echo "own checks: $name passed a bad input"
+    tail -n 20 "$work/$name.log"
+    failures=$((failures + 1))
+    return
+  fi
+  for message in "${messages[@]}"; do
+    if ! grep -qF -- "$message" "$work/$name.log"; then
+      echo "own checks: $name failed without \"$message\""
+      tail -n 20 "$work/$name.log"
+      failures=$((failures + 1))
+      return
+    fi
+  done
+  echo "own checks: $name failed as expected (exit $status)"
+}
+
+expect_failure crossings \
+  "MISS rx_clk1 to core_clk" "over the 800.0 ps limit" \
+  "MISS lane 2: Gray write pointer spread" "over the 200.0 ps limit" \
+  "crossings: FAIL at SS" -- \
+  env DEF=$cases/timing.def SDC=$cases/timing.sdc REPORT_DIR="$work/reports" \
+  openroad -exit signoff/scripts/crossings.tcl
+
+expect_failure clock_tree \
+  "MISS core_clk insertion" "MISS core_clk skew" "over the 60 ps limit" \
+  "clock_tree: FAIL at SS, FF" -- \
+  env DEF=$cases/timing.def SDC=$cases/timing.sdc CLOCK_SLEW_LIMIT_PS=60 \
+  openroad -exit signoff/scripts/clock_tree.tcl
+
+expect_failure vt_share \
+  "MISS SLVT share" "over the 28 % limit" -- \
+  python3 signoff/scripts/vt_share.py $cases/timing.def
+
+expect_failure scan_shift \
+  "MISS chain 3:" "differ from scan_in[3]" -- \
+  python3 signoff/scripts/scan_shift.py --netlist $cases/scan.v --chains $cases/scan_chains.txt --work "$work/scan"
+
+expect_failure xprop \
+  "line_valid x" "MISS a control output is unknown after reset" -- \
+  python3 signoff/scripts/xprop.py --netlist $cases/xprop.v --work "$work/xprop"
+
+if [ $failures -gt 0 ]; then
+  echo "own checks: FAIL, $failures checks did not fail as expected"
+  exit 1
+fi
+echo "own checks: PASS, every check failed on its bad input"
