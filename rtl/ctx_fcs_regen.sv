@@ -19,6 +19,20 @@ module ctx_fcs_regen
   localparam logic [31:0] POLYNOMIAL = 32'hEDB8_8320;
   localparam logic [31:0] INITIAL = 32'hFFFF_FFFF;
 
+  // Step the CRC register over zero bytes
+  function automatic logic [31:0] advance(input logic [31:0] start, input int bytes);
+    logic [31:0] state;
+    state = start;
+    for (int position = 0; position < 8 * bytes; position++) begin
+      if (state[0]) begin
+        state = (state >> 1) ^ POLYNOMIAL;
+      end else begin
+        state = state >> 1;
+      end
+    end
+    return state;
+  endfunction
+
   // Step the CRC register back over zero bytes
   function automatic logic [31:0] rewind(input logic [31:0] start, input int bytes);
     logic [31:0] state;
@@ -56,6 +70,7 @@ module ctx_fcs_regen
 
   // A frame that starts in the second block has eight zero bytes ahead of it
   localparam logic [31:0] SEED = rewind(INITIAL, 8);
+  localparam logic [31:0] SEED_TERM = advance(INITIAL, 8);
   localparam logic [31:0][31:0] REWIND_1 = rewind_rows(1);
   localparam logic [31:0][31:0] REWIND_2 = rewind_rows(2);
   localparam logic [31:0][31:0] REWIND_3 = rewind_rows(3);
@@ -63,111 +78,203 @@ module ctx_fcs_regen
   localparam logic [31:0][31:0] REWIND_8 = rewind_rows(8);
   localparam logic [31:0][31:0] REWIND_12 = rewind_rows(12);
 
+  // Classify the offered blocks
+  logic [3:0]      offer_data;
+  logic [3:0]      offer_start;
+  logic [3:0]      offer_holds_fcs;
+  logic [3:0][3:0] offer_offset;
+
+  // Skip the type byte where the FCS starts in a terminate block
+  always_comb begin
+    for (int block = 0; block < 4; block++) begin
+      offer_data[block] = in_sync[2*block +: 2] == SYNC_DATA;
+      offer_start[block] = in_sync[2*block +: 2] == SYNC_CTRL && in_data[64*block +: 8] == BT_START;
+      offer_holds_fcs[block] = in_tag[5] && in_tag[4:3] == 2'(block);
+      offer_offset[block] = {1'b0, in_tag[2:0]};
+      if (in_tag[2:0] != 3'd0) begin
+        offer_offset[block] = {1'b0, in_tag[2:0]} - 4'(!offer_data[block]);
+      end
+    end
+  end
+
+  // Follow the frame through the offered blocks
+  logic       open_q;
+  logic [3:0] offer_active;
+  logic       offer_open_after;
+
+  always_comb begin
+    offer_open_after = open_q;
+    for (int block = 0; block < 4; block++) begin
+      offer_active[block] = offer_open_after;
+      offer_open_after = offer_start[block] || (offer_open_after && offer_data[block] && !offer_holds_fcs[block]);
+    end
+  end
+
+  // Count the frame bytes ahead of the FCS in each block
+  logic [3:0][3:0] offer_count;
+  logic [3:0][7:0] offer_keep;
+
+  always_comb begin
+    for (int block = 0; block < 4; block++) begin
+      offer_count[block] = 4'd0;
+      if (offer_active[block] && offer_holds_fcs[block]) begin
+        offer_count[block] = offer_offset[block];
+      end else if (offer_active[block] && offer_data[block]) begin
+        offer_count[block] = 4'd8;
+      end
+    end
+  end
+
+  // Mark the same bytes one by one
+  always_comb begin
+    for (int block = 0; block < 4; block++) begin
+      for (int octet = 0; octet < 8; octet++) begin
+        if (offer_holds_fcs[block]) begin
+          offer_keep[block][octet] = offer_active[block]
+                                     && 4'(octet) + 4'(!offer_data[block]) < {1'b0, in_tag[2:0]};
+        end else begin
+          offer_keep[block][octet] = offer_active[block] && offer_data[block];
+        end
+      end
+    end
+  end
+
+  // Hold the entry under work
+  logic            held_valid;
+  logic [255:0]    held_data;
+  logic [7:0]      held_sync;
+  logic [6:0]      held_tag;
+  logic            second_half_q;
+  logic            done_q;
+  logic            working;
+  logic            take;
+  logic            load;
+  logic            capture;
+
+  assign in_ready = !held_valid || take;
+  assign load = in_valid && in_ready;
+
+  // Capture the offer's CRC inputs in every cycle in which the held entry needs no more
+  // CRC steps. A load can only come in such a cycle, and capture does not wait on the
+  // line side's ready as load does.
+  assign capture = !held_valid || done_q || (second_half_q && working);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+      open_q <= 1'b0;
+    end else if (load) begin
+      held_valid <= 1'b1;
+      open_q <= offer_open_after;
+    end else if (take) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      held_data <= in_data;
+      held_sync <= in_sync;
+      held_tag <= in_tag;
+    end
+  end
+
   // Tag fields
   logic [4:0] fcs_position;
   logic       fcs_here;
   logic       fcs_bad;
 
-  assign fcs_position = in_tag[4:0];
-  assign fcs_here = in_tag[5];
-  assign fcs_bad = in_tag[6];
+  assign fcs_position = held_tag[4:0];
+  assign fcs_here = held_tag[5];
+  assign fcs_bad = held_tag[6];
 
-  // Pick the half of the entry in turn
-  logic        second_half_q;
-  logic        done_q;
-  logic        working;
-  logic [63:0] first_payload;
-  logic [63:0] second_payload;
-  logic [1:0]  first_sync;
-  logic [1:0]  second_sync;
+  // Shift control blocks past the type byte and mask the bytes outside the frame
+  logic [3:0][63:0] offer_shifted;
+  logic [3:0][63:0] offer_frame_bytes;
 
-  assign first_payload = second_half_q ? in_data[191:128] : in_data[63:0];
-  assign second_payload = second_half_q ? in_data[255:192] : in_data[127:64];
-  assign first_sync = second_half_q ? in_sync[5:4] : in_sync[1:0];
-  assign second_sync = second_half_q ? in_sync[7:6] : in_sync[3:2];
-
-  // Classify both blocks
-  logic first_data;
-  logic second_data;
-  logic first_start;
-  logic second_start;
-  logic first_holds_fcs;
-  logic second_holds_fcs;
-
-  assign first_data = first_sync == SYNC_DATA;
-  assign second_data = second_sync == SYNC_DATA;
-  assign first_start = first_sync == SYNC_CTRL && first_payload[7:0] == BT_START;
-  assign second_start = second_sync == SYNC_CTRL && second_payload[7:0] == BT_START;
-  assign first_holds_fcs = fcs_here && fcs_position[4:3] == {second_half_q, 1'b0};
-  assign second_holds_fcs = fcs_here && fcs_position[4:3] == {second_half_q, 1'b1};
-
-  // Count the frame bytes ahead of the FCS
-  logic       active_q;
-  logic       second_active;
-  logic       next_active;
-  logic [3:0] fcs_offset;
-  logic [3:0] first_count;
-  logic [3:0] second_count;
-
-  // Skip the type byte where the FCS starts in a terminate block
   always_comb begin
-    fcs_offset = {1'b0, fcs_position[2:0]};
-    if (fcs_position[2:0] != 3'd0) begin
-      fcs_offset = {1'b0, fcs_position[2:0]} - 4'(!(first_holds_fcs ? first_data : second_data));
+    for (int block = 0; block < 4; block++) begin
+      offer_shifted[block] = in_data[64*block +: 64];
+      if (!offer_data[block]) begin
+        offer_shifted[block] = {8'd0, in_data[64*block + 8 +: 56]};
+      end
+      for (int octet = 0; octet < 8; octet++) begin
+        offer_frame_bytes[block][8*octet +: 8] = offer_shifted[block][8*octet +: 8]
+                                                 & {8{offer_keep[block][octet]}};
+      end
     end
   end
 
-  always_comb begin
-    first_count = 4'd0;
-    if (active_q && first_holds_fcs) begin
-      first_count = fcs_offset;
-    end else if (active_q && first_data) begin
-      first_count = 4'd8;
-    end
+  // Collect what the CRC step of each half needs
+  typedef struct packed {
+    logic [127:0] bytes;
+    logic         first_start;
+    logic         second_start;
+    logic         holds_fcs;
+    logic         empty;
+    logic [3:0]   first_count;
+    logic [3:0]   second_count;
+  } crc_half_t;
 
-    second_active = first_start || (active_q && first_data && !first_holds_fcs);
-    second_count = 4'd0;
-    if (second_active && second_holds_fcs) begin
-      second_count = fcs_offset;
-    end else if (second_active && second_data) begin
-      second_count = 4'd8;
-    end
-
-    next_active = second_start || (second_active && second_data && !second_holds_fcs);
-  end
-
-  // Pack the frame bytes for the CRC
-  logic [127:0] crc_data;
-  logic [15:0]  crc_valid;
-  logic [31:0]  crc_q;
-  logic [31:0]  crc_seed;
-  logic [31:0]  crc_next;
-
-  assign crc_data[63:0] = first_data ? first_payload : {8'd0, first_payload[63:8]};
-  assign crc_data[127:64] = second_data ? second_payload : {8'd0, second_payload[63:8]};
-  assign crc_seed = first_start ? SEED : crc_q;
+  crc_half_t [1:0] offer_half;
 
   always_comb begin
-    for (int octet = 0; octet < 8; octet++) begin
-      crc_valid[octet] = 4'(octet) < first_count;
-      crc_valid[8 + octet] = 4'(octet) < second_count;
+    for (int half = 0; half < 2; half++) begin
+      offer_half[half].bytes = {offer_frame_bytes[2*half + 1], offer_frame_bytes[2*half]};
+      offer_half[half].first_start = offer_start[2*half];
+      offer_half[half].second_start = offer_start[2*half + 1];
+      offer_half[half].holds_fcs = offer_holds_fcs[2*half] || offer_holds_fcs[2*half + 1];
+      offer_half[half].empty = !offer_keep[2*half][0] && !offer_keep[2*half + 1][0];
+      offer_half[half].first_count = offer_count[2*half];
+      offer_half[half].second_count = offer_count[2*half + 1];
     end
   end
 
-  ctx_crc32_128 u_crc (
-    .crc_in     (crc_seed),
-    .data       (crc_data),
-    .byte_valid (crc_valid),
-    .crc_out    (crc_next)
+  // Keep both halves in registers, so that the CRC step takes its bytes and flags straight
+  // from flops. The first half is set at the capture, and the second follows from the upper
+  // register as the first is stepped.
+  crc_half_t half_q;
+  crc_half_t upper_q;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      half_q <= offer_half[0];
+      upper_q <= offer_half[1];
+    end else if (working && !second_half_q) begin
+      half_q <= upper_q;
+    end
+  end
+
+  // Step the CRC over the half. The state enters apart from the bytes, so that the
+  // choice of seed is made after both XOR trees.
+  logic [31:0] crc_q;
+  logic [31:0] crc_seed;
+  logic [31:0] crc_next;
+  logic [31:0] data_term;
+  logic [31:0] state_term;
+
+  ctx_crc32_128 u_data_crc (
+    .crc_in     (32'd0),
+    .data       (half_q.bytes),
+    .byte_valid (16'hFFFF),
+    .crc_out    (data_term)
   );
+
+  ctx_crc32_128 u_state_crc (
+    .crc_in     (crc_q),
+    .data       (128'd0),
+    .byte_valid (16'hFFFF),
+    .crc_out    (state_term)
+  );
+
+  assign crc_seed = half_q.first_start ? SEED : crc_q;
+  assign crc_next = data_term ^ (half_q.first_start ? SEED_TERM : state_term);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       crc_q <= INITIAL;
-      active_q <= 1'b0;
     end else if (working) begin
-      crc_q <= second_start ? INITIAL : crc_next;
-      active_q <= next_active;
+      crc_q <= half_q.second_start ? INITIAL : crc_next;
     end
   end
 
@@ -178,9 +285,13 @@ module ctx_fcs_regen
   logic [3:0]  raw_zeros;
   logic        raw_bad;
   logic [4:0]  frame_end;
+  logic [3:0]  half_zeros;
 
-  assign raw_load = working && (first_holds_fcs || second_holds_fcs);
-  assign frame_end = second_count != 4'd0 ? 5'd8 + 5'(second_count) : 5'(first_count);
+  assign frame_end = half_q.second_count != 4'd0 ? 5'd8 + 5'(half_q.second_count)
+                                                 : 5'(half_q.first_count);
+  assign half_zeros = half_q.empty ? 4'd0 : 4'(5'd16 - frame_end);
+
+  assign raw_load = working && half_q.holds_fcs;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -193,8 +304,8 @@ module ctx_fcs_regen
   // Take the seed itself when no frame byte is in the half
   always_ff @(posedge clk) begin
     if (raw_load) begin
-      raw_crc <= frame_end == 5'd0 ? crc_seed : crc_next;
-      raw_zeros <= frame_end == 5'd0 ? 4'd0 : 4'(5'd16 - frame_end);
+      raw_crc <= half_q.empty ? crc_seed : crc_next;
+      raw_zeros <= half_zeros;
       raw_bad <= fcs_bad;
     end
   end
@@ -233,15 +344,14 @@ module ctx_fcs_regen
   logic         entry_fcs_here;
   logic [31:0]  entry_carry_fcs;
   logic [1:0]   entry_carry;
-  logic         take;
 
   // Hold back a second FCS of a short frame until the first has been written
-  assign working = in_valid && !done_q && !((first_holds_fcs || second_holds_fcs) && entry_valid && entry_fcs_here);
+  assign working = held_valid && !done_q && !(half_q.holds_fcs && entry_valid && entry_fcs_here);
 
-  // Wait for the FCS of the entry's own frame
+  // Wait for the FCS of the entry's own frame, and let the entry go only once both halves
+  // have passed the CRC
   assign out_valid = entry_valid && !(entry_fcs_here && raw_valid);
-  assign in_ready = (second_half_q || done_q) && (!entry_valid || (out_valid && out_ready));
-  assign take = in_valid && in_ready;
+  assign take = held_valid && (done_q || (second_half_q && working)) && (!entry_valid || (out_valid && out_ready));
 
   // Step through the halves
   always_ff @(posedge clk) begin
@@ -288,8 +398,8 @@ module ctx_fcs_regen
 
   always_ff @(posedge clk) begin
     if (take) begin
-      entry_data <= in_data;
-      entry_sync <= in_sync;
+      entry_data <= held_data;
+      entry_sync <= held_sync;
       entry_position <= fcs_position;
       entry_fcs_here <= fcs_here;
       entry_carry_fcs <= fcs_q;

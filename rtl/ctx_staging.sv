@@ -135,7 +135,6 @@ module ctx_staging
   logic [8:0] write_address;
   logic [8:0] read_address;
   logic       stored;
-  logic       head_valid;
   logic       tail_valid;
 
   // Count up and down ahead of the load decision
@@ -146,7 +145,7 @@ module ctx_staging
   assign occupancy_down = occupancy_q - 9'd1;
   assign stored = write_address != read_address;
   assign write_now = !slot_read_q && holding_valid;
-  assign read_now = slot_read_q && stored && !(head_valid && tail_valid);
+  assign read_now = slot_read_q && stored && !tail_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -208,49 +207,32 @@ module ctx_staging
     .read_data  (read_word)
   );
 
-  // Output queue of two entries
+  // Offer each entry as it lands from the memories, and keep it in the tail register
+  // until it is taken. A read waits for an empty tail, and reads are two cycles apart,
+  // so a landing entry always finds the tail empty.
   logic         landing;
-  logic         pop;
-  logic         head_load;
   logic         tail_load;
   logic [255:0] tail_data;
   logic [7:0]   tail_sync;
   logic [6:0]   tail_tag;
 
-  assign pop = head_valid && st_ready;
-  assign head_load = (!head_valid || pop) && (tail_valid || landing);
-  assign tail_load = landing && (tail_valid || (head_valid && !pop));
+  assign tail_load = landing && !st_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       landing <= 1'b0;
-      head_valid <= 1'b0;
       tail_valid <= 1'b0;
     end else begin
       landing <= read_now;
-      if (!head_valid || pop) begin
-        head_valid <= tail_valid || landing;
-      end
       if (tail_load) begin
         tail_valid <= 1'b1;
-      end else if (head_load) begin
+      end else if (st_ready) begin
         tail_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      if (tail_valid) begin
-        st_data <= tail_data;
-        st_sync <= tail_sync;
-        st_tag <= tail_tag;
-      end else begin
-        st_data <= read_data;
-        st_sync <= read_word[7:0];
-        st_tag <= read_word[14:8];
-      end
-    end
     if (tail_load) begin
       tail_data <= read_data;
       tail_sync <= read_word[7:0];
@@ -258,6 +240,32 @@ module ctx_staging
     end
   end
 
-  assign st_valid = head_valid;
+  // Copy tail_valid as the source select, one copy for the headers, tags and block
+  // types that the line output decodes, and one for the rest of each block
+  logic       header_pick_q;
+  logic [3:0] block_pick_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_pick_q <= 1'b0;
+      block_pick_q <= '0;
+    end else if (tail_load) begin
+      header_pick_q <= 1'b1;
+      block_pick_q <= '1;
+    end else if (st_ready) begin
+      header_pick_q <= 1'b0;
+      block_pick_q <= '0;
+    end
+  end
+
+  assign st_valid = tail_valid || landing;
+  assign st_sync = header_pick_q ? tail_sync : read_word[7:0];
+  assign st_tag = header_pick_q ? tail_tag : read_word[14:8];
+
+  for (genvar block = 0; block < 4; block++) begin : g_offer
+    assign st_data[64*block +: 8] = header_pick_q ? tail_data[64*block +: 8] : read_data[64*block +: 8];
+    assign st_data[64*block + 8 +: 56] = block_pick_q[block] ? tail_data[64*block + 8 +: 56]
+                                                             : read_data[64*block + 8 +: 56];
+  end
 
 endmodule
