@@ -149,6 +149,34 @@ module ctx_regs
     end
   end
 
+  // Pick the addressed counter and lane status by comparison, so that no index passes
+  // the end of its array
+  logic [31:0] counter_value;
+  logic [15:0] bip_value;
+  logic [9:0]  vl_status_value;
+
+  always_comb begin
+    counter_value = '0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (counter_index == 3'(index)) begin
+        counter_value = counter[index];
+      end
+    end
+  end
+
+  always_comb begin
+    bip_value = '0;
+    vl_status_value = '0;
+    for (int index = 0; index < VLANES; index++) begin
+      if (bip_index == 5'(index)) begin
+        bip_value = bip_counter[index];
+      end
+      if (vl_index == 5'(index)) begin
+        vl_status_value = {vl_am_lock[index], vl_block_lock[index], 3'd0, vl_lane_id[5*index +: 5]};
+      end
+    end
+  end
+
   // Read value and access rights
   logic [31:0] scratch;
   logic [31:0] read_value;
@@ -160,11 +188,11 @@ module ctx_regs
     known = word_aligned;
     writable = 1'b0;
     if (counter_word) begin
-      read_value = counter[counter_index];
+      read_value = counter_value;
     end else if (bip_word) begin
-      read_value = {16'd0, bip_counter[bip_index]};
+      read_value = {16'd0, bip_value};
     end else if (vl_status_word) begin
-      read_value = {22'd0, vl_am_lock[vl_index], vl_block_lock[vl_index], 3'd0, vl_lane_id[5*vl_index +: 5]};
+      read_value = {22'd0, vl_status_value};
     end else begin
       case (word)
         WORD_ID: begin
