@@ -113,16 +113,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=ptp",
-      "+test=fcs",
-      "+test=skew +ppm=100",
-      "+test=skew +ppm=-100",
-      "+test=overflow",
-      "+test=regs",
-      "+test=resets",
-      "+test=reset_sweep",
-      "+test=workload +seed=2 +ppm=-100"
+      "+test=workload +seed=1",
+      "+test=ptp +seed=2",
+      "+test=fcs +seed=3",
+      "+test=skew +ppm=100 +seed=4",
+      "+test=skew +ppm=-100 +seed=5",
+      "+test=skew +ppm=0 +seed=6",
+      "+test=resets +seed=7",
+      "+test=reset_sweep +seed=8",
+      "+test=overflow +seed=9",
+      "+test=regs +seed=10",
+      "+test=workload +seed=11 +ppm=-100 +am_period=100",
+      "+test=ptp +seed=12 +ppm=0 +am_period=80"
     ]
   },
   "spec": "doc/spec.rst",
