@@ -23,24 +23,34 @@ module ctx_lane_align
   output logic [VL_PER_LANE-1:0]    bip_error
 );
 
-  localparam int SPLIT = 17;
-
-  // The oldest possible block start lies 330 unit intervals before the word
-  localparam logic [63:0] TIME_BACK = 64'd330 * UI_TIME;
-  localparam logic [63:0] TIME_BACK_INC = TIME_BACK - (64'd1 << SPLIT);
+  // Time bits below SPLIT are summed in each virtual lane, and the rest decremented here
+  localparam int SPLIT = 20;
 
   // Clear the virtual lanes on reset or lane loss
   logic clear;
 
   assign clear = rst || lane_down;
 
-  // Refer the word time back to the oldest block start
-  logic [63:0]      time_base;
-  logic [63:SPLIT]  time_base_inc;
+  // Decrement each group of high time bits on its own, and flag where every lower group is zero
+  // The virtual lanes combine the groups one cycle later, so no borrow chain runs past one group.
+  localparam int GROUP = 11;
+  localparam int GROUPS = (64 - SPLIT) / GROUP;
+
+  logic [63:SPLIT]   group_dec;
+  logic [GROUPS-1:0] zero_below;
+  logic [GROUPS-1:1] lower_zero;
+
+  assign zero_below[0] = 1'b1;
+
+  for (genvar group = 1; group < GROUPS; group++) begin : g_group
+    assign zero_below[group] = zero_below[group - 1] && word_time[SPLIT + (group - 1) * GROUP +: GROUP] == '0;
+  end
 
   always_ff @(posedge clk) begin
-    time_base <= word_time - TIME_BACK;
-    time_base_inc <= (64 - SPLIT)'((word_time - TIME_BACK_INC) >> SPLIT);
+    for (int group = 0; group < GROUPS; group++) begin
+      group_dec[SPLIT + group * GROUP +: GROUP] <= word_time[SPLIT + group * GROUP +: GROUP] - 1'b1;
+    end
+    lower_zero <= zero_below[GROUPS-1:1];
   end
 
   // Split the word by bit position modulo five
@@ -57,7 +67,8 @@ module ctx_lane_align
   for (genvar lane = 0; lane < VL_PER_LANE; lane++) begin : g_vlane
     ctx_vlane #(
       .VL    (lane),
-      .SPLIT (SPLIT)
+      .SPLIT (SPLIT),
+      .GROUP (GROUP)
     ) u_vlane (
       .clk           (clk),
       .clear         (clear),
@@ -65,8 +76,9 @@ module ctx_lane_align
       .am_period     (am_period),
       .chunk         (chunk[lane]),
       .chunk_valid   (word_valid),
-      .time_base     (time_base),
-      .time_base_inc (time_base_inc),
+      .chunk_time    (word_time),
+      .group_dec     (group_dec),
+      .lower_zero    (lower_zero),
       .vl_valid      (vl_valid[lane]),
       .vl_block      (vl_block[lane*66 +: 66]),
       .vl_am         (vl_am[lane]),

@@ -25,6 +25,7 @@ module ctx_lane_rx
   localparam int INDEX_BITS = $clog2(EB_DEPTH);
   localparam int POINTER_BITS = INDEX_BITS + 1;
   localparam int TIMEOUT = 8;
+  localparam int IDLE_BITS = $clog2(TIMEOUT);
 
   // Two rx cycles and 2.5 core cycles of synchronizer and read, less the two register stages of tod_in (3.603 ns)
   localparam logic [63:0] RESIDENCE = 64'd236128;
@@ -150,8 +151,8 @@ module ctx_lane_rx
   end
 
   // Take the lane down on its hold or a missing word
-  logic [3:0] idle_count;
-  logic       armed;
+  logic [IDLE_BITS-1:0] idle_count;
+  logic                 armed;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -171,7 +172,7 @@ module ctx_lane_rx
       end else if (armed) begin
         idle_count <= idle_count + 1'b1;
       end
-      if (lane_hold || (armed && !available && idle_count == 4'(TIMEOUT - 1))) begin
+      if (lane_hold || (armed && !available && idle_count == IDLE_BITS'(TIMEOUT - 1))) begin
         lane_down <= 1'b1;
       end
     end

@@ -4,7 +4,9 @@ module ctx_vlane
   import ctx_pkg::*;
 #(
   parameter int VL = 0,
-  parameter int SPLIT = 17
+  parameter int SPLIT = 20,
+  parameter int GROUP = 11,
+  parameter int GROUPS = (64 - SPLIT) / GROUP
 ) (
   input  logic              clk,
   input  logic              clear,
@@ -13,8 +15,9 @@ module ctx_vlane
 
   input  logic [7:0]        chunk,
   input  logic              chunk_valid,
-  input  logic [63:0]       time_base,
-  input  logic [63:SPLIT]   time_base_inc,
+  input  logic [63:0]       chunk_time,
+  input  logic [63:SPLIT]   group_dec,
+  input  logic [GROUPS-1:1] lower_zero,
 
   output logic              vl_valid,
   output logic [65:0]       vl_block,
@@ -40,16 +43,24 @@ module ctx_vlane
     AM_LOCKED
   } am_state_t;
 
-  // Unit-interval steps from the oldest block start, by start offset
-  function automatic logic [SPLIT-1:0] time_step(input logic [2:0] index);
-    logic [SPLIT-1:0] step;
-    step = '0;
-    for (int offset = 0; offset < 8; offset++) begin
-      if (index == 3'(offset)) begin
-        step = SPLIT'(64'(5 * offset + VL) * UI_TIME);
+  // The oldest possible block start lies 330 unit intervals before the word
+  localparam logic [63:0] TIME_BACK = 64'd330 * UI_TIME;
+
+  // Parts of the low time bits
+  localparam int PART = 5;
+  localparam int PARTS = SPLIT / PART;
+
+  // Offset from the word to the block start, by one-hot start position, plus one unit of the high bits
+  // The added 2^SPLIT keeps every offset positive, so the high bits are the word's or one less.
+  function automatic logic [SPLIT-1:0] time_offset(input logic [7:0] select);
+    logic [SPLIT-1:0] offset;
+    offset = '0;
+    for (int position = 0; position < 8; position++) begin
+      if (select[position]) begin
+        offset = offset | SPLIT'((64'd1 << SPLIT) - TIME_BACK + 64'(5 * position + VL) * UI_TIME);
       end
     end
-    return step;
+    return offset;
   endfunction
 
   // Interleaved parity of one block
@@ -67,6 +78,8 @@ module ctx_vlane
   // Gearbox window over the last 73 bits
   logic [5:0]  start;
   logic [5:0]  start_next;
+  logic [1:0]  phase;
+  logic [7:0]  next_select;
   logic        delay;
   logic        carry;
   logic [64:0] history;
@@ -97,8 +110,8 @@ module ctx_vlane
   end
 
   // Capture the block at one of four even offsets
-  logic       block_clk;
-  logic [2:0] time_index;
+  // The phase register copies start[1:0] and alone drives the 66 window muxes, so the start count keeps a light load.
+  logic block_clk;
 
   ctx_clock_gate u_block_gate (
     .clk     (clk),
@@ -108,12 +121,19 @@ module ctx_vlane
   );
 
   always_ff @(posedge block_clk) begin
-    vl_block <= window[7'({start[1:0], 1'b0}) +: 66];
-    time_index <= {start[1:0], 1'b1} - {2'b00, delay};
+    vl_block <= window[7'({phase, 1'b0}) +: 66];
   end
 
   // Move the start by words, blocks and slips
   // A slip that turns the delay on also moves the start by two bits, so every slip moves the boundary one bit later.
+  logic       delay_next;
+  logic [2:0] index_next;
+  logic [7:0] select_next;
+
+  assign delay_next = delay ^ slip;
+  assign index_next = {start_next[1:0], 1'b1} - {2'b00, delay_next};
+  assign select_next = 8'b1 << index_next;
+
   always_comb begin
     start_next = start;
     if (chunk_valid) begin
@@ -225,13 +245,19 @@ module ctx_vlane
 
   assign parity_error = payload[31:24] != bip_sum;
 
+  // Restart the marker count and parity at each expected marker, and at every block while searching
+  // Nothing reads them while searching, so their 40 bits do not wait for the marker test.
+  logic restart;
+
+  assign restart = am_state == AM_SEARCH || expect_marker;
+  assign am_count_next = restart ? 16'd1 : am_count + 1'b1;
+  assign am_limit_next = am_state == AM_SEARCH ? am_period : am_limit;
+  assign bip_sum_next = restart ? parity : bip_sum ^ parity;
+
   always_comb begin
     am_state_next = am_state;
     lane_next = vl_lane_id;
     miss_next = miss_count;
-    am_count_next = am_count + 1'b1;
-    am_limit_next = am_limit;
-    bip_sum_next = bip_sum ^ parity;
     at_marker = 1'b0;
     accept = 1'b0;
     if (block_done) begin
@@ -240,15 +266,10 @@ module ctx_vlane
           if (marker_found) begin
             am_state_next = AM_CONFIRM;
             lane_next = code_lane;
-            am_count_next = 16'd1;
-            am_limit_next = am_period;
-            bip_sum_next = parity;
           end
         end
         AM_CONFIRM: begin
           if (expect_marker) begin
-            am_count_next = 16'd1;
-            bip_sum_next = parity;
             if (marker_match) begin
               am_state_next = AM_LOCKED;
               miss_next = '0;
@@ -261,8 +282,6 @@ module ctx_vlane
         end
         default: begin
           if (expect_marker) begin
-            am_count_next = 16'd1;
-            bip_sum_next = parity;
             at_marker = 1'b1;
             if (marker_match) begin
               miss_next = '0;
@@ -285,6 +304,8 @@ module ctx_vlane
   always_ff @(posedge clk) begin
     if (clear) begin
       start <= START_RESET;
+      phase <= START_RESET[1:0];
+      next_select <= 8'b1 << {START_RESET[1:0], 1'b1};
       delay <= 1'b0;
       slip <= 1'b0;
       block_done <= 1'b0;
@@ -293,7 +314,6 @@ module ctx_vlane
       bad_count <= '0;
       skip <= 1'b0;
       am_state <= AM_SEARCH;
-      am_lock <= 1'b0;
       vl_lane_id <= '0;
       miss_count <= '0;
       vl_valid <= 1'b0;
@@ -301,9 +321,9 @@ module ctx_vlane
       bip_error <= 1'b0;
     end else begin
       start <= start_next;
-      if (slip) begin
-        delay <= !delay;
-      end
+      phase <= start_next[1:0];
+      next_select <= select_next;
+      delay <= delay_next;
       slip <= slip_next;
       block_done <= extract;
       block_lock <= lock_next;
@@ -311,7 +331,6 @@ module ctx_vlane
       bad_count <= bad_next;
       skip <= skip_next;
       am_state <= am_state_next;
-      am_lock <= am_state_next == AM_LOCKED;
       vl_lane_id <= lane_next;
       miss_count <= miss_next;
       vl_valid <= block_done && am_state_next == AM_LOCKED;
@@ -320,30 +339,125 @@ module ctx_vlane
     end
   end
 
+  assign am_lock = am_state == AM_LOCKED;
+
   // Compare the marker count once it settles
   always_ff @(posedge clk) begin
     expect_marker <= am_count == am_limit;
   end
 
-  // Load the block time and marker counts once per block
-  logic             time_clk;
-  logic [SPLIT:0]   time_low;
+  // Load the marker counts once per block
+  logic count_clk;
 
-  assign time_low = {1'b0, time_base[SPLIT-1:0]} + {1'b0, time_step(time_index)};
+  ctx_clock_gate u_count_gate (
+    .clk     (clk),
+    .en      (block_done),
+    .test_en (test_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    am_count <= am_count_next;
+    am_limit <= am_limit_next;
+    bip_sum <= bip_sum_next;
+  end
+
+  // Add the offset to the low time bits in parts of five, each with its own carry out
+  // The offset comes from the one-hot register of the next block, so the sums start from a light load and a shallow table.
+  logic [SPLIT-1:0] block_offset;
+  logic [SPLIT-1:0] part_sum;
+  logic [PARTS-1:0] part_out;
+  logic [PARTS-1:0] part_full;
+
+  assign block_offset = time_offset(next_select);
+
+  always_comb begin
+    for (int part = 0; part < PARTS; part++) begin
+      {part_out[part], part_sum[part * PART +: PART]} = {1'b0, chunk_time[part * PART +: PART]} + {1'b0, block_offset[part * PART +: PART]};
+      part_full[part] = &part_sum[part * PART +: PART];
+    end
+  end
+
+  // Pass the carries between the parts one cycle later
+  // Each part keeps its carry out and whether it is all ones, so the carries cross the parts in one gate each.
+  logic [SPLIT-1:0] time_low;
+  logic [PARTS-1:0] part_carry;
+  logic [PARTS-1:0] part_ones;
+  logic [PARTS:0]   carry_in;
+  logic [SPLIT-1:0] low_sum;
+
+  always_ff @(posedge block_clk) begin
+    part_carry <= part_out;
+    part_ones <= part_full;
+  end
+
+  assign carry_in[0] = 1'b0;
+
+  for (genvar part = 0; part < PARTS; part++) begin : g_part
+    assign low_sum[part * PART +: PART] = time_low[part * PART +: PART] + PART'(carry_in[part]);
+    assign carry_in[part + 1] = part_carry[part] || (carry_in[part] && part_ones[part]);
+  end
+
+  // Take one less in a group of high bits unless the low sum carried or a lower group is not zero
+  logic [63:SPLIT]  time_high;
+  logic [63:SPLIT]  high_sum;
+
+  always_comb begin
+    if (carry_in[PARTS]) begin
+      high_sum[SPLIT +: GROUP] = time_high[SPLIT +: GROUP];
+    end else begin
+      high_sum[SPLIT +: GROUP] = group_dec[SPLIT +: GROUP];
+    end
+    for (int group = 1; group < GROUPS; group++) begin
+      if (carry_in[PARTS] || !lower_zero[group]) begin
+        high_sum[SPLIT + group * GROUP +: GROUP] = time_high[SPLIT + group * GROUP +: GROUP];
+      end else begin
+        high_sum[SPLIT + group * GROUP +: GROUP] = group_dec[SPLIT + group * GROUP +: GROUP];
+      end
+    end
+  end
+
+  // Copy block_done once for the low bits and once for each two groups of high bits
+  // One flop would drive all 64 time muxes, so each copy selects at most 22 of them.
+  logic [2:0] time_done;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      time_done <= '0;
+    end else begin
+      time_done <= {3{extract}};
+    end
+  end
+
+  // Load the word time with the block, then the sums one cycle later
+  logic time_clk;
+  logic time_load;
+
+  assign time_load = extract || block_done;
 
   ctx_clock_gate u_time_gate (
     .clk     (clk),
-    .en      (block_done),
+    .en      (time_load),
     .test_en (test_en),
     .gclk    (time_clk)
   );
 
   always_ff @(posedge time_clk) begin
-    vl_time[SPLIT-1:0] <= time_low[SPLIT-1:0];
-    vl_time[63:SPLIT] <= time_low[SPLIT] ? time_base_inc : time_base[63:SPLIT];
-    am_count <= am_count_next;
-    am_limit <= am_limit_next;
-    bip_sum <= bip_sum_next;
+    if (time_done[0]) begin
+      time_low <= low_sum;
+    end else begin
+      time_low <= part_sum;
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      if (time_done[1 + group / 2]) begin
+        time_high[SPLIT + group * GROUP +: GROUP] <= high_sum[SPLIT + group * GROUP +: GROUP];
+      end else begin
+        time_high[SPLIT + group * GROUP +: GROUP] <= chunk_time[SPLIT + group * GROUP +: GROUP];
+      end
+    end
   end
+
+  // vl_time holds partial sums for one cycle after a block is taken, and is whole when vl_valid is set
+  assign vl_time = {time_high, time_low};
 
 endmodule
