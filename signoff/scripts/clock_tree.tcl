@@ -5,6 +5,10 @@ set main_script [file normalize [info script]]
 set corners {SS FF}
 source [file join [file dirname $main_script] layout_timing.tcl]
 
+if {[llength $untreed_clocks] > 0} {
+  stop_check "the layout has no clock tree at [join $untreed_clocks {, }]"
+}
+
 # The specification's limits, in ps, at the slow corner
 set insertion_limit 350.0
 set skew_limit 80.0

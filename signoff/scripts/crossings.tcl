@@ -47,11 +47,15 @@ proc crossing_record {path_end} {
     [expr {[sta::PathEnd_margin $path_end] * 1e12}] $launch_pin]
 }
 
-proc launch_delay {record} {
+# Ideal clocks reach every register at the clock's rising edge, while the clock
+# pin's own arrival still counts the wires of the untreed net
+proc launch_delay {record launch_clock} {
   lassign $record start end start_arrival end_arrival check launch_pin
   set launch $start_arrival
-  if {[llength $launch_pin] == 1} {
+  if {[llength $launch_pin] == 1 && $::clock_tree_built} {
     set launch [get_property $launch_pin arrival_max_rise]
+  } elseif {[llength $launch_pin] == 1} {
+    set launch [expr {[lindex [[get_clocks $launch_clock] waveform] 0] * 1e12}]
   }
   set delay [expr {$end_arrival - $launch}]
   return [list $start $end $delay $check [expr {$delay + $check}]]
@@ -133,7 +137,7 @@ foreach name $reset_ports {
 dict for {pair records} $crossings {
   set delays {}
   foreach record $records {
-    lappend delays [launch_delay $record]
+    lappend delays [launch_delay $record [lindex $pair 0]]
   }
   dict set crossings $pair $delays
 }

@@ -127,8 +127,26 @@ if {$unplaced > 0} {
 }
 puts "$check_name: [llength [$block getInsts]] instances, corner $corner"
 
-# Read the constraints with the clocks propagated through the tree
-set ::clock_tree_built 1
+# A pin that drives many register clock pins directly has no clock tree yet
+set untreed_clocks {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set clock_pins 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      incr clock_pins
+    }
+  }
+  if {$clock_pins > 64} {
+    lappend untreed_clocks "[$port getName] ($clock_pins clock pins)"
+  }
+}
+
+# Read the constraints, with the clocks propagated through the tree once there is one
+set ::clock_tree_built [expr {[llength $untreed_clocks] == 0}]
 cd $project_dir
 if {[catch {read_sdc $sdc_file} message]} {
   stop_check "the SDC can't be read ($message)"
@@ -136,7 +154,11 @@ if {[catch {read_sdc $sdc_file} message]} {
 if {[llength [all_clocks]] == 0} {
   stop_check "the SDC defines no clock"
 }
-set_propagated_clock [all_clocks]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+} else {
+  puts "$check_name: note, the layout has no clock tree at [join $untreed_clocks {, }], so the clocks are ideal"
+}
 
 # Parasitics from the SPEF, else estimated from the placement
 if {$spef_file ne ""} {

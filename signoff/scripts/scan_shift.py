@@ -250,8 +250,9 @@ def testbench(module, chains, cycles, seed):
 
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist")
-    parser.add_argument("--netlist", default="build/ctx_top/pnr/final.v")
-    parser.add_argument("--def", dest="def_file", help="a layout to take the netlist from, in place of --netlist")
+    parser.add_argument("--netlist", help="a flat Verilog netlist, in place of the layout's")
+    parser.add_argument("--def", dest="def_file", default="build/ctx_top/pnr/final.def",
+                        help="the layout whose netlist OpenROAD writes")
     parser.add_argument("--chains", default="build/ctx_top/pnr/scan_chains.txt")
     parser.add_argument("--top", default="ctx_top")
     parser.add_argument("--work", default="build/ctx_top/scan_shift")
@@ -261,11 +262,13 @@ def main():
     # Read the netlist and the chain list
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    if args.def_file:
-        log(f"writing the netlist of {args.def_file}")
-        args.netlist = str(netlist_from_def(args.def_file, work))
-    log(f"reading {args.netlist}")
     try:
+        if args.netlist is None:
+            if not Path(args.def_file).is_file():
+                fail(f"the layout {args.def_file} is missing")
+            log(f"writing the netlist of {args.def_file}")
+            args.netlist = str(netlist_from_def(args.def_file, work))
+        log(f"reading {args.netlist}")
         modules = netlist_sim.read_netlist(args.netlist)
         models = netlist_sim.kit_models(work, delayed_outputs=True)
         stubs = netlist_sim.memory_stubs(work)
