@@ -113,6 +113,7 @@ puts "$check_name $corner: [dict size $macro_names] macros"
 set rows {}
 set slew_rows {}
 set logic_loads {}
+set reached [dict create]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   lassign [clock_tree $clock] tree sinks
@@ -122,6 +123,10 @@ foreach clock [all_clocks] {
       miss "$name reaches no register or macro"
     }
     continue
+  }
+
+  foreach sink $sinks {
+    dict set reached [get_full_name $sink] 1
   }
 
   # Insertion and skew over the register and macro clock pins
@@ -171,6 +176,15 @@ foreach clock [all_clocks] {
     miss "$name has [expr {$over - 10}] more pins over the slew limit"
   }
   lappend slew_rows [format "  %-9s %6d %9.1f  %s" $name [expr {[llength $tree] + [llength $sinks]}] $worst_slew [get_full_name $worst_pin]]
+}
+
+# Every memory clock pin must hang on a tree
+foreach name [dict keys $macro_names] {
+  foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+    if {[get_property $pin is_clock] && ![dict exists $reached [get_full_name $pin]]} {
+      miss "memory clock pin [get_full_name $pin] is on no clock tree"
+    }
+  }
 }
 
 # A clock that enters logic other than buffers and gates ends there
