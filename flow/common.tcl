@@ -15,6 +15,7 @@ proc flow_path {variable default} {
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 set netlist_file [flow_path NETLIST build/$top_module/synth/synth.v]
 set sdc_file [flow_path SDC constraints/func.sdc]
+set shift_sdc_file [flow_path SHIFT_SDC constraints/shift.sdc]
 set pnr_dir [flow_path PNR_DIR build/$top_module/pnr]
 set report_dir $pnr_dir/reports
 
@@ -85,12 +86,37 @@ proc save_stage {name} {
   puts "stage file: $pnr_dir/$name.odb"
 }
 
-proc load_stage {name} {
+# Load a stage file with the Liberty of the given corners
+proc load_stage {name {corners SS}} {
   global pnr_dir
   read_db $pnr_dir/$name.odb
-  read_liberties SS
+  set read {}
+  foreach corner $corners {
+    foreach file [liberty_files $corner] {
+      if {$file ni $read} {
+        read_liberty $file
+        lappend read $file
+      }
+    }
+  }
   set_wire_values
   set_repair_cells
+}
+
+# Both modes at both corners, each mode with its own constraints; the slow
+# corner is SS and the fast one FF
+proc read_modes {} {
+  global sdc_file shift_sdc_file
+  read_sdc -mode func $sdc_file
+  read_sdc -mode shift $shift_sdc_file
+}
+
+proc define_scenes {} {
+  foreach mode {func shift} {
+    foreach {scene corner} {slow SS fast FF} {
+      define_scene ${mode}_$scene -mode $mode -liberty [liberty_files $corner]
+    }
+  }
 }
 
 # Tool-specific additions come from the file that PNR_HOOKS names
@@ -103,4 +129,12 @@ proc run_hook {name} {
     puts "hook: $name"
     hook_$name
   }
+}
+
+# Options that a hook adds to a command, none without the hook
+proc hook_options {name} {
+  if {[llength [info commands hook_$name]] > 0} {
+    return [hook_$name]
+  }
+  return {}
 }

@@ -1,4 +1,4 @@
-# Layout stages, from the synthesized netlist to the placed design
+# Layout stages, from the synthesized netlist to the GDS
 
 TOP ?= ctx_top
 BUILD ?= build/$(TOP)
@@ -15,7 +15,10 @@ FLOORPLAN_BAD := tests/cases/floorplan_bad
 # Run a step into its log, and show the log's end if it fails
 run_logged = mkdir -p $(PNR_LOGS) && { $(2) > $(PNR_LOGS)/$(1).log 2>&1 || { tail -n 40 $(PNR_LOGS)/$(1).log; exit 1; }; }
 
-.PHONY: floorplan place image floorplan-check floorplan-check-bad
+LAYOUT_SDC := constraints/func.sdc constraints/shift.sdc
+GDS_EMPTY_CELLS := fake.*
+
+.PHONY: floorplan place cts route finish image floorplan-check floorplan-check-bad
 
 # Outline, macros, pins, taps, grid and scan twins
 floorplan: synth
@@ -26,11 +29,33 @@ floorplan: synth
 place: floorplan
 	$(STAGE) place $(PNR_DIR)/1_floorplan.odb constraints/func.sdc $(FLOW_TCL) $(PNR_HOOKS) -- \
 	  sh -c '$(call run_logged,place,$(FLOW_ENV) $(PNR) flow/place.tcl)'
-	cat $(PNR_DIR)/reports/clock_slack.rpt $(PNR_DIR)/reports/utilization.rpt
+	cat $(PNR_DIR)/reports/place/clock_slack.rpt $(PNR_DIR)/reports/place/utilization.rpt
 
-# Layout picture of the placed design
-image: place
-	$(STAGE) image $(PNR_DIR)/2_placed.def flow/image.tcl flow/common.tcl flow/settings.tcl -- \
+# Clock trees, scan order by clock leaf, and repair in both modes at both corners
+cts: place
+	$(STAGE) cts $(PNR_DIR)/2_placed.odb $(LAYOUT_SDC) $(FLOW_TCL) $(PNR_HOOKS) -- \
+	  sh -c '$(call run_logged,cts,$(FLOW_ENV) $(PNR) flow/cts.tcl)'
+	cat $(PNR_DIR)/reports/cts/clock_slack.rpt
+
+# Global route, repair on the global routes, detailed route
+route: cts
+	$(STAGE) route $(PNR_DIR)/3_cts.odb $(LAYOUT_SDC) $(FLOW_TCL) $(PNR_HOOKS) -- \
+	  sh -c '$(call run_logged,route,$(FLOW_ENV) $(PNR) flow/route.tcl)'
+	cat $(PNR_DIR)/reports/global_route/clock_slack.rpt
+
+# Fill, the final database and DEF, the extracted reports, and the GDS with
+# the kit's cell layouts merged in; the kit ships no layout for the memories
+finish: route
+	$(STAGE) finish $(PNR_DIR)/4_routed.odb $(LAYOUT_SDC) $(FLOW_TCL) $(PNR_HOOKS) -- \
+	  sh -c '$(call run_logged,finish,$(FLOW_ENV) $(PNR) flow/finish.tcl)'
+	$(STAGE) gds $(PNR_DIR)/final.def flow/merge_gds.py -- \
+	  sh -c '$(call run_logged,gds,klayout -zz -r flow/merge_gds.py -rd def_file=$(PNR_DIR)/final.def \
+	  -rd gds_file=$(PNR_DIR)/final.gds -rd top=$(TOP) -rd allow_empty="$(GDS_EMPTY_CELLS)")'
+	cat $(PNR_DIR)/reports/final/clock_slack.rpt
+
+# Layout picture of the routed design
+image: finish
+	$(STAGE) image $(PNR_DIR)/5_final.def flow/image.tcl flow/common.tcl flow/settings.tcl -- \
 	  sh -c '$(call run_logged,image,QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) $(OPENROAD) flow/image.tcl)'
 
 # Floorplan and scan targets on the placed design

@@ -2,17 +2,21 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Read the placed layout
+# Read the layout of the stage that IMAGE_DEF names, the finished one by default
 read_lefs
-read_def $pnr_dir/2_placed.def
+read_def [flow_path IMAGE_DEF $pnr_dir/5_final.def]
 
-# Draw the cells and macros without the grid and wires
+# Draw cells, macros and the wires of the lower layers; the upper layers, the
+# supply grid and the fill would hide them
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $image_hidden_layers {
   lappend options -display_option [list Layers/$layer false]
+}
+foreach kind {Power Ground} {
+  lappend options -display_option [list Nets/$kind false]
 }
 lappend options -display_option [list Instances/Physical/* false]
 
-set image_file [flow_path IMAGE $pnr_dir/reports/placed.png]
+set image_file [flow_path IMAGE $pnr_dir/reports/layout.png]
 save_image -resolution $image_resolution {*}$options $image_file
 puts "image: $image_file"

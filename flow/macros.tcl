@@ -44,8 +44,22 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   set logic_left [expr {$x + $regfile_width}]
 }
 
-# Staging memories at the north edge of the east third: the payload pair faces a
-# shared channel, and the tag memory stands west of them with its pins to the west
+# Keep vias out of the strip between each register file's pins and its M4
+# obstruction. The LEF leaves that strip free, and a via dropped there to
+# reach a pin lands on the supply pins beside it.
+set tech [[ord::get_db] getTech]
+set via_layer [$tech findLayer $regfile_free_via]
+foreach regfile $regfiles {
+  set box [$regfile getBBox]
+  set left [expr {[$box xMin] + round($regfile_pin_depth * $micron)}]
+  set right [expr {[$box xMin] + round($regfile_free_depth * $micron)}]
+  odb::dbObstruction_create $block $via_layer $left [$box yMin] $right [$box yMax]
+}
+
+# Staging memories at the south edge of the east third: the payload pair faces
+# a shared channel, and the tag memory stands west of them with its pins to the
+# west. The pass-through bus runs along the north side, so the memories leave
+# that band free for it and its repeaters on every horizontal layer.
 lassign [master_size $payload_master] payload_width payload_height
 lassign [master_size $tag_master] tag_width tag_height
 lassign [macros_of $payload_master] payload_west payload_east
@@ -57,13 +71,13 @@ if {$payload_east eq "" || $tag eq ""} {
 if {$staging_channel < $pin_channel_min} {
   error "the staging channel is narrower than $pin_channel_min um"
 }
-set payload_y [expr {$core_top - $payload_height}]
+set payload_y $core_bottom
 set east_x [snap_down [expr {$core_right - $east_strip - $payload_width}] $macro_grid_x]
 set west_x [snap_down [expr {$east_x - $staging_channel - $payload_width}] $macro_grid_x]
 set tag_x [snap_down [expr {$west_x - $tag_width}] $macro_grid_x]
 place_fixed $payload_east $east_x $payload_y R0
 place_fixed $payload_west $west_x $payload_y MY
-place_fixed $tag $tag_x [expr {$core_top - $tag_height}] R0
+place_fixed $tag $tag_x $core_bottom R0
 
 # Thin out the cells in the shared channel, which carries both memories' pins,
 # leaving out the end caps of its rows
@@ -72,11 +86,11 @@ set channel_left [expr {$west_x + $payload_width + $macro_halo + 2.0 * $end_cap}
 set channel_right [expr {$east_x - $macro_halo - 2.0 * $end_cap}]
 set channel [odb::dbBlockage_create $block \
   [expr {round($channel_left * $micron)}] [expr {round($payload_y * $micron)}] \
-  [expr {round($channel_right * $micron)}] [expr {round($core_top * $micron)}]]
+  [expr {round($channel_right * $micron)}] [expr {round(($payload_y + $payload_height) * $micron)}]]
 $channel setMaxDensity $staging_channel_density
 
-# The band under the staging memories must stay tall enough for taps
-set band [expr {$payload_y - $core_bottom - $macro_halo}]
+# The band over the staging memories must stay tall enough for taps
+set band [expr {$core_top - $payload_y - $payload_height - $macro_halo}]
 if {$band < $tap_row_min} {
-  puts [format "macro: warning, the band under the staging memories is %.2f um" $band]
+  puts [format "macro: warning, the band over the staging memories is %.2f um" $band]
 }

@@ -124,6 +124,82 @@ proc register_clocks {clock_ports} {
   return $clocks
 }
 
+# Nets of the clock networks, through buffers, inverters and clock gates
+proc clock_nets {clock_ports} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach port_name $clock_ports {
+    set port [$block findBTerm $port_name]
+    if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+      lappend queue [$port getNet]
+    }
+  }
+  set nets [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $nets $net]} {
+      continue
+    }
+    dict set nets $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_clock_gate $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif {[is_pass_cell $master]} {
+        foreach output [output_iterms $inst] {
+          if {[$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Nets below a clock net, through buffers and inverters but not clock gates,
+# that drive register clock pins with the net's own polarity
+proc clock_leaf_nets {net} {
+  set leaves {}
+  set queue [list [list $net 0]]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_register $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set drives_registers 1
+      } elseif {[is_pass_cell $master]} {
+        set flip [expr {$inverted ^ [string match *INV* [$master getName]]}]
+        foreach output [output_iterms $inst] {
+          if {[$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] $flip]
+          }
+        }
+      }
+    }
+    if {$drives_registers && !$inverted} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
 # Cell that drives a pin, looking through buffers and inverters
 proc data_source {iterm} {
   for {set depth 0} {$depth < 16} {incr depth} {
@@ -180,6 +256,60 @@ proc data_readers {inst} {
     }
   }
   return $readers
+}
+
+# Pins that a net reaches, looking through buffers and inverters
+proc net_readers {net} {
+  set readers {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set reader [$iterm getInst]
+      if {[is_pass_cell [$reader getMaster]]} {
+        foreach output [output_iterms $reader] {
+          if {[$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        lappend readers $iterm
+      }
+    }
+  }
+  return $readers
+}
+
+# Registers at the bits of a bus port: those that its inputs reach, or those
+# that drive its outputs, looking through buffers and inverters
+proc bus_registers {bus} {
+  set registers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match "$bus\\\[*" [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach reader [net_readers [$bterm getNet]] {
+        if {[is_register [[$reader getInst] getMaster]] && [[$reader getMTerm] getName] eq "D"} {
+          lappend registers [$reader getInst]
+        }
+      }
+    } else {
+      set driver [net_driver [$bterm getNet]]
+      while {$driver ne "" && ![is_port $driver] && [is_pass_cell [[$driver getInst] getMaster]]} {
+        set input [[$driver getInst] findITerm A]
+        set driver [expr {$input eq "NULL" ? "" : [net_driver [$input getNet]]}]
+      }
+      if {$driver ne "" && ![is_port $driver] && [is_register [[$driver getInst] getMaster]]} {
+        lappend registers [$driver getInst]
+      }
+    }
+  }
+  return [lsort -unique $registers]
 }
 
 # Synchronizer stages: a register that takes its data straight from a register of

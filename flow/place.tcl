@@ -8,6 +8,40 @@ tee -variable constraint_log [list read_sdc $sdc_file]
 run_hook constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Keep each pass-through stage in a strip beside its own pins, the first at
+# the west edge and the second at the east edge, so that the bus runs between
+# them. Left free, the placer draws both stages to the middle of the die, and
+# the wires from the pins then cross the staging memories.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set strip [expr {round($pass_strip_width * [$block getDbUnitsPerMicron])}]
+foreach {bus side} {pt_in west pt_out east} {
+  set low ""
+  set high ""
+  foreach bterm [$block getBTerms] {
+    if {[string match "$bus\\\[*" [$bterm getName]]} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
+      set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+    }
+  }
+  if {$side eq "west"} {
+    set left [$core xMin]
+    set right [expr {$left + $strip}]
+  } else {
+    set right [$core xMax]
+    set left [expr {$right - $strip}]
+  }
+  set region [odb::dbRegion_create $block pass_$side]
+  odb::dbBox_create $region $left $low $right $high
+  $region setRegionType INCLUSIVE
+  set registers [bus_registers $bus]
+  foreach register $registers {
+    $region addInst $register
+  }
+  puts "place: [llength $registers] registers of $bus kept at the $side edge"
+}
+
 # Place once by wire length, to order the scan chains by place
 global_placement -density $place_density -random_seed $place_seed
 save_stage 2_1_global
@@ -25,7 +59,12 @@ estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 save_stage 2_4_repaired
 
-# Legalize
+# Legalize, then repair setup against the constraints on the legal places
+detailed_placement
+repair_timing -setup
+save_stage 2_5_setup
+
+# Legalize the repairs
 detailed_placement
 improve_placement
 check_placement
@@ -34,4 +73,6 @@ save_stage 2_placed
 
 # Checks and reports
 source $flow_dir/checks.tcl
+estimate_parasitics -placement
+set report_stage place
 source $flow_dir/reports.tcl

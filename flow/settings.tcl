@@ -27,6 +27,9 @@ set staging_channel 12.96
 set staging_channel_density 50
 set east_strip 17.28
 set tap_row_min 14.0
+set regfile_free_via V4
+set regfile_pin_depth 0.024
+set regfile_free_depth 0.1
 
 # Pins
 set pin_layers_horizontal {M4 M6}
@@ -86,12 +89,35 @@ set scan_enable_group 24
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Global routing
+set global_route_adjustment 0.25
+set global_route_iterations 50
+
 # Placement
 set place_density 0.62
+set pass_strip_width 10.8
 set place_seed 1
 set repair_slew_margin 10
 set repair_cap_margin 10
 
+# Clock trees
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx12_ASAP7_75t_SL}
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set clock_skew_limit 50
+set memory_clock_buffer BUFx12_ASAP7_75t_SL
+set memory_clock_lead 3
+
+# Hold repair
+set hold_margin 0
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+
 # Reports
 set report_path_count 10
 set image_resolution 0.25
+set image_hidden_layers {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8}

@@ -1,0 +1,119 @@
+# Scan chains by clock leaf
+
+# Register whose shift input a net reaches, through buffers and inverters
+proc shift_successor {net} {
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[is_pass_cell [$inst getMaster]]} {
+        foreach output [output_iterms $inst] {
+          if {[$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Remove buffers and inverters that drive nothing any more, and their nets
+proc remove_dangling {nets} {
+  set removed 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [is_port $driver] || ![is_pass_cell [[$driver getInst] getMaster]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    foreach input [$inst getITerms] {
+      if {[$input getSigType] eq "SIGNAL" && [$input getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+        lappend nets [$input getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}
+
+set block [ord::get_db_block]
+set crossings_before 0
+set crossings_after 0
+set removed 0
+dict for {clock chains} $scan_chains {
+  foreach chain $chains {
+    # Follow the chain from its input pin
+    set input [$block findBTerm scan_in\[$chain\]]
+    set output [$block findBTerm scan_out\[$chain\]]
+    set order {}
+    set next [shift_successor [$input getNet]]
+    while {$next ne ""} {
+      lappend order $next
+      set next [shift_successor [[$next findITerm QN] getNet]]
+    }
+
+    # Keep the registers of one clock leaf together, in the order in which the
+    # chain first reaches each leaf, so that shifts between registers of
+    # different leaves are few
+    set leaves {}
+    foreach inst $order {
+      set leaf [[$inst findITerm CLK] getNet]
+      if {![dict exists $leaves $leaf]} {
+        dict set leaves $leaf {}
+      }
+      dict lappend leaves $leaf $inst
+    }
+    set reordered [concat {*}[dict values $leaves]]
+    set previous ""
+    foreach inst $order {
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$previous ne "" && $leaf ne $previous} {
+        incr crossings_before
+      }
+      set previous $leaf
+    }
+    incr crossings_after [expr {[dict size $leaves] - 1}]
+
+    # Wire the shift path anew, straight from each QN to the next SI
+    set freed {}
+    set net [$input getNet]
+    foreach inst $reordered {
+      set shift_in [$inst findITerm SI]
+      lappend freed [$shift_in getNet]
+      $shift_in disconnect
+      $shift_in connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    lappend freed [$output getNet]
+    $output disconnect
+    $output connect $net
+    incr removed [remove_dangling $freed]
+  }
+}
+puts "scan: chains reordered by clock leaf, $crossings_before shifts between leaves before and $crossings_after after"
+puts "scan: $removed buffers of the old shift path removed"
