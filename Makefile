@@ -13,8 +13,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 FLOW_TCL := $(wildcard flow/*.tcl)
 TOOLS := $(wildcard tools/*)
 
-.PHONY: all ci test bench lock early synth equiv floorplan place cts route finish image \
-        signoff own-checks clean help
+.PHONY: all ci test bench lock early synth equiv signoff own-checks clean help
 
 all: finish
 
@@ -48,6 +47,24 @@ ci: lock bench synth equiv place floorplan-check floorplan-check-bad early
 
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/pnr/2_placed.def --out build/signoff/early
+
+# The whole sign-off, then the project's own checks
+signoff: finish
+	signoff run $(CONFIG) -j 4; status=$$?; $(MAKE) own-checks; exit $$status
+
+# Targets that the sign-off command does not measure, on the routed layout
+OWN_ENV := DEF=$(BUILD)/pnr/final.def \
+  $(if $(wildcard build/signoff/$(TOP)/parasitics/SS.spef),SPEF_SS=build/signoff/$(TOP)/parasitics/SS.spef) \
+  $(if $(wildcard build/signoff/$(TOP)/parasitics/FF.spef),SPEF_FF=build/signoff/$(TOP)/parasitics/FF.spef)
+
+own-checks:
+	mkdir -p build/own
+	$(OWN_ENV) REPORT_DIR=build/own openroad -no_init -exit signoff/scripts/crossings.tcl
+	$(OWN_ENV) openroad -no_init -exit signoff/scripts/clock_tree.tcl
+	$(OWN_ENV) python3 signoff/scripts/vt_share.py
+	$(OWN_ENV) python3 signoff/scripts/scan_shift.py
+	python3 signoff/scripts/xprop.py
+	tests/run_own_checks_fail.sh
 
 clean:
 	rm -rf build/*

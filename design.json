@@ -18,6 +18,7 @@
     "rtl/ctx_descrambler.sv",
     "rtl/ctx_deskew.sv",
     "rtl/ctx_crc32_128.sv",
+    "rtl/ctx_ones_add.sv",
     "rtl/ctx_frame_track.sv",
     "rtl/ctx_ptp_parse.sv",
     "rtl/ctx_ptp_edit.sv",

@@ -11,6 +11,7 @@ module ctx_fcs_check (
   input  logic         track_seed,
   input  logic         track_restart,
   input  logic         track_good,
+  input  logic         track_runt,
   input  logic [3:0]   track_end_count,
   input  logic [3:0]   track_fcs_lane,
   input  logic         track_fcs_previous,
@@ -101,11 +102,16 @@ module ctx_fcs_check (
   logic        end_previous;
   logic        end_bad;
 
+  // A runt ends without an FCS and counts as an FCS error
+  logic end_runt;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       end_valid <= 1'b0;
+      end_runt <= 1'b0;
     end else if (step) begin
       end_valid <= track_good;
+      end_runt <= track_runt;
     end
   end
 
@@ -126,7 +132,7 @@ module ctx_fcs_check (
       fcs_valid <= 1'b0;
       fcs_error <= 1'b0;
     end else begin
-      fcs_error <= step && end_valid && end_bad;
+      fcs_error <= step && ((end_valid && end_bad) || end_runt);
       if (step) begin
         fcs_valid <= end_valid;
       end

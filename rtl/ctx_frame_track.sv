@@ -31,6 +31,7 @@ module ctx_frame_track
   output logic         track_seed,
   output logic         track_restart,
   output logic         track_good,
+  output logic         track_runt,
   output logic [3:0]   track_end_count,
   output logic [3:0]   track_fcs_lane,
   output logic         track_fcs_previous,
@@ -113,6 +114,7 @@ module ctx_frame_track
   logic       seen1;
   logic       seen2;
   logic [2:0] ends;
+  logic       runt;
 
   always_comb begin
     frame_data0 = data0 && in_frame;
@@ -128,6 +130,7 @@ module ctx_frame_track
     seen2 = !start1 && (seen1 || frame_data1);
 
     end_loss = pair_loss && frame2;
+    runt = (term0 && in_frame && !has_data && count0 < 3'd4) || (term1 && frame1 && !seen1 && count1 < 3'd4);
     ends = 3'(end_good0) + 3'(end_bad0) + 3'(end_good1) + 3'(end_bad1) + 3'(end_loss);
   end
 
@@ -226,10 +229,12 @@ module ctx_frame_track
       track_valid <= 1'b0;
       track_start <= 1'b0;
       track_good <= 1'b0;
+      track_runt <= 1'b0;
     end else if (step) begin
       track_valid <= pair_valid;
       track_start <= start0 || (start_late && pair_valid);
       track_good <= end_good0 || end_good1;
+      track_runt <= runt;
     end
   end
 

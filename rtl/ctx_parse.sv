@@ -95,6 +95,7 @@ module ctx_parse
   logic         track_seed;
   logic         track_restart;
   logic         track_good;
+  logic         track_runt;
   logic [3:0]   track_end_count;
   logic [3:0]   track_fcs_lane;
   logic         track_fcs_previous;
@@ -131,6 +132,7 @@ module ctx_parse
     .track_seed         (track_seed),
     .track_restart      (track_restart),
     .track_good         (track_good),
+    .track_runt         (track_runt),
     .track_end_count    (track_end_count),
     .track_fcs_lane     (track_fcs_lane),
     .track_fcs_previous (track_fcs_previous),
@@ -159,6 +161,7 @@ module ctx_parse
     .track_seed         (track_seed),
     .track_restart      (track_restart),
     .track_good         (track_good),
+    .track_runt         (track_runt),
     .track_end_count    (track_end_count),
     .track_fcs_lane     (track_fcs_lane),
     .track_fcs_previous (track_fcs_previous),
