@@ -164,7 +164,8 @@ Line-side mapper
 ================
 
 * A 257-bit block moves at each core_clk edge at which line_valid and
-  line_ready are both 1. line_valid and line_data are held until then.
+  line_ready are both 1. line_valid and line_data are held until then, and
+  line_valid is low for at least one cycle after every transfer.
   line_ready is used in the cycle in which you present it, with 500 ps of
   input delay, and line_data and line_valid leave with 450 ps of output
   delay.
@@ -200,6 +201,8 @@ Time of day
 ===========
 
 tod_in is the chip time of day in units of 2^-16 ns, sampled at every
-core_clk edge with 550 ps of input delay. Its value at an edge must be the
-time of that edge. Any offset of the time block appears in every correctionField
-that the block edits.
+core_clk edge with 550 ps of input delay. It must change right after each
+core_clk rising edge to the time of that edge, so the value that the block
+samples at an edge is the time of the previous edge. The block's timestamp
+arithmetic is calibrated to this. Any offset of the time block appears in
+every correctionField that the block edits.

@@ -282,7 +282,8 @@ The register port uses a four-phase handshake on mgmt_clk.
    the first mgmt_clk edge at which mgmt_ack is low.
 
 mgmt_ack never rises without a request, and one request gets exactly one
-acknowledge. With both domains out of reset, mgmt_ack rises within 8
+acknowledge, except across a reset of mgmt_clk's domain (see Resets at the
+ports). With both domains out of reset, mgmt_ack rises within 8
 mgmt_clk cycles of mgmt_req. Accesses are performed one at a time in the
 order given, so a read that follows a write to the same register returns the
 written value.
@@ -300,9 +301,10 @@ the specification (Transcoder and scrambler).
 * line_valid does not wait for line_ready. line_ready may change in any
   cycle, and the block uses it in the cycle in which it is presented, without
   a skid register.
-* After a transfer, the next block may be offered from the next cycle. At
-  most one transfer takes place per cycle, and while staging drains a transfer
-  takes place every two cycles.
+* The port register loads only when it is empty, so line_valid is low for at
+  least one cycle after every transfer, and two transfers are at least two
+  cycles apart. While staging drains with line_ready high, a transfer takes
+  place every two cycles.
 * line_valid is 0 during a core reset and until the first entry has passed
   staging.
 
@@ -320,8 +322,10 @@ Other inputs
 
 * rx_dataN carries the SerDes word launched at each rx_clkN edge. Bit 0 is the
   first bit received.
-* tod_in is sampled at every core_clk edge. Its value at an edge must be the
-  time of that edge in units of 2^-16 ns (nanoseconds in bits 63:16).
+* tod_in is the time of day in units of 2^-16 ns (nanoseconds in bits
+  63:16). It must change right after each core_clk rising edge to the time of
+  that edge, so the block samples at each edge the time of the previous edge,
+  one core cycle old. The timestamp arithmetic is calibrated to this.
 * scan_en must be low in the functional mode. The reset pins must be held
   high during shift.
 
@@ -339,7 +343,7 @@ Resets at the ports
        has passed staging. Every lane goes down and STATUS reads 0. Counters
        read 0 and RW registers read their reset values. The register port
        takes no new request until the core domain is out of reset. A request
-       already taken is performed after the reset and acknowledged once.
+       already taken is acknowledged exactly once (see Where requests meet).
    * - rx_rst_nN
      - Lane N goes down and LANE_DOWNS counts once. If the unit was aligned,
        ALIGN_LOSSES counts once and the frame in flight leaves on the line
@@ -347,9 +351,9 @@ Resets at the ports
        comes up when the reset ends, and alignment returns within three
        marker periods after block lock.
    * - mgmt_rst_n
-     - mgmt_ack falls. A request that was not yet acknowledged may have been
-       performed once and is not acknowledged. You must drop mgmt_req and
-       repeat it after the reset. The data path and the registers are not
+     - mgmt_ack falls with the reset, and a transfer under way is never
+       acknowledged. If you hold mgmt_req high across the reset, it is served
+       as a new request after it. The data path and the registers are not
        affected.
 
 Where requests meet
@@ -388,11 +392,20 @@ Where requests meet
    * - A request raised while core_clk's domain is in reset
      - It waits, and is performed and acknowledged after the core reset ends.
    * - A core reset while a request is taken but not acknowledged
-     - The request is performed after the reset, against the reset state, and
-       acknowledged once. Any effect that it had before the reset was undone
+     - The core side stays blocked from its reset until it sees the request
+       level low. The front end sees the blocked flag, withdraws its internal
+       request and raises it again once the core side is free. You get
+       exactly one acknowledge, for an access carried out after the reset
+       against the reset state. If the core side's answer crossed just before
+       the front end saw the block, the acknowledge is instead for the access
+       finished before the reset, whose effect on the registers was undone
        by the reset.
    * - An mgmt reset while a request is taken but not acknowledged
-     - The request may have been performed once, and is not acknowledged.
+     - That transfer is never acknowledged. The core side finishes an access
+       that it had already started (a write takes effect, and a clearing read
+       clears its counter) and drops its answer once it sees the request level
+       fall. A request still held high across the reset is served as a new
+       one, so the access can then be performed twice.
    * - A staging write slot and read slot
      - They never share a cycle, since slots alternate. A read slot can read
        the entry written in the write slot just before it, and the room check

@@ -14,8 +14,9 @@ updates the UDP checksum, regenerates the FCS, and hands a 256b/257b
 transcoded and scrambled stream to the line-side mapper. A 544-bit bus from
 the line FEC passes through the block on its way east.
 
-The block is one flat level in ASAP7, clocked at 1.0 GHz, with about 50,000
-placed instances and seven SRAM macros. Its ports, registers and the outcome
+The block is one flat level in ASAP7, clocked at 1.0 GHz, with seven SRAM
+macros. The plan estimated about 50,000 placed instances, and the synthesized
+design is larger (see Floorplan). Its ports, registers and the outcome
 of every request that can meet another are given in *Crabapple-CTX interface*.
 What the chip's top level needs is in *Crabapple-CTX integration notes*.
 
@@ -105,7 +106,8 @@ sync header is valid when it is 2'b01 or 2'b10.
 
 * While unlocked, an invalid header slips the gearbox by one bit and restarts
   the count. Block lock is gained after BLOCK_LOCK_GOOD (64) consecutive valid
-  headers.
+  headers. The block right after a slip is not counted toward block lock,
+  because it spans the slip.
 * While locked, headers are counted in windows of BLOCK_LOCK_WINDOW (64).
   Block lock is lost when BLOCK_LOCK_BAD (16) headers of one window are
   invalid, and the gearbox then slips by one bit.
@@ -159,7 +161,8 @@ distinct PCS lane numbers. Each virtual lane then remembers the ring entry of
 the next marker that it writes. When every virtual lane has written its
 marker, the unit is aligned and reading starts at the marker row. The
 reference virtual lane is the one whose marker has the latest arrival time
-(the ties go to the lower PCS lane number). An attempt is abandoned, without
+(the ties go to the lower PCS lane number). It is fixed at the alignment and
+kept until the alignment is lost. An attempt is abandoned, without
 an alignment loss, if any marker lock falls (the fall wins over a completion
 in the same cycle), or if a ring would overwrite its remembered marker before
 the last marker is written. A new attempt then takes the next marker of every
@@ -189,8 +192,9 @@ A row in which all 20 blocks are markers is dropped. The payloads are
 descrambled with the self-synchronous descrambler of x^58 + x^39 + 1, 128 bits
 per cycle, block0's payload first. Sync headers and markers are not
 scrambled, and the descrambler state is kept across a dropped marker row. The
-first 58 payload bits after an alignment depend on the state before it and are
-undefined.
+descrambler starts from zero at each alignment, so the first 58 descrambled
+bits after it are defined but wrong. The testbench does not compare the first
+line word after each alignment.
 
 Frame delineation and PTP parse
 -------------------------------
@@ -231,6 +235,10 @@ four bytes after the data), 128 bits per cycle with the loop closed in one
 cycle. The verdict is known at the terminate block. A frame with fewer than
 four bytes counts as an FCS error and is left as it is.
 
+Two frames can end close together, and the parser then spreads their
+frame_done pulses over the following cycles through a count of pending ends
+that saturates at 7.
+
 Edit and write queue
 --------------------
 
@@ -264,7 +272,14 @@ an entry waits, the edit writes into it:
 * The UDP checksum (two bytes at UDP offset 6), updated by the incremental
   rule of RFC 1624 (equation 3) over the four changed 16-bit words. A zero
   checksum is left zero, and a result of 0x0000 is sent as 0xFFFF.
-* The tag of the entry that holds the frame's first FCS byte.
+* The tag of the entry that holds the frame's first FCS byte. If the first
+  FCS bytes of two frames fall in one entry (frames under about 17 bytes),
+  the later one wins.
+
+If two frames start within three pairs, the later start's timestamp can
+replace the earlier one's before it is used. The unit then makes no edit
+rather than a wrong one. This cannot happen to a frame long enough to hold a
+correctionField.
 
 The depth follows from the deepest header that the parser accepts, two VLAN
 tags and IPv4 with 40 bytes of options. The UDP checksum is then at frame
@@ -279,9 +294,8 @@ most once every two cycles, so with WQ_DEPTH = 4 an entry stays at least
 and verdict pipelines may take up to 5 cycles. Every frame that the parser
 can recognize is therefore edited completely before it leaves.
 
-After an alignment loss, the partial entry is completed with error blocks and
-every entry in the queue leaves within 16 cycles (five entries at one every
-two cycles, after the edit pipeline has finished).
+After an alignment loss, the partial entry is completed with error blocks, and
+every entry held leaves about 10 to 12 cycles after the align_loss pulse.
 
 Staging
 -------
@@ -295,12 +309,15 @@ waits on an edit.
 Write and read slots alternate cycle by cycle. A write slot writes the entry
 that waits for it (at most one waits, in a register). A read slot reads the
 oldest entry when the line side has room for it. Staging is a first-in,
-first-out buffer, and an entry is written only if one free entry remains
-after it. That last free entry is reserved for the overflow rule.
+first-out buffer, and a normal entry is accepted only while at least two
+entries are free. The last free entry is reserved for the error entry of the
+overflow rule.
 
-The drain ceiling is one entry of four blocks every two cycles, exactly 2.0
-blocks per cycle, against 1.5625 blocks per cycle coming in. 256 entries
-hold 1,024 blocks, which is 655 ns of client traffic at 1.5625 G blocks/s.
+The line port register loads only when it is empty, so transfers are at
+least two cycles apart. This sets the drain ceiling at one 257-bit word (four
+blocks) every two cycles, exactly 2.0 blocks per cycle, against 1.5625 blocks
+per cycle coming in. 256 entries hold 1,024 blocks, which is 655 ns of client
+traffic at 1.5625 G blocks/s.
 The reserved entry is made up by the entry held at the line port, so a mapper
 gap of up to about 650 ns that starts with staging empty loses nothing. After
 the gap, staging drains at 2.0 - 1.5625 = 0.4375 blocks per ns, so a full
@@ -320,9 +337,9 @@ As entries leave staging, the CRC-32 is computed over each frame, 128 bits
 per cycle, after the edit. Where a tag marks a first FCS byte, the four FCS
 bytes are replaced by the new FCS, even where they run into the next entry.
 The new FCS is complemented (all 32 bits) when the tag says that the received
-FCS failed. Frames without a mark (errored frames, and the second of two
-frames whose first FCS bytes fall in one entry, which only frames shorter
-than 16 bytes can do) leave unchanged. With edit_enable clear, a frame with a
+FCS failed. Frames without a mark (errored frames, and the earlier of two
+frames whose first FCS bytes fall in one entry, which only frames under about
+17 bytes can do) leave unchanged. With edit_enable clear, a frame with a
 good FCS leaves unchanged and a frame with a bad FCS leaves with the
 complement of its correct FCS.
 
@@ -350,8 +367,10 @@ Line port
 
 The scrambled block is offered on line_data with line_valid and is held,
 unchanged, until line_ready is high at a core_clk edge. The rule is given in
-*Crabapple-CTX interface*. Once staging holds entries and line_ready stays
-high, a transfer takes place every other cycle.
+*Crabapple-CTX interface*. The port register loads only when it is empty, so
+line_valid is low for at least one cycle after every transfer. Once staging
+holds entries and line_ready stays high, a transfer takes place every other
+cycle.
 
 Pass-through
 ------------
@@ -367,10 +386,18 @@ Register port
 The register port is a four-phase request and acknowledge on mgmt_clk. The
 request level and its held address, write flag and data cross to core_clk,
 where the registers live. The acknowledge level and the held read data cross
-back. The front end takes a new request only when its synchronized copy of
-the core acknowledge is low and its synchronized flag shows core_clk's domain
-out of reset. The core side performs an access only out of reset, and answers
-it with one acknowledge. The register map and the protocol are in
+back. The registers answer each access with reg_ack one cycle after reg_req.
+The front end takes a new request only when its synchronized copy of the core
+acknowledge is low and its synchronized copy of the core side's blocked flag
+is low.
+
+The core side sets the blocked flag at its reset and clears it only once it
+sees the request level low. While the front end sees the flag, it withdraws
+its request level, and it raises the level again once the flag clears, so a
+request that meets a core reset is carried out after it. If the management
+side is reset instead, the core side finishes an access that it has already
+started and drops its answer once it sees the request level fall. The
+register map and the protocol are in
 *Crabapple-CTX interface*.
 
 Clocks and resets
@@ -439,7 +466,8 @@ named runs. You must keep the clocks running for that time.
        takes every lane down, ends the alignment, empties the write queue and
        staging (their contents are lost), drops line_valid without a
        transfer, and resets every rx domain. A register request that is
-       waiting is performed after the reset, against the reset state.
+       waiting is acknowledged exactly once, as *Crabapple-CTX interface*
+       gives.
      - 50 ns
      - core_clk, rx_clk0 to rx_clk3, mgmt_clk
    * - rx_rst_nN
@@ -449,9 +477,9 @@ named runs. You must keep the clocks running for that time.
      - 10 ns
      - rx_clkN, core_clk
    * - mgmt_rst_n
-     - Resets the register port's front end. mgmt_ack falls and no request is
-       taken. A request that was waiting may have been performed once, and is
-       not acknowledged. The registers keep their values.
+     - Resets the register port's front end. mgmt_ack falls with the reset,
+       and a transfer under way is never acknowledged. An access that the
+       core side had started is finished. The registers keep their values.
      - 80 ns
      - mgmt_clk, core_clk
 
@@ -467,17 +495,11 @@ The lengths are derived as follows.
   0.8 + 2 = 9.0 ns after the pin falls, and the lane hold releases at least
   3 ns after the pin rises. The pin must stay low for 9.0 - 3 = 6 ns, and
   10 ns leaves 4 ns of margin.
-* core_rst_n. The register port sets the length. An acknowledge raised
-  just before the reset can be seen by the front end up to 31 ns later (0.8 ns
-  of path and three mgmt_clk edges), which then drops its request level. That
-  drop reaches the core side within 4 ns more. If the core side left reset
-  first, it would see the old request and perform it a second time, and its
-  late acknowledge could answer the next request. The core domain must
-  therefore stay in reset until 35 ns after the pin falls. It leaves reset at
-  least 3 ns after the pin rises, so the pin must stay low 32 ns. The lanes
-  need 6 ns as above, and the front end must see the core out of reset flag
-  low for at least one mgmt_clk edge (over 10 ns). 50 ns covers all three
-  with 18 ns of margin.
+* core_rst_n. The lanes need 6 ns as above. The register port sets no
+  length, because its core side stays blocked after the reset until it sees
+  the request level low. It therefore never performs an old request a second
+  time, and its late acknowledge cannot answer the next request. 50 ns leaves
+  wide margin.
 * mgmt_rst_n. The front end clears its request level at the third or fourth
   mgmt_clk edge after the pin falls, by 40 ns. The core side sees this within
   4 ns, finishes an access that it had begun and drops its acknowledge within
@@ -497,8 +519,8 @@ No port accepts a transfer while the logic behind it is in reset.
 * rx_dataN words are not written while lane N's rx domain is in reset, and are
   not read while lane N is down.
 * The register port takes no request while mgmt_clk's domain is in reset or
-  while its flag shows core_clk's domain in reset. A request that was already
-  on its way waits at the core side until the core reset ends.
+  while it sees the core side blocked. A request that was already on its way
+  is withdrawn while the core side is blocked and raised again after.
 * line_valid is low while core_clk's domain is in reset, and line_ready is
   ignored.
 * The pass-through has no reset and passes data in every mode.
@@ -550,14 +572,17 @@ Computation
 -----------
 
 * Each word read from an elastic buffer gets an arrival time, the time of day
-  at the read minus RESIDENCE, the mean time from E(n) to the read. RESIDENCE
-  is two rx cycles (the port register and the buffer write) plus about 2.5 core
-  cycles of synchronizer and read, plus the mean routed pointer delay, less
-  one core cycle for each register stage of tod_in before the read. It is set
-  from the timestamp-error run so that the mean error is zero.
-* A virtual lane gives each block the arrival time of the word that holds its
-  first bit, plus (5p + v) UI for bit position p (0 to 7) of that bit within
-  its virtual lane's 8 bits (UI_TIME, 2542 units).
+  at the read minus RESIDENCE, the mean time from E(n) to the read. tod_in
+  changes right after each core_clk edge to the time of that edge, so the
+  value sampled at an edge is one core cycle old. RESIDENCE is 236,128 units
+  (3.603 ns), which is two rx cycles (the port register and the buffer write)
+  plus 2.5 core cycles of synchronizer and read, less the two register stages
+  of tod_in. With it, the mean error of the timestamp-error runs is within
+  0.1 ns of zero.
+* A virtual lane gives each block the arrival time of the word that completes
+  the block, less 40 UI for each word back to the word that holds its first
+  bit, plus (5p + v) UI for bit position p (0 to 7) of that bit within its
+  virtual lane's 8 bits (UI_TIME, 2542 units).
 * At the deskew read, the pin time of the reference virtual lane's block of a
   row is the time of its last written block, less 12.8 ns (BLOCK_TIME, 838,861
   units) for each block written after the row's block. Pair i of the row
@@ -591,8 +616,8 @@ Error budget
    * - BLOCK_TIME at +/-100 ppm, 12.8 ns x 100 ppm x up to 25 blocks back
      - +/-0.032 ns
    * - Rounding of UI_TIME, BLOCK_TIME and ROW_SLOT_TIME, and UI at
-       +/-100 ppm within a word (39 UI)
-     - under 0.001 ns
+       +/-100 ppm over the words back to a block's first bit
+     - 0.0014 ns
    * - Total
      - -1.683 to +0.683 ns
 
@@ -618,8 +643,8 @@ overflow event begins.
   frame was open, nothing is written.
 * Every following entry is dropped until one arrives that holds a start block
   while staging has room for it (two free entries). That entry is written
-  with the blocks before its start block replaced by error blocks, and its
-  FCS mark cleared if the mark lies before the start block.
+  with the blocks before its start block replaced by idle blocks, and its tag
+  is cleared.
 * Staging tracks the frame boundaries from the block types that it writes.
 
 Alignment loss
@@ -631,12 +656,17 @@ read (skew beyond the rings), or when any marker lock falls (which includes a
 lane going down). Then:
 
 * the aligned state falls and ALIGN_LOSSES counts one,
-* one pair of error blocks is output if a row had been output since the
+* one pair of error blocks is output if a pair had been output since the
   alignment,
 * the parser ends the frame in flight as errored, completes the partial entry
-  with error blocks, and empties the write queue within 16 cycles,
+  with error blocks, and lets every entry held leave about 10 to 12 cycles
+  after the align_loss pulse,
 * the unit waits for a new alignment, and the entry count starts again from
   the first pair after it.
+
+The error pair leaves in the same cycle as the align_loss pulse, after any
+pairs already in flight, and carries the last pair's ds_time. The aligned
+flag falls in that cycle.
 
 Parameters
 ==========
@@ -652,9 +682,9 @@ Parameters
      - 8
      - elastic buffer entries per lane (8 or 16)
    * - RESIDENCE
-     - from the timestamp run
-     - mean time from the launch edge to the read, about 5.6 ns before the tod
-       stages are taken off
+     - 236,128 units (3.603 ns)
+     - mean time from the launch edge to the read, less the two register
+       stages of tod_in
    * - TIMEOUT
      - 8 cycles
      - no-word timeout of a lane
@@ -684,11 +714,18 @@ freeze the core is sized so that the synthesized cells, counted with their
 scan flops, and the seven macros fill 54% of it. The staging SRAMs are 84 um
 tall, so the core is never less than 95 um tall.
 
-The macros take 2 x 1,404.5 + 351.1 + 4 x 280.9 = 4,283.7 um². With the
-planned 10,000 um² of cells (9,500 um² and 500 um² for the write queue) the
-core needs 26,451 um², which gives a core of about 259.2 by 101.5 um and a
-die of about 263.5 by 105.8 um. The outline is set from the first synthesis
-and recorded with the runs.
+The macros take 2 x 1,404.5 + 351.1 + 4 x 280.9 = 4,283.7 um². The plan's
+first estimate was 9,500 um² of cells and about 50,000 instances. The
+synthesized design is larger. The first synthesis at full size has about
+82,000 cells (22,500 of them registers) and 16,700 um² including the 4,284 um²
+of macros. Most of the difference is the storage registers of the deskew (the
+holding, head and header registers and the per-lane times) and the gearboxes
+of the virtual lanes. EB_DEPTH stays at 8, because a larger depth would move
+the count further from the planned size.
+
+With every register counted as its scan flop, the core is about 294 by 114 um
+at 54%, in a die of about 298 by 119 um. The flow computes the outline from
+the synthesized netlist.
 
 Regions
 -------
@@ -702,7 +739,7 @@ Regions
      - Contents
    * - Lane strip
      - south, the western 64% of the core width, lanes 0 to 3 from the west
-       (about 41.5 um each)
+       (about 47 um each)
      - each lane's capture flops and elastic buffer at its pins, demux, five
        gearboxes, lock and BIP logic, holding registers, and its deskew SRAM
        at the east end of its slice
@@ -765,7 +802,7 @@ buffers. A 1.08 um halo surrounds every macro.
        west facing the write queue
 
 The shared channel holds the staging control at a density of at most 50%. The
-band under the staging SRAMs is about 17.5 um tall, enough for tap cells and
+band under the staging SRAMs is about 30 um tall, enough for tap cells and
 for the line output.
 
 Pins
