@@ -1,8 +1,10 @@
 # Router hooks
 
-# Have every step and report time the design as sign-off reads it
+# Have every step and report time the design as sign-off reads it, and keep
+# the buffer at each port, which sign-off asks for
 proc hook_constraints {} {
   set_signoff_aim
+  set_opt_config -keep_port_buffers 1
 }
 
 # Bound the skew that the tree builder may spend on timing
@@ -13,4 +15,15 @@ proc hook_clock_tree {} {
 # List each failing register with its logic, wire and skew shares
 proc hook_reports {} {
   report_failing_paths -format tsv -file $::stage_report_dir/failing_paths.tsv
+}
+
+# Repair timing on the extracted routes and route the changes again, then
+# count what the router's checker finds. Only ends that miss hold get hold
+# cells here, because the repair on the global routes padded the rest.
+proc hook_routed {} {
+  unset_dont_use $::hold_cells
+  repair_routed_timing -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
+    -hold_margin $::hold_margin -hold_args {-hold_missed_only}
+  set_dont_use $::hold_cells
+  detailed_route -check_only -output_drc $::report_dir/route/drc_repaired.rpt
 }
