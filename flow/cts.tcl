@@ -41,9 +41,32 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 save_stage 3_1_trees
 
 # Feed each memory from a clock buffer of its own at its clock pins, hung on
-# the register tree some levels above the leaf nearest to the memory. The
-# memory is then clocked ahead of its registers, because every memory input
-# asks for 50 ps of hold while its read and write paths have setup to spare.
+# the register tree where the memory is clocked with the registers nearest to
+# it. On a leaf of its own, the memory's 25 fF clock pin and its wire made it
+# late by some 40 ps, and every memory input asks for 50 ps of hold. A lead
+# would spare hold buffers, but the memories count in the tree's skew.
+proc driver_arrival {net} {
+  set driver [net_driver $net]
+  if {$driver eq "" || [is_port $driver]} {
+    return 0.0
+  }
+  return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+}
+
+proc driver_input_net {net} {
+  set driver [net_driver $net]
+  if {$driver eq "" || [is_port $driver] || ![is_pass_cell [[$driver getInst] getMaster]]} {
+    return ""
+  }
+  foreach input [[$driver getInst] getITerms] {
+    if {[$input getSigType] eq "SIGNAL" && [$input getIoType] eq "INPUT"} {
+      return [$input getNet]
+    }
+  }
+  return ""
+}
+
+estimate_parasitics -placement
 set memory_clock_master [find_master $memory_clock_buffer]
 set memory_index 0
 foreach memory_name [lsort [dict keys $memory_clocks]] {
@@ -52,36 +75,39 @@ foreach memory_name [lsort [dict keys $memory_clocks]] {
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
 
   # Nearest leaf below the memory's old clock net
-  set tap ""
+  set leaf ""
   set best_distance 0
-  foreach leaf [clock_leaf_nets $old_net] {
-    set box [[[net_driver $leaf] getInst] getBBox]
+  foreach candidate [clock_leaf_nets $old_net] {
+    set box [[[net_driver $candidate] getInst] getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-    if {$tap eq "" || $distance < $best_distance} {
-      set tap $leaf
+    if {$leaf eq "" || $distance < $best_distance} {
+      set leaf $candidate
       set best_distance $distance
     }
   }
-  if {$tap eq ""} {
+  if {$leaf eq ""} {
     error "no register tree below [$old_net getName] for $memory_name"
   }
 
-  # Climb the tree, keeping the clock's own polarity
-  set levels 0
+  # Climb from the leaf toward the root and take the net whose arrival, one
+  # buffer stage on, comes nearest to the leaf's registers less the lead; only
+  # nets of the clock's own polarity qualify
+  set leaf_arrival [driver_arrival $leaf]
+  set stage [expr {$leaf_arrival - [driver_arrival [driver_input_net $leaf]]}]
+  set target [expr {$leaf_arrival - $memory_clock_lead}]
+  set tap $leaf
+  set tap_error [expr {abs($leaf_arrival + $stage - $target)}]
+  set net $leaf
   set inverted 0
-  while {$levels < $memory_clock_lead || $inverted} {
-    set driver [net_driver $tap]
-    if {$driver eq "" || [is_port $driver] || ![is_pass_cell [[$driver getInst] getMaster]]} {
-      break
+  while {[set net_above [driver_input_net $net]] ne ""} {
+    set master_name [[[[net_driver $net] getInst] getMaster] getName]
+    set inverted [expr {$inverted ^ [string match *INV* $master_name]}]
+    set net $net_above
+    set error [expr {abs([driver_arrival $net] + $stage - $target)}]
+    if {!$inverted && $error < $tap_error} {
+      set tap $net
+      set tap_error $error
     }
-    set buffer [$driver getInst]
-    set inverted [expr {$inverted ^ [string match *INV* [[$buffer getMaster] getName]]}]
-    foreach input [$buffer getITerms] {
-      if {[$input getSigType] eq "SIGNAL" && [$input getIoType] eq "INPUT"} {
-        set tap [$input getNet]
-      }
-    }
-    incr levels
   }
 
   # Drive the memory's clock pins from a new buffer at the pins
@@ -96,7 +122,8 @@ foreach memory_name [lsort [dict keys $memory_clocks]] {
   }
   $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
-  puts "clock tree: $memory_name clocked by $name from [$tap getName], $levels levels above its nearest leaf"
+  puts [format "clock tree: %s clocked by %s from %s, aimed at %.1f ps against %.1f ps at its nearest leaf" \
+    $memory_name $name [$tap getName] [expr {[driver_arrival $tap] + $stage}] $leaf_arrival]
   incr memory_index
 }
 detailed_placement

@@ -42,6 +42,9 @@ foreach {bus side} {pt_in west pt_out east} {
   puts "place: [llength $registers] registers of $bus kept at the $side edge"
 }
 
+# Give every switching port a buffer of its own
+buffer_ports -inputs -outputs
+
 # Place once by wire length, to order the scan chains by place
 global_placement -density $place_density -random_seed $place_seed
 save_stage 2_1_global

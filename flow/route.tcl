@@ -40,4 +40,7 @@ source $flow_dir/reports.tcl
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] \
   -output_drc $report_dir/route/drc.rpt
+
+# Repair what the detailed routes changed, on extracted wires
+run_hook routed
 save_stage 4_routed

@@ -108,7 +108,7 @@ set clock_cluster_size 24
 set clock_cluster_diameter 20
 set clock_skew_limit 50
 set memory_clock_buffer BUFx12_ASAP7_75t_SL
-set memory_clock_lead 3
+set memory_clock_lead 0
 
 # Hold repair
 set hold_margin 0
