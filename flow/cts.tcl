@@ -113,7 +113,7 @@ foreach memory_name [lsort [dict keys $memory_clocks]] {
   # Drive the memory's clock pins from a new buffer at the pins
   set name memory_clock_buffer_$memory_index
   set buffer [odb::dbInst_create $block $memory_clock_master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $tap
   [$buffer findITerm Y] connect $output
