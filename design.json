@@ -124,8 +124,8 @@
       "+test=reset_sweep +seed=8",
       "+test=overflow +seed=9",
       "+test=regs +seed=10",
-      "+test=workload +seed=11 +ppm=-100 +am_period=100",
-      "+test=ptp +seed=12 +ppm=0 +am_period=80"
+      "+test=lanefaults +seed=11 +ppm=-100 +am_period=65",
+      "+test=fields +seed=12 +ppm=0 +am_period=80"
     ]
   },
   "spec": "doc/spec.rst",
