@@ -26,6 +26,28 @@ proc shift_successor {net} {
   return ""
 }
 
+# Whether a pin reaches a port through buffers and inverters
+proc reaches_port {iterm port} {
+  set queue [output_iterms [$iterm getInst]]
+  while {[llength $queue] > 0} {
+    set output [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {$port in [$net getBTerms]} {
+      return 1
+    }
+    foreach reader [$net getITerms] {
+      if {[$reader getIoType] eq "INPUT" && [is_pass_cell [[$reader getInst] getMaster]]} {
+        lappend queue {*}[output_iterms [$reader getInst]]
+      }
+    }
+  }
+  return 0
+}
+
 # Remove buffers and inverters that drive nothing any more, and their nets
 proc remove_dangling {nets} {
   set removed 0
@@ -99,9 +121,12 @@ dict for {clock chains} $scan_chains {
     }
     incr crossings_after [expr {[dict size $leaves] - 1}]
 
-    # Wire the shift path anew, straight from each QN to the next SI
+    # Wire the shift path anew, straight from each QN to the next SI. The
+    # chain keeps its ends: the first register takes the net that fed the old
+    # first one, behind the input's port buffer, and the path from the old
+    # last register to the output, port buffer included, moves to the new last.
     set freed {}
-    set net [$input getNet]
+    set net [[[lindex $order 0] findITerm SI] getNet]
     foreach inst $reordered {
       set shift_in [$inst findITerm SI]
       lappend freed [$shift_in getNet]
@@ -109,9 +134,22 @@ dict for {clock chains} $scan_chains {
       $shift_in connect $net
       set net [[$inst findITerm QN] getNet]
     }
-    lappend freed [$output getNet]
-    $output disconnect
-    $output connect $net
+    set old_end [[[lindex $order end] findITerm QN] getNet]
+    if {$net ne $old_end} {
+      set lead ""
+      foreach iterm [$old_end getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [is_pass_cell [[$iterm getInst] getMaster]] && [reaches_port $iterm $output]} {
+          set lead $iterm
+        }
+      }
+      if {$lead eq ""} {
+        $output disconnect
+        $output connect $net
+      } else {
+        $lead disconnect
+        $lead connect $net
+      }
+    }
     incr removed [remove_dangling $freed]
   }
 }

@@ -108,7 +108,7 @@ proc release_port {port_name} {
 proc buffer_pins {pins input_net name master} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   set x 0
   set y 0
   foreach pin $pins {
@@ -123,6 +123,31 @@ proc buffer_pins {pins input_net name master} {
   $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
   $buffer setPlacementStatus PLACED
   return $buffer
+}
+
+# Buffer at a port's pin, between the port and the chain
+proc chain_port_buffer {port_name name master} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set outer [$port getNet]
+  set inner [odb::dbNet_create $block ${name}_net]
+  set buffer [odb::dbInst_create $block $master $name]
+  if {[$port getIoType] eq "INPUT"} {
+    foreach iterm [$outer getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $port disconnect
+    $port connect $inner
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
 }
 
 # Scan enable tree of one chain: a buffer for each run of registers along the
@@ -159,6 +184,7 @@ foreach inst [$block getInsts] {
 set micron [$block getDbUnitsPerMicron]
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 set enable_buffer [find_master $scan_enable_buffer]
+set port_buffer [find_master $scan_port_buffer]
 dict for {clock chains} $scan_chains {
   set by_x {}
   foreach inst $members($clock) {
@@ -210,6 +236,10 @@ dict for {clock chains} $scan_chains {
     release_port $output
     [$block findBTerm $output] connect $net
     buffer_scan_enable $order $chain $enable_net $enable_buffer $scan_enable_group
+
+    # Give both ends of the chain a buffer at their pins, as at every other port
+    chain_port_buffer $input scan_in_buffer$chain $port_buffer
+    chain_port_buffer $output scan_out_buffer$chain $port_buffer
     puts [format "scan: chain %d on %s, %d registers, %.0f um of shift path" $chain $clock [llength $order] [expr {$length / double($micron)}]]
   }
 }

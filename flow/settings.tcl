@@ -84,6 +84,7 @@ set scan_chains {
 set scan_column_width 12.0
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
 set scan_enable_group 24
+set scan_port_buffer BUFx3_ASAP7_75t_R
 
 # Routing layers
 set signal_layers M2-M7
