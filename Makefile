@@ -29,7 +29,7 @@ lock:
 	signoff lock
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 test: bench
 
