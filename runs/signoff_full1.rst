@@ -35,6 +35,25 @@ chain reorder had left without a port buffer on six scan_out ports.
 
 The routed layout of f420f2c reads +26.0 ps setup at SS and +5.8 ps hold at FF
 in the flow's own extracted report, with 99,028 standard cells (6.2% SLVT,
-7.8% LVT) and 60% utilization. Its whole sign-off run was started and had not
-finished when this record was written, so the checks that stopped above are
-still open.
+7.8% LVT) and 60% utilization. Its whole sign-off run, full2, was run the same
+way with ``-j 6``. Its first twenty minutes:
+
+.. code-block:: text
+
+   PASS  size, placement, structure, design, grid, lvs
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners, macros
+   FAIL  crossings    1 of 2 items passed
+           fail unlisted/func: 1413 crossings with no [[crossing]] entry
+   FAIL  bench        19 of 20 items passed (the lanefaults run, listed open)
+   ERROR coverage     the lanefaults run does not pass
+
+The name fix cleared parasitics, electrical and structure. The crossings were
+then listed in signoff/ctx_top.toml by scheme (synchroniser for the Gray
+pointers and the register port's levels, reset for the four reset pins,
+qualified for the held words behind them), and a run of the crossings check
+alone on the same layout passed 9 of 9 items. The checks that come later in
+the run (routing, DRC, equivalence, the RTL comparison, gate-level
+simulation, power and IR drop) had not reported when this record was written.

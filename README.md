@@ -16,16 +16,15 @@ The picture is the routed layout of commit e1afae5, drawn by `flow/image.tcl` (t
 
 ## Status
 
-The slice is **not signed off**. The whole flow runs from a clean checkout to GDS (`make finish`, about 9 minutes at 8 threads), and one whole sign-off run has been made on the routed slice of commit e1afae5. A second whole run on commit f420f2c, which fixes the faults that the first one found in the written netlist, was started and had not finished when these figures were written.
+The slice is **not signed off**. The whole flow runs from a clean checkout to GDS (`make finish`, about 9 minutes at 8 threads). Two whole sign-off runs were made: full1 on the routed slice of commit e1afae5, and full2 on commit f420f2c, which fixes the faults that full1 found in the written netlist. full2 had not finished when these figures were written, and `runs/signoff_full1.rst` records both.
 
-What is closed, from the sign-off run on commit e1afae5: setup, hold and every other slack in both modes at SS, TT and FF (42 of 42 items), the bench on the RTL (12 runs at that commit), coverage, placement, grid, LVS, routing (no violation), macros and size.
+What is closed, from full2 (commit f420f2c): setup, hold and every other slack in both modes at SS, TT and FF (42 of 42 items), parasitics, electrical (port buffers included), structure, placement, grid, LVS, macros, corners and size. Crossings passed 9 of 9 items in a separate run with the crossing schemes of commit db274f9. Routing had no violation in full1.
 
 What is open:
 - The bench run `+test=lanefaults` (added at commit 9055fdf) fails at its missed-marker step, and the mutant draw, which needs every run to pass, cannot be judged. Both stand in `tb/pending`. With that run's last two steps taken out, the draw caught 28 of 30 and 16 of 20 in control logic.
-- In the run on commit e1afae5, the netlist written from the layout named a buffer and its net alike, which stopped the checks that read it (rtl, equiv, structure, crossings, gatesim, power, ir) and left 623 nets without parasitics. Commit 61c1027 and f420f2c fix the naming; those checks have not yet run on a fixed layout.
-- Six scan_out ports had no port buffer at commit e1afae5 (electrical); commit f420f2c buffers both ends of every chain.
-- DRC was not reached in the run on commit e1afae5.
-- The RTL is not frozen. Coverage (90% of lines and branches) passes and runs in CI.
+- Coverage needs every run to pass, so it is open with the lanefaults run (it passed 3 of 3 at commit 8308f96), and so are the mutants.
+- Equivalence of the routed netlist, the RTL comparison, gate-level simulation, power, static IR drop and DRC had not reported in full2 when these figures were written, so the IR drop target is not measured.
+- The RTL is not frozen, because the lanefaults miss may need an RTL change.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,8 +35,8 @@ What is open:
 | core_clk insertion, SS | < 350 ps | 254.2 ps | `clock_tree.tcl` with the flow's SPEF, f420f2c |
 | Each rx_clk skew and insertion, SS | < 80 ps, < 350 ps | at most 8.7 ps and 139.4 ps | `clock_tree.tcl` with the flow's SPEF, f420f2c |
 | SLVT share | <= 28 % | 6.21 % | `vt_share.py`, f420f2c |
-| Crossing delay, launch to capture | < 800 ps | 450 ps worst (placed, ideal clocks) | `crossings.tcl`, placed slice |
-| Gray pointer bit spread | < 200 ps | 11.9 ps worst (placed) | `crossings.tcl`, placed slice |
+| Crossing delay, launch to capture | < 800 ps | 312.1 ps worst, SS | `crossings.tcl` with the flow's SPEF, f420f2c |
+| Gray pointer bit spread | < 200 ps | 12.2 ps worst, SS | `crossings.tcl` with the flow's SPEF, f420f2c |
 | Ingress timestamp error, 180 ns skew, +/-100 ppm | +/-2 ns | -0.50 to +0.495 ns | bench skew runs, 8308f96 |
 | Line drain rate after a mapper gap | >= 2.0 blocks/cycle | 2.0 | bench workload run |
 | Static IR drop per rail | < 3 % | not measured (ir did not run) | |
