@@ -106,9 +106,17 @@ proc load_stage {name {corners SS}} {
 # Both modes at both corners, each mode with its own constraints; the slow
 # corner is SS and the fast one FF
 proc read_modes {} {
-  global sdc_file shift_sdc_file
+  global sdc_file shift_sdc_file scan_enable_port
   read_sdc -mode func $sdc_file
   read_sdc -mode shift $shift_sdc_file
+
+  # Leave the scan enable free, so that the repairs see the slew of its tree;
+  # held constant, its nets are not timed at all. Sign-off holds it in each mode.
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports $scan_enable_port]
+  }
+  set_mode func
 }
 
 proc define_scenes {} {
