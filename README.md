@@ -18,12 +18,12 @@ The picture is the routed layout of commit e1afae5, drawn by `flow/image.tcl` (t
 
 The slice is **not signed off**. The whole flow runs from a clean checkout to GDS (`make finish`, about 9 minutes at 8 threads). Two whole sign-off runs were made: full1 on the routed slice of commit e1afae5, and full2 on commit f420f2c, which fixes the faults that full1 found in the written netlist. full2 had not finished when these figures were written, and `runs/signoff_full1.rst` records both.
 
-What is closed, from full2 (commit f420f2c): setup, hold and every other slack in both modes at SS, TT and FF (42 of 42 items), parasitics, electrical (port buffers included), structure, placement, grid, LVS, macros, corners and size. Crossings passed 9 of 9 items in a separate run with the crossing schemes of commit db274f9. Routing had no violation in full1.
+What is closed, from full2 (commit f420f2c): setup, hold and every other slack in both modes at SS, TT and FF (42 of 42 items), parasitics, electrical (port buffers included), structure, placement, grid, LVS, routing (no violation), power (an estimate, since the memories' power is only what Liberty and the specification's macro figures give), macros, corners and size. Crossings passed 9 of 9 items in a separate run with the crossing schemes of commit db274f9. Routing had no violation in full1.
 
 What is open:
 - The bench run `+test=lanefaults` (added at commit 9055fdf) fails at its missed-marker step, and the mutant draw, which needs every run to pass, cannot be judged. Both stand in `tb/pending`. With that run's last two steps taken out, the draw caught 28 of 30 and 16 of 20 in control logic.
 - Coverage needs every run to pass, so it is open with the lanefaults run (it passed 3 of 3 at commit 8308f96), and so are the mutants.
-- Equivalence of the routed netlist, the RTL comparison, gate-level simulation, power, static IR drop and DRC had not reported in full2 when these figures were written, so the IR drop target is not measured.
+- Equivalence of the routed netlist with the synthesized one failed in full2 on 17 registers, u_parse.u_frame_track.stamp_sum_low and stamp_sum_high (the start-timestamp sums behind a clock gate), whose next states differ; the cause is not yet found. The RTL comparison, gate-level simulation, static IR drop and DRC had not reported when these figures were written, so the IR drop target is not measured.
 - The RTL is not frozen, because the lanefaults miss may need an RTL change.
 
 | Target | Limit | Measured | Run |
