@@ -78,6 +78,16 @@ on the memories' typical-only views are estimates.
      - 0
      - 19,300
      - routing_bus_memories.rst
+   * - slack1
+     - netlist of 22:34, flow of 350e0bc
+     - GDS, sign-off slack, electrical and clocks
+     - +142.1 (sign-off)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0 (router)
+     -
+     - clock_tree_hold.rst
    * - CI placement
      - e1afae5
      - placement

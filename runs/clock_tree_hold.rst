@@ -54,3 +54,10 @@ delay cells are allowed during hold repair.
    * - hold WNS after the tree, FF (ps)
      - -1.6
      - +4.4
+
+A later layout of the same netlist, with every port buffered and scan_en left
+free in the layout stages (commit 350e0bc), passed the sign-off command's
+slack (42 of 42 items), electrical (13 of 13) and clocks (40 of 40) checks:
+setup +142.1 ps at SS in func, hold +5.6 ps at FF, core_clk mean insertion
+231 ps at SS, clock skew 56.8 ps, port skew 30.4 ps and clock slew 21.6 ps at
+TT. DRC, LVS, routing, power and IR drop were not run on that layout.
