@@ -26,28 +26,6 @@ proc shift_successor {net} {
   return ""
 }
 
-# Whether a pin reaches a port through buffers and inverters
-proc reaches_port {iterm port} {
-  set queue [output_iterms [$iterm getInst]]
-  while {[llength $queue] > 0} {
-    set output [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {$port in [$net getBTerms]} {
-      return 1
-    }
-    foreach reader [$net getITerms] {
-      if {[$reader getIoType] eq "INPUT" && [is_pass_cell [[$reader getInst] getMaster]]} {
-        lappend queue {*}[output_iterms [$reader getInst]]
-      }
-    }
-  }
-  return 0
-}
-
 # Remove buffers and inverters that drive nothing any more, and their nets
 proc remove_dangling {nets} {
   set removed 0
@@ -123,8 +101,8 @@ dict for {clock chains} $scan_chains {
 
     # Wire the shift path anew, straight from each QN to the next SI. The
     # chain keeps its ends: the first register takes the net that fed the old
-    # first one, behind the input's port buffer, and the path from the old
-    # last register to the output, port buffer included, moves to the new last.
+    # first one, behind the input's port buffer, and the output's port buffer
+    # moves to the new last.
     set freed {}
     set net [[[lindex $order 0] findITerm SI] getNet]
     foreach inst $reordered {
@@ -134,20 +112,35 @@ dict for {clock chains} $scan_chains {
       $shift_in connect $net
       set net [[$inst findITerm QN] getNet]
     }
+    # The output keeps its port buffer, which now takes the new last
+    # register. Timing repair may have merged the old end's shift path into
+    # the buffers and inverters of its functional loads, so no cell between
+    # the old end and the port buffer is moved: one that drives other loads
+    # would take them along to the new end.
     set old_end [[[lindex $order end] findITerm QN] getNet]
     if {$net ne $old_end} {
-      set lead ""
-      foreach iterm [$old_end getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && [is_pass_cell [[$iterm getInst] getMaster]] && [reaches_port $iterm $output]} {
-          set lead $iterm
+      set port_net [$output getNet]
+      set port_driver [net_driver $port_net]
+      set port_loads 0
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          incr port_loads
         }
       }
-      if {$lead eq ""} {
+      if {$port_driver ne "" && ![is_port $port_driver] && $port_loads == 0
+          && [is_pass_cell [[$port_driver getInst] getMaster]]} {
+        set port_buffer [$port_driver getInst]
+        foreach input [$port_buffer getITerms] {
+          if {[$input getSigType] eq "SIGNAL" && [$input getIoType] eq "INPUT"} {
+            lappend freed [$input getNet]
+            $input disconnect
+            $input connect $net
+          }
+        }
+      } else {
         $output disconnect
         $output connect $net
-      } else {
-        $lead disconnect
-        $lead connect $net
+        lappend freed $port_net
       }
     }
     incr removed [remove_dangling $freed]

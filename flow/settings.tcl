@@ -52,7 +52,9 @@ set stack_columns 2
 set macro_m5_width 0.12
 set macro_m5_pitch 2.16
 set macro_m5_offset 1.08
-set macro_m8_width 0.8
+# The M5 to M8 via stacks over the memories leave M6 and M7 pads as tall as the
+# M8 strap is wide, and the deck allows M6 shapes at most 0.64 um tall (M6.W.2)
+set macro_m8_width 0.544
 set macro_m8_pitch 5.4
 set macro_m8_offset 2.7
 set cut_pitch_stack 0.114
