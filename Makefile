@@ -49,8 +49,12 @@ early: place
 	signoff run $(CONFIG) --early $(BUILD)/pnr/2_placed.def --out build/signoff/early
 
 # The whole sign-off, then the project's own checks
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+
 signoff: finish
-	signoff run $(CONFIG) -j 4; status=$$?; $(MAKE) own-checks; exit $$status
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) own-checks; exit $$status
 
 # Targets that the sign-off command does not measure, on the routed layout
 OWN_ENV := DEF=$(BUILD)/pnr/final.def \
