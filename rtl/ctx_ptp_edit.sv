@@ -15,6 +15,7 @@ module ctx_ptp_edit (
   input  logic [15:0]  field_checksum,
   input  logic         field_event,
   input  logic [63:0]  field_correction,
+  input  logic [7:0]   field_shift,
   input  logic [63:0]  field_time,
   input  logic [15:0]  field_fold,
   input  logic         field_time_parity,
@@ -45,6 +46,7 @@ module ctx_ptp_edit (
   logic [31:0] first_time_high;
   logic [15:0] first_sum;
   logic [15:0] first_rotation;
+  logic [7:0]  first_shift;
   logic        first_parity;
   logic [15:0] checksum_sum;
 
@@ -80,6 +82,7 @@ module ctx_ptp_edit (
     first_time_high <= field_time[63:32];
     first_sum <= checksum_sum;
     first_rotation <= field_rotation;
+    first_shift <= field_shift;
     first_parity <= field_parity;
   end
 
@@ -92,6 +95,8 @@ module ctx_ptp_edit (
   logic [63:0] second_correction;
   logic [15:0] second_checksum;
   logic [15:0] second_rotation;
+  logic [7:0]  second_shift;
+  logic [7:0][15:0] place;
 
   assign high_difference = {1'b0, first_correction_high} - {1'b0, first_time_high} - {32'd0, first_low[32]};
   assign borrow = high_difference[32];
@@ -137,18 +142,33 @@ module ctx_ptp_edit (
     second_correction <= {high_difference[31:0], first_low[31:0]};
     second_checksum <= borrow ? checksum_less : checksum_plain;
     second_rotation <= first_rotation;
+    second_shift <= first_shift;
     edit_parity <= first_parity;
   end
 
-  // Place the new bytes in their lanes. correctionField byte i sits at lane
-  // rotation + i and the checksum byte i at lane rotation + 6 + i, modulo 16.
+  // One-hot lane of each correctionField byte. Byte i sits at lane rotation + i,
+  // or one lane further where it came from a terminate block, modulo 16.
+  always_comb begin
+    for (int byte_index = 0; byte_index < 8; byte_index++) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        if (second_shift[byte_index]) begin
+          place[byte_index][lane] = second_rotation[(lane - 1 - byte_index) & 15];
+        end else begin
+          place[byte_index][lane] = second_rotation[(lane - byte_index) & 15];
+        end
+      end
+    end
+  end
+
+  // Place the new bytes in their lanes. The checksum byte i sits at lane
+  // rotation + 6 + i, modulo 16.
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
       correction_lanes[8 * lane +: 8] = 8'h00;
       checksum_lanes[8 * lane +: 8] = 8'h00;
       for (int byte_index = 0; byte_index < 8; byte_index++) begin
         correction_lanes[8 * lane +: 8] = correction_lanes[8 * lane +: 8] |
-          (second_correction[63 - 8 * byte_index -: 8] & {8{second_rotation[(lane - byte_index) & 15]}});
+          (second_correction[63 - 8 * byte_index -: 8] & {8{place[byte_index][lane]}});
       end
       for (int byte_index = 0; byte_index < 2; byte_index++) begin
         checksum_lanes[8 * lane +: 8] = checksum_lanes[8 * lane +: 8] |

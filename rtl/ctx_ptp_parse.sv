@@ -18,7 +18,9 @@ module ctx_ptp_parse
 
   input  logic               stage2_start,
   input  logic               stage3_valid,
-  input  logic [127:0]       stage3_payload,
+  input  logic [127:0]       stage3_view,
+  input  logic [15:0]        stage3_frame_lanes,
+  input  logic [1:0]         stage3_terminate,
   input  logic               stage3_lane_low,
   input  logic               stage3_lane_high,
   input  logic [3:0]         stage3_index,
@@ -41,6 +43,7 @@ module ctx_ptp_parse
   output logic [15:0]        field_checksum,
   output logic               field_event,
   output logic [63:0]        field_correction,
+  output logic [7:0]         field_shift,
   output logic [63:0]        field_time,
   output logic [15:0]        field_fold,
   output logic               field_time_parity
@@ -215,7 +218,7 @@ module ctx_ptp_parse
   logic [15:0]             parse_rotation;
   logic [2:0]              parse_base;
   logic [FIELDS-1:0][1:0]  parse_carry;
-  logic [FIELDS-1:0]       parse_half;
+  logic [FIELDS-1:0][3:0]  parse_lane;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -233,12 +236,13 @@ module ctx_ptp_parse
       parse_base <= position[6:4];
       for (int field = 0; field < FIELDS; field++) begin
         parse_carry[field] <= 2'(({2'b00, position[3:0]} + 6'(FIELD_OFFSET[field])) >> 4);
-        parse_half[field] <= 1'(({2'b00, position[3:0]} + 6'(FIELD_OFFSET[field])) >> 3);
+        parse_lane[field] <= position[3:0] + 4'(FIELD_OFFSET[field]);
       end
     end
   end
 
-  // Match field bytes in the pair at stage 3
+  // Match field bytes in the pair at stage 3. A terminate block arrives
+  // rotated, so its data bytes sit in the lanes of a data block.
   logic [3:0]        relative;
   logic              owner;
   logic [FIELDS-1:0] match;
@@ -253,11 +257,31 @@ module ctx_ptp_parse
   always_comb begin
     for (int field = 0; field < FIELDS; field++) begin
       match[field] = owner && relative == {2'b00, parse_carry[field]};
-      take[field] = match[field] && (parse_half[field] ? stage3_lane_high : stage3_lane_low);
+      take[field] = match[field] && stage3_frame_lanes[parse_lane[field]];
       value[field] = 8'h00;
       for (int lane = 0; lane < 16; lane++) begin
         value[field] = value[field] |
-                       (stage3_payload[8 * lane +: 8] & {8{parse_rotation[(lane - FIELD_OFFSET[field]) & 15]}});
+                       (stage3_view[8 * lane +: 8] & {8{parse_rotation[(lane - FIELD_OFFSET[field]) & 15]}});
+      end
+    end
+  end
+
+  // Select correctionField byte i for each lane of the received pair. In a
+  // terminate block the byte of view lane n is written back to lane n + 1.
+  logic [15:0][7:0] correction_select;
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      for (int byte_index = 0; byte_index < 8; byte_index++) begin
+        if (!stage3_terminate[lane / 8]) begin
+          correction_select[lane][byte_index] = stage3_frame_lanes[lane] &&
+                                                parse_rotation[(lane - byte_index) & 15];
+        end else if (lane % 8 != 0) begin
+          correction_select[lane][byte_index] = stage3_frame_lanes[lane - 1] &&
+                                                parse_rotation[(lane - 1 - byte_index) & 15];
+        end else begin
+          correction_select[lane][byte_index] = 1'b0;
+        end
       end
     end
   end
@@ -269,13 +293,12 @@ module ctx_ptp_parse
       checksum_mark[lane] = 1'b0;
       for (int byte_index = 0; byte_index < 8; byte_index++) begin
         correction_mark[lane] = correction_mark[lane] ||
-                                (parse_rotation[(lane - byte_index) & 15] && match[CORRECTION + byte_index]);
+                                (correction_select[lane][byte_index] && match[CORRECTION + byte_index]);
       end
       for (int byte_index = 0; byte_index < 2; byte_index++) begin
         checksum_mark[lane] = checksum_mark[lane] ||
                               (parse_rotation[(lane - 6 - byte_index) & 15] && match[CHECKSUM + byte_index]);
       end
-      correction_mark[lane] = correction_mark[lane] && lane_ok[lane];
       checksum_mark[lane] = checksum_mark[lane] && lane_ok[lane];
     end
   end
@@ -309,6 +332,7 @@ module ctx_ptp_parse
       for (int byte_index = 0; byte_index < 8; byte_index++) begin
         if (take[CORRECTION + byte_index]) begin
           field_correction[63 - 8 * byte_index -: 8] <= value[CORRECTION + byte_index];
+          field_shift[byte_index] <= stage3_terminate[parse_lane[CORRECTION + byte_index][3]];
         end
       end
     end

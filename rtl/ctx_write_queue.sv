@@ -14,10 +14,15 @@ module ctx_write_queue (
   input  logic [3:0]   track_index,
   input  logic         track_parity,
   input  logic         track_start,
+  input  logic [15:0]  track_crc_mask,
+  input  logic         track_shift_low,
+  input  logic         track_shift_high,
 
   output logic         stage2_start,
   output logic         stage3_valid,
-  output logic [127:0] stage3_payload,
+  output logic [127:0] stage3_view,
+  output logic [15:0]  stage3_frame_lanes,
+  output logic [1:0]   stage3_terminate,
   output logic         stage3_lane_low,
   output logic         stage3_lane_high,
   output logic [3:0]   stage3_index,
@@ -55,6 +60,8 @@ module ctx_write_queue (
   logic               stage_lane_low [2:3];
   logic               stage_lane_high [2:3];
   logic [3:0]         stage_index [2:3];
+  logic [15:0]        stage_frame_lanes [2:3];
+  logic [1:0]         stage_terminate [2:3];
   logic               stage_start;
   logic [15:0]        stage_correction_mark [4:8];
   logic [15:0]        stage_checksum_mark [4:8];
@@ -62,7 +69,9 @@ module ctx_write_queue (
 
   assign stage2_start = stage_start;
   assign stage3_valid = stage_valid[3];
-  assign stage3_payload = stage_payload[3];
+  assign stage3_view = stage_payload[3];
+  assign stage3_frame_lanes = stage_frame_lanes[3];
+  assign stage3_terminate = stage_terminate[3];
   assign stage3_lane_low = stage_lane_low[3];
   assign stage3_lane_high = stage_lane_high[3];
   assign stage3_index = stage_index[3];
@@ -76,6 +85,20 @@ module ctx_write_queue (
   assign verdict_tag = {1'b1, fcs_bad, fcs_lane};
   assign tag4 = fcs_valid && !fcs_previous ? verdict_tag : '0;
   assign tag5 = fcs_valid && fcs_previous ? verdict_tag : stage_tag[4];
+
+  // Stage 3 holds each terminate block rotated down one byte, so that its
+  // data byte j sits in lane j as in a data block. Stage 4 rotates it back.
+  logic [127:0] view2;
+  logic [127:0] restored3;
+
+  for (genvar half = 0; half < 2; half++) begin : g_view
+    logic [63:0] block2;
+    logic [63:0] block3;
+    assign block2 = stage_payload[2][64 * half +: 64];
+    assign block3 = stage_payload[3][64 * half +: 64];
+    assign view2[64 * half +: 64] = stage_terminate[2][half] ? {block2[7:0], block2[63:8]} : block2;
+    assign restored3[64 * half +: 64] = stage_terminate[3][half] ? {block3[55:0], block3[63:56]} : block3;
+  end
 
   // Write the new correctionField and checksum bytes into stages 6 to 8
   logic [127:0] edited_payload [6:8];
@@ -119,17 +142,21 @@ module ctx_write_queue (
       stage_lane_low[2] <= track_lane_low;
       stage_lane_high[2] <= track_lane_high;
       stage_index[2] <= track_index;
+      stage_frame_lanes[2] <= track_crc_mask;
+      stage_terminate[2] <= {track_shift_high, track_shift_low};
 
       stage_half[3] <= stage_half[2];
-      stage_payload[3] <= stage_payload[2];
+      stage_payload[3] <= view2;
       stage_sync[3] <= stage_sync[2];
       stage_parity[3] <= stage_parity[2];
       stage_lane_low[3] <= stage_lane_low[2];
       stage_lane_high[3] <= stage_lane_high[2];
       stage_index[3] <= stage_index[2];
+      stage_frame_lanes[3] <= stage_frame_lanes[2];
+      stage_terminate[3] <= stage_terminate[2];
 
       stage_half[4] <= stage_half[3];
-      stage_payload[4] <= stage_payload[3];
+      stage_payload[4] <= restored3;
       stage_sync[4] <= stage_sync[3];
       stage_parity[4] <= stage_parity[3];
       stage_correction_mark[4] <= correction_mark;
