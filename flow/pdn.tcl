@@ -23,6 +23,29 @@ foreach memory $memories {
   set box [$memory getBBox]
   lappend anchors [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
 }
+
+# Add a pair beside each side of a memory where the rows end, unless another
+# pair stands near. A rail that ends at a memory is fed from one side only, and
+# the worst static drop of the slice sat at such an end.
+set half_pair [expr {$m9_pair_spacing / 2.0}]
+set reach [expr {$half_pair + $m9_width / 2.0}]
+foreach memory $memories {
+  set box [$memory getBBox]
+  foreach side [list [expr {[$box xMin] / $micron - $m9_side_offset}] [expr {[$box xMax] / $micron + $m9_side_offset}]] {
+    if {$side - $reach < $core_left || $side + $reach > $core_right} {
+      continue
+    }
+    set near 0
+    foreach anchor $anchors {
+      if {abs($anchor - $side) < $m9_pair_clearance} {
+        set near 1
+      }
+    }
+    if {!$near} {
+      lappend anchors $side
+    }
+  }
+}
 set anchors [lsort -real $anchors]
 set pair_centers {}
 for {set index 0} {$index < [llength $anchors] - 1} {incr index} {
@@ -37,7 +60,6 @@ for {set index 0} {$index < [llength $anchors] - 1} {incr index} {
   }
 }
 
-set half_pair [expr {$m9_pair_spacing / 2.0}]
 foreach center $pair_centers {
   set offset [expr {$center - $core_left}]
   add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $core_width -number_of_straps 1 \

@@ -48,6 +48,8 @@ set rail_width 0.018
 set m9_width 1.6
 set m9_pitch 20.0
 set m9_pair_spacing 6.0
+set m9_side_offset 6.0
+set m9_pair_clearance 9.0
 set stack_columns 2
 set macro_m5_width 0.12
 set macro_m5_pitch 2.16
