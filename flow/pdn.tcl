@@ -56,7 +56,10 @@ for {set index 0} {$index < [llength $anchors] - 1} {incr index} {
   }
   set gaps [expr {int(ceil(($right - $left) / $m9_pitch - 1e-6))}]
   for {set step 1} {$step < $gaps} {incr step} {
-    lappend pair_centers [expr {$left + $step * ($right - $left) / $gaps}]
+    set center [expr {$left + $step * ($right - $left) / $gaps}]
+    if {$center - $reach >= $core_left && $center + $reach <= $core_right} {
+      lappend pair_centers $center
+    }
   }
 }
 
