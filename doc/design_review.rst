@@ -7,7 +7,7 @@ cases through it. Each row below is a case that failed under the plan, with
 the fix that the specification now carries and the test or run that covers
 it. R1 to R4 come from the review of the architecture, R5 to R7 from a second
 review of the plan, and R8 to R19 from the writing of the specification. R20
-and R21 were found once the RTL ran. Testbench runs are named by their
+to R22 were found once the RTL ran. Testbench runs are named by their
 plusargs.
 
 .. list-table::
@@ -187,3 +187,13 @@ plusargs.
        the CRC, and holds back the second frame's FCS until the first is
        written.
      - not yet in the testbench, since no run sends frames that short
+   * - R22
+     - An event message cut off so that its correctionField reached the
+       terminate block was left unedited, although the field lay wholly
+       within the frame. The parser took field bytes from data blocks only.
+       Found by a testbench probe written for the mutant draw.
+     - minor
+     - The write queue holds a terminate block rotated down one byte while
+       it is parsed and edited, so the parser and the edit use the lanes of
+       a data block, and rotates it back before staging.
+     - +test=fcs +seed=3 (message tails at every slot and length)
