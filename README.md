@@ -24,7 +24,7 @@ What is open:
 - The bench run `+test=lanefaults` (added at commit 9055fdf) fails at its missed-marker step, and the mutant draw, which needs every run to pass, cannot be judged. Both stand in `tb/pending`. With that run's last two steps taken out, the draw caught 28 of 30 and 16 of 20 in control logic.
 - Coverage needs every run to pass, so it is open with the lanefaults run (it passed 3 of 3 at commit 8308f96), and so are the mutants.
 - Equivalence of the routed netlist with the synthesized one failed in full2 on 17 registers, u_parse.u_frame_track.stamp_sum_low and stamp_sum_high (the start-timestamp sums behind a clock gate), whose next states differ; the cause is not yet found. The RTL comparison, gate-level simulation, static IR drop and DRC had not reported when these figures were written, so the IR drop target is not measured.
-- The RTL is not frozen, because the lanefaults miss may need an RTL change.
+- RTL freeze is declared at commit 32e8e2d (the parse unit's terminate-block fix). A later RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
