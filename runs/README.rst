@@ -5,6 +5,10 @@ Each row is a run that decided something. Timing is the flow's own report at
 SS for setup and FF for hold unless the row says sign-off. Figures that rest
 on the memories' typical-only views are estimates.
 
+``signoff.csv`` is generated: the sign-off command's ``--record`` option wrote
+it in run full4, and a later whole run is held to within 2% of it.
+``layout.png`` is drawn by ``flow/image.tcl`` (``make image``).
+
 .. list-table::
    :header-rows: 1
 
@@ -118,3 +122,23 @@ on the memories' typical-only views are estimates.
      - 0 (router)
      - 20,175
      - signoff_full1.rst
+   * - full3
+     - 2fda58b
+     - GDS, whole sign-off (stopped in the mutant draw)
+     - +35.1 (sign-off slack passed)
+     - 0
+     - +4.3
+     - 0
+     - 0 (sign-off drc passed)
+     -
+     - signoff_full3.rst
+   * - full4
+     - 7bc2ead, RTL frozen at 32e8e2d
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +33.2 (sign-off +134.7)
+     - 0
+     - +3.7 (sign-off +8.7)
+     - 0
+     - 0 (sign-off drc passed)
+     - 20,417
+     - signoff_full4.rst

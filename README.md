@@ -10,40 +10,41 @@ the line FEC passes through it in exactly two flop stages. The design holds
 seven SRAM macros: four two-port register files for deskew and three
 single-port memories for staging.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The picture is the routed layout of commit e1afae5, drawn by `flow/image.tcl` (the upper layers, the supply grid and the fill are hidden). The two staging payload memories stand in the southeast, the tag memory west of them, and the four deskew register files along the south edge in lane order.
+The picture is the routed layout of commit 7bc2ead, drawn by `flow/image.tcl` (the upper layers, the supply grid and the fill are hidden). The two staging payload memories stand in the southeast, the tag memory west of them, and the four deskew register files along the south edge in lane order.
 
 ## Status
 
-The slice is **not signed off**. The whole flow runs from a clean checkout to GDS (`make finish`, about 9 minutes at 8 threads). Two whole sign-off runs were made: full1 on the routed slice of commit e1afae5, and full2 on commit f420f2c, which fixes the faults that full1 found in the written netlist. full2 had not finished when these figures were written, and `runs/signoff_full1.rst` records both.
+The slice is **signed off** at commit 7bc2ead: the run full4 took it from a clean clone through `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` (8 minutes of flow, 57 minutes of sign-off) and ended in SIGNOFF PASS, both modes (func, shift) at SS, TT and FF. The clone had no locked copy beside it, so lock read N/A there; in this checkout the lock check passes 2 of 2 items on the same commit. `runs/signoff_full4.rst` gives the run and its excerpts, and `runs/signoff.csv` holds its recorded figures.
 
-What is closed, from full2 (commit f420f2c): setup, hold and every other slack in both modes at SS, TT and FF (42 of 42 items), parasitics, electrical (port buffers included), structure, placement, grid, LVS, routing (no violation), power (an estimate, since the memories' power is only what Liberty and the specification's macro figures give), macros, corners and size. Crossings passed 9 of 9 items in a separate run with the crossing schemes of commit db274f9. Routing had no violation in full1.
+RTL freeze is declared at commit 32e8e2d (the parse unit's terminate-block fix). A later RTL change needs a reason from a report, a review or a failing test.
 
-What is open:
-- The bench run `+test=lanefaults` (added at commit 9055fdf) fails at its missed-marker step, and the mutant draw, which needs every run to pass, cannot be judged. Both stand in `tb/pending`. With that run's last two steps taken out, the draw caught 28 of 30 and 16 of 20 in control logic.
-- Coverage needs every run to pass, so it is open with the lanefaults run (it passed 3 of 3 at commit 8308f96), and so are the mutants.
-- Equivalence of the routed netlist with the synthesized one failed in full2 on 17 registers, u_parse.u_frame_track.stamp_sum_low and stamp_sum_high (the start-timestamp sums behind a clock gate), whose next states differ; the cause is not yet found. The RTL comparison, gate-level simulation, static IR drop and DRC had not reported when these figures were written, so the IR drop target is not measured.
-- RTL freeze is declared at commit 32e8e2d (the parse unit's terminate-block fix). A later RTL change needs a reason from a report, a review or a failing test.
+What stays open or weak:
+- Two mutants of the control draw survive (18 of 20 caught, bar 14): 90 (`~broken` stuck at 1 in the deskew control's launch decision) and 106 (`reading` stuck at 1 at the deskew output's issue). A copy of the bench that printed every line transfer saw output identical to the unmutated design in every run that loses alignment. Working through the logic, a row launched in the cycle of an alignment loss meets the idle state, which wins in the write, fetch and time units, and an extra pair issued then lands in the error pair's slot, which the error blocks win. No test was found for them.
+- Power and IR drop are estimates, because the memories' power is only what Liberty and the specification's macro figures give, and paths through the memories rest on typical-only timing views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS, func (flow, extracted) | >= 0 ps | +26.0 ps | flow reports, f420f2c |
-| Hold, FF, func (flow, extracted) | >= 0 ps | +5.8 ps | flow reports, f420f2c |
-| Setup and hold, func and shift, SS/TT/FF | all met | 42 of 42 items pass | sign-off, e1afae5 |
-| core_clk skew, SS, memories included | < 80 ps | 33.8 ps | `clock_tree.tcl` with the flow's SPEF, f420f2c |
-| core_clk insertion, SS | < 350 ps | 254.2 ps | `clock_tree.tcl` with the flow's SPEF, f420f2c |
-| Each rx_clk skew and insertion, SS | < 80 ps, < 350 ps | at most 8.7 ps and 139.4 ps | `clock_tree.tcl` with the flow's SPEF, f420f2c |
-| SLVT share | <= 28 % | 6.21 % | `vt_share.py`, f420f2c |
-| Crossing delay, launch to capture | < 800 ps | 312.1 ps worst, SS | `crossings.tcl` with the flow's SPEF, f420f2c |
-| Gray pointer bit spread | < 200 ps | 12.2 ps worst, SS | `crossings.tcl` with the flow's SPEF, f420f2c |
-| Ingress timestamp error, 180 ns skew, +/-100 ppm | +/-2 ns | -0.50 to +0.495 ns | bench skew runs, 8308f96 |
-| Line drain rate after a mapper gap | >= 2.0 blocks/cycle | 2.0 | bench workload run |
-| Static IR drop per rail | < 3 % | not measured (ir did not run) | |
-| Utilization at the start of placement | 54 % | 54.0 % (core 293.76 x 114.48 um) | floorplan, f420f2c |
-| Standard cells after routing | about 50,000 planned | 99,028 (81,888 from synthesis) | flow reports, f420f2c |
+| Sign-off verdict, func and shift, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | full4, 7bc2ead |
+| Setup and hold, all modes and corners | >= 0 | 42 of 42 items; setup +134.7 ps, hold +8.7 ps | full4, 7bc2ead |
+| core_clk setup, SS, func (flow, extracted) | >= 0 ps | +33.2 ps | flow reports, 7bc2ead |
+| Hold, FF (flow, extracted) | >= 0 ps | +3.7 ps | flow reports, 7bc2ead |
+| core_clk skew, SS, memories included | < 80 ps | 31.3 ps | `clock_tree.tcl`, full4 |
+| core_clk insertion, SS | < 350 ps | 266.0 ps | `clock_tree.tcl`, full4 |
+| Each rx_clk skew and insertion, SS | < 80 ps, < 350 ps | at most 14.2 ps and 138.7 ps | `clock_tree.tcl`, full4 |
+| SLVT share | <= 28 % | 5.33 % | `vt_share.py`, full4 |
+| Crossing delay, launch to capture | < 800 ps | 320.4 ps worst, SS | `crossings.tcl`, full4 |
+| Gray pointer bit spread | < 200 ps | 19.4 ps worst, SS | `crossings.tcl`, full4 |
+| Static IR drop per rail | < 3 % | VDD 2.45 %, VSS 1.35 % | sign-off ir, full4 |
+| Ingress timestamp error, 180 ns skew, +/-100 ppm | +/-2 ns | -0.50 to +0.495 ns | bench, full4 |
+| Line drain rate after a mapper gap | >= 2.0 blocks/cycle | 2.0 | bench, full4 |
+| Mutant draw | 26 of 30, 14 of 20 in control | 30 of 30 (one proved equivalent), 18 of 20 | full4 |
+| Utilization at the start of placement | 54 % | 53.4 % (core 298.08 x 116.64 um, rounded to the row grid) | floorplan, 7bc2ead |
+| Standard cells after routing | about 50,000 planned | 100,883 (83,281 from synthesis) | `vt_share.py`, full4 |
+| Power | estimate | 83.2 mW | sign-off power, full4 |
 
-Figures that rest on the memories' typical-only views are estimates.
+The die is 302.40 x 120.96 um (aspect 2.5, long side east to west). The cell count is about twice the plan's estimate: the first synthesis counted 80,243 cells at the smallest elastic-buffer depth, so EB_DEPTH stays at 8 (`runs/synthesis_first.rst`).
 
 ## Building
 
@@ -57,7 +58,7 @@ versions; the sign-off command is part of the project's tool set, and only its S
 | `make ci` | locked limits, design description, bench, mutants and coverage, synthesis, equivalence of the netlist with the RTL, floorplan and placement, the floorplan and scan check, early sign-off on the placed layout |
 | `make place` | synthesis, floorplan, scan swap, placement and scan stitching |
 | `make finish` | clock trees, routing, filler and the GDS |
-| `make signoff` | the whole rebuild, the sign-off command, and the project's own checks |
+| `make signoff` | the whole rebuild, the sign-off command, and the project's own checks (`SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` as in full4) |
 
 `build/` is a scratch folder and is never committed. A stage is redone only
 when the content of its inputs changes.
