@@ -142,3 +142,13 @@ it in run full4, and a later whole run is held to within 2% of it.
      - 0 (sign-off drc passed)
      - 20,417
      - signoff_full4.rst
+   * - release1
+     - 3fd1ca0, the layout of full4's files
+     - sign-off with --release, SIGNOFF PASS
+     - sign-off +134.7
+     - 0
+     - sign-off +8.7
+     - 0
+     - 0 (sign-off drc passed)
+     - 20,417
+     - signoff_full4.rst

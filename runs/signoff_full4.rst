@@ -110,3 +110,18 @@ extracted parasitics:
 Two mutants of the control draw survive, 90 and 106, both in the deskew's
 handling of an alignment loss. The README gives the reasoning that finds no
 port on which they show.
+
+Release run
+-----------
+
+release1 ran ``signoff run signoff/ctx_top.toml --release -j 6`` in the
+project's checkout at commit 3fd1ca0, on the layout that the flow rebuilt there
+from the same files (the flow's reports equal full4's). It took 47 minutes.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS ctx_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed as in full4.

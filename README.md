@@ -16,7 +16,7 @@ The picture is the routed layout of commit 7bc2ead, drawn by `flow/image.tcl` (t
 
 ## Status
 
-The slice is **signed off** at commit 7bc2ead: the run full4 took it from a clean clone through `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` (8 minutes of flow, 57 minutes of sign-off) and ended in SIGNOFF PASS, both modes (func, shift) at SS, TT and FF. The clone had no locked copy beside it, so lock read N/A there; in this checkout the lock check passes 2 of 2 items on the same commit. `runs/signoff_full4.rst` gives the run and its excerpts, and `runs/signoff.csv` holds its recorded figures.
+The slice is **signed off** at commit 7bc2ead: the run full4 took it from a clean clone through `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` (8 minutes of flow, 57 minutes of sign-off) and ended in SIGNOFF PASS, both modes (func, shift) at SS, TT and FF. The clone had no locked copy beside it, so lock read N/A there; in this checkout the lock check passes 2 of 2 items on the same commit. `runs/signoff_full4.rst` gives the run and its excerpts, and `runs/signoff.csv` holds its recorded figures. A release run on the same layout in this checkout (release1, `signoff run signoff/ctx_top.toml --release -j 6`, commit 3fd1ca0) also ended in SIGNOFF PASS, with 29 checks passed, lock and the record comparison with `runs/signoff.csv` among them. A dry run of `.ci/run` on a clean clone of 3fd1ca0 with an empty HOME passed in 10 minutes 16 seconds.
 
 RTL freeze is declared at commit 32e8e2d (the parse unit's terminate-block fix). A later RTL change needs a reason from a report, a review or a failing test.
 
