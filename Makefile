@@ -41,6 +41,7 @@ equiv: synth
 	$(STAGE) equiv $(BUILD)/synth/synth.v $(RTL) $(TOOLS) -- $(MAKE) -f tools/tools.mk equiv-run TOP=$(TOP) BUILD=$(BUILD)
 
 include flow/flow.mk
+-include flow/handoff.mk
 
 # What CI runs, up to global placement
 ci: lock bench synth equiv place floorplan-check floorplan-check-bad early
