@@ -10,7 +10,7 @@ STAGE := scripts/stage.sh
 RTL := $(shell python3 scripts/design_files.py files)
 BENCH := $(shell python3 scripts/design_files.py bench)
 SDC := constraints/func.sdc constraints/shift.sdc
-FLOW_TCL := $(wildcard flow/*.tcl)
+FLOW_TCL := $(filter-out flow/image.tcl flow/handoff%,$(wildcard flow/*.tcl))
 TOOLS := $(wildcard tools/*)
 
 .PHONY: all ci test bench lock early synth equiv signoff own-checks clean help
