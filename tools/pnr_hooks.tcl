@@ -1,9 +1,12 @@
 # Router hooks
 
 # Have every step and report time the design as sign-off reads it, and keep
-# the buffer at each port, which sign-off asks for
+# the buffer at each port, which sign-off asks for. Sign-off times by the
+# Liberty tables on one extracted reading, with no crosstalk: the default aim
+# adds 15% to late data and a coupling push, which read setup 100 ps and hold
+# 5 ps worse than sign-off on the same layout.
 proc hook_constraints {} {
-  set_signoff_aim
+  set_signoff_aim -placed
   set_opt_config -keep_port_buffers 1
 }
 
