@@ -116,7 +116,9 @@ set memory_clock_buffer BUFx12_ASAP7_75t_SL
 set memory_clock_lead 0
 
 # Hold repair
-set hold_margin 0
+# Keep 8 ps of hold in the block, since flat timing at the top reads hold
+# inside a block 4 to 6 ps worse than the block alone
+set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Fill
