@@ -29,7 +29,44 @@ equiv-run:
 	TOP=$(TOP) BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) \
 	  tools/equiv.sh $(EQUIV_NETLIST)
 
-.PHONY: synth-run equiv-run
+# Timestamp error of the skew test at the specification's skews and clock offsets
+# Each run is NAME:SEED:SKEW_NS:PPM, and TIMESTAMP_FLAGS adds plusargs to every run
+TIMESTAMP_DIR = $(BUILD)/timestamp
+TIMESTAMP_RUNS ?= skew0_plus100:41:0:100 skew0_minus100:42:0:-100 skew0_zero:43:0:0 \
+  skew180_plus100:44:180:100 skew180_minus100:45:180:-100 skew180_zero:46:180:0 skew280_minus100:47:280:-100
+TIMESTAMP_FLAGS ?=
+KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
+
+timestamp-run:
+	rm -rf $(TIMESTAMP_DIR)
+	mkdir -p $(TIMESTAMP_DIR)/runs
+
+# Copy the kit's memory models with a plain write, because theirs ORs the new word into the old one
+	for model in fakeram7_256x32 fakeram_256x128; do \
+	  sed 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' $(KIT_VERILOG)/$$model.v > $(TIMESTAMP_DIR)/$$model.v; \
+	  grep -q 'mem\[addr_in\] <= (wd_in);' $(TIMESTAMP_DIR)/$$model.v || { echo "timestamp: cannot patch $$model"; exit 1; }; \
+	done
+
+# List the sources, with the kit's cells last since they end on a coarser timescale
+	{ echo $(TIMESTAMP_DIR)/fakeram7_256x32.v; echo $(TIMESTAMP_DIR)/fakeram_256x128.v; \
+	  echo tb/models/fakeregfile_128x64.sv; \
+	  python3 scripts/design_files.py files | tr ' ' '\n'; \
+	  python3 scripts/design_files.py bench | tr ' ' '\n'; \
+	  echo $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v; } > $(TIMESTAMP_DIR)/files.f
+
+# Run each case, then join the runs' own report lines
+	for run in $(TIMESTAMP_RUNS); do \
+	  set -- $$(echo $$run | tr : ' '); name=$$1; seed=$$2; skew=$$3; ppm=$$4; \
+	  echo "timestamp: $$name, seed $$seed, skew $$skew ns, $$ppm ppm"; \
+	  $(SIM) -f $(TIMESTAMP_DIR)/files.f --top ctx_tb --seed $$seed --threads 1 --build-threads 1 --timescale 1ns/1ps \
+	    +test=skew +seed=$$seed +skew_ns=$$skew +ppm=$$ppm +period_ns=1 +run=$$name \
+	    +report=$(TIMESTAMP_DIR)/runs/$$name.rpt $(TIMESTAMP_FLAGS) > $(TIMESTAMP_DIR)/runs/$$name.log 2>&1; \
+	  status=$$?; \
+	  echo "timestamp: $$name exit $$status, $$(grep -E '^BENCH' $(TIMESTAMP_DIR)/runs/$$name.log)"; \
+	done
+	python3 scripts/timestamp_report.py $(TIMESTAMP_DIR) $(foreach run,$(TIMESTAMP_RUNS),$(word 1,$(subst :, ,$(run))))
+
+.PHONY: synth-run equiv-run timestamp-run
 
 # Leave the default goal to the file that includes this one
 .DEFAULT_GOAL :=
