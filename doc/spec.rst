@@ -610,22 +610,33 @@ Error budget
        wrongly, so the reference can be up to 1 ns early)
      - 0 to -1.000 ns
    * - Lane-to-lane spread of rx insertion delay and pointer path delay in
-       the routed design, with the mean taken into RESIDENCE (the layout
-       keeps the four lanes within 0.3 ns)
-     - +/-0.150 ns
+       the routed design, with the mean taken into RESIDENCE (measured
+       spreads 24.1 ps and 21.3 ps at SS, added)
+     - +/-0.023 ns
    * - BLOCK_TIME at +/-100 ppm, 12.8 ns x 100 ppm x up to 25 blocks back
      - +/-0.032 ns
    * - Rounding of UI_TIME, BLOCK_TIME and ROW_SLOT_TIME, and UI at
        +/-100 ppm over the words back to a block's first bit
      - 0.0014 ns
    * - Total
-     - -1.683 to +0.683 ns
+     - -1.556 to +0.556 ns
 
-The total stays within the +/-2 ns target with 0.32 ns of margin. In RTL
-simulation the routed delays are absent and the bound is -1.533 to
-+0.533 ns. The timestamp-error run sweeps the lane skew to 180 ns and the
-recovered clocks to +/-100 ppm, with start blocks on every PCS lane and with
-two lanes' markers set to arrive together.
+The total stays within the +/-2 ns target with 0.44 ns of margin. The routed
+spread was measured by ``scripts/timestamp_spread.tcl`` on the layout of
+sign-off run release1 (commit 3fd1ca0) with its SS and FF parasitics. At SS
+the rx_clkN insertion delay to the port, buffer and write pointer registers
+spreads by 24.1 ps over the four lanes, and the path from the write_gray clock
+pin to the first synchronizer stage spreads by 21.3 ps. Both spreads are
+smaller at FF. The budget adds the two, although the arrival at the first
+stage measured against core_clk there spreads by only 22.2 ps. A new layout
+needs a new measurement.
+
+In RTL simulation the routed delays are absent and the bound is -1.533 to
++0.533 ns. The timestamp-error run (``make timestamp``) places the markers
+at the pins exactly 180 ns apart, and as close together as the lanes allow
+(4 UI, the five virtual lanes of one word), each at +100, -100 and 0 ppm. One
+more run places them 280 ns apart at -100 ppm. Every run has start blocks on
+every PCS lane and two lanes' markers together at the latest end.
 
 Special cases
 =============

@@ -1,0 +1,122 @@
+Timestamp error at 0, 180 and 280 ns of skew
+=============================================
+
+The skew test used to leave the marker skew to the sender's bit delays, with
+178 ns asked for. The bench's first commit gives no reason for 178. At the
+pins the three skew runs of the bench list reached 178.08 to 178.17 ns,
+because the four rx lanes' random phases and the bit positions within a word
+add up to about 1.7 ns on top of the bit delays. 178 therefore kept the marker
+spread short of 180 ns, and a setting of 180 could have landed on either side
+of the specification's figure.
+
+With ``+skew_ns`` given, the skew test now sets the marker spread at the pins
+exactly. It gives the latest lane whole words of delay and moves the phase of
+the earliest lane's rx lane for the rest, puts a third lane less than 0.2 ns
+before the latest, and keeps every other lane clear of both ends. The bench
+measures the spread on the last marker row seen whole and writes its own
+report line when ``+report`` names a file. A setting below 1 ns starts every
+PCS lane at the same word edge, which leaves 4 UI (0.155 ns) between the
+virtual lanes of a word.
+
+Runs
+----
+
+``make -f tools/tools.mk timestamp-run TOP=ctx_top BUILD=...`` ran the seven
+runs in the simulator at commit 4bdcf05 in 14 s. Every run passed, with 258
+to 274 timestamps each and start blocks on all 20 PCS lanes.
+
+.. code-block:: text
+
+                run  seed   skew  at pins  last two   ppm  stamps     min    max    mean  result
+      skew0_plus100    41    0.0    0.155     0.000   100     264  -0.500  0.495  -0.013    PASS
+     skew0_minus100    42    0.0    0.155     0.000  -100     264  -0.495  0.488   0.008    PASS
+         skew0_zero    43    0.0    0.155     0.000     0     260  -0.434  0.402  -0.024    PASS
+    skew180_plus100    44  180.0  180.000     0.062   100     258  -0.561  0.435  -0.057    PASS
+   skew180_minus100    45  180.0  180.000     0.123  -100     273  -0.497  0.487   0.024    PASS
+       skew180_zero    46  180.0  180.000     0.011     0     274  -0.342  0.494   0.081    PASS
+   skew280_minus100    47  280.0  280.000     0.125  -100     261  -0.495  0.502  -0.004    PASS
+
+   TIMESTAMP PASS: 7 of 7 runs
+
+Errors are in ns against the bench's ideal. The worst error is -0.561 ns, well
+inside the RTL bound of -1.533 to +0.533 ns, and every mean is within 0.1 ns of
+zero. The same seven runs in Verilator, with the bench binary of the sign-off
+command's bench check, gave the same spreads and errors within 0.01 ns, with
+up to 8 fewer timestamps.
+
+The target copies the kit's two SRAM models with a plain write, because the
+kit's models OR the new word into the old one, and the bench then never
+aligns. It also lists the kit's cell models last, because that file ends on a
+10 ps timescale that would otherwise round the bench's lane edges and move the
+marker spread by up to 6 ps.
+
+At 280 ns the rings still hold the skew. With seed 47 at -100 ppm, single runs
+at 290 to 300 ns passed and runs at 310 and 320 ns never aligned, so the rings
+take about 300 ns. That edge was tried on one seed only.
+
+The sign-off command's bench check (``--only bench``) passed all 20 items with
+the changed bench, and every plusargs line of ``design.json`` passed in the
+simulator too. ``tests/timestamp_bad.sh`` shows the run failing when the ideal
+is moved by 3 ns (error -3.561 to -2.565 ns, ``TIMESTAMP FAIL``), and the join
+failing on a run without a report line and on a run that measured nothing.
+
+Routed spread
+-------------
+
+``scripts/timestamp_spread.tcl`` read ``build/ctx_top/pnr/final.def``, which
+is byte for byte the layout of sign-off run release1 (commit 3fd1ca0), with
+release1's SS and FF parasitics. It took 6 minutes for both corners.
+
+.. list-table:: Lane-to-lane spread in ps
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - rx_clkN insertion at the port, buffer and write pointer registers
+     - 24.1
+     - 17.1
+   * - write_gray clock pin to the first synchronizer stage
+     - 21.3
+     - 9.3
+   * - Arrival at the first stage less core_clk there
+     - 22.2
+     - 12.1
+
+The lanes at SS, in ps:
+
+.. code-block:: text
+
+   lane   flops    ins min    ins max   ins mean   path min   path max  lead mean
+   0        368      114.6      128.8      125.1      108.1      114.0      -16.1
+   1        368      121.6      126.0      124.3      113.6      123.5       -1.3
+   2        368      115.5      119.8      118.0      110.0      129.4      -12.7
+   3        368      134.1      138.7      136.5      108.7      120.9       -3.6
+
+The budget adds the two SS spreads (45.4 ps) and takes half of it, +/-0.023
+ns, for the term that the specification had held at +/-0.150 ns.
+
+.. list-table:: Error budget
+   :header-rows: 1
+
+   * - Term
+     - Before
+     - After
+   * - Routed lane spread
+     - +/-0.150 ns (0.3 ns assumed)
+     - +/-0.023 ns (45.4 ps measured)
+   * - Total
+     - -1.683 to +0.683 ns
+     - -1.556 to +0.556 ns
+   * - Margin to +/-2 ns
+     - 0.32 ns
+     - 0.44 ns
+
+Not checked
+-----------
+
+The runs are RTL simulation, so the routed delays enter only through the
+budget. The spread was measured on the release1 layout alone, and a new
+layout needs ``timestamp_spread.tcl`` again. The runs in ``design.json``
+still use 178 ns. The Verilator runs of the seven cases were made by hand and
+are not part of the make target. Each case ran with one seed.
