@@ -3,6 +3,46 @@
 set check_name crossings
 set main_script [file normalize [info script]]
 set corners {SS FF}
+
+# Read the routed database unless DEF names a layout
+# The database needs the router, whose timer is kept for the corners: this
+# session writes the layout as DEF, and its wires as SPEF unless SPEF_SS and
+# SPEF_FF are given, and each corner then runs in OpenROAD as for a DEF.
+if {![info exists ::env(CORNER)] && (![info exists ::env(DEF)] || $::env(DEF) eq "")} {
+  set project_dir [file dirname [file dirname [file dirname $main_script]]]
+  set odb_file [file normalize [file join $project_dir build/ctx_top/pnr/5_final.odb]]
+  if {[info exists ::env(ODB)] && $::env(ODB) ne ""} {
+    set odb_file [file normalize $::env(ODB)]
+  }
+  set layout_dir [file normalize [file join $project_dir build/ctx_top/reports]]
+  if {[info exists ::env(REPORT_DIR)] && $::env(REPORT_DIR) ne ""} {
+    set layout_dir [file normalize $::env(REPORT_DIR)]
+  }
+  set layout_dir $layout_dir/crossings_layout
+  file mkdir $layout_dir
+  puts "$check_name: reading $odb_file"
+  if {![file readable $odb_file] || [catch {read_db $odb_file} message]} {
+    puts "$check_name: cannot run, the routed database $odb_file can't be read"
+    puts "$check_name: FAIL"
+    exit 1
+  }
+  write_def $layout_dir/layout.def
+  set ::env(DEF) $layout_dir/layout.def
+
+  # Extract the wires, with the resistance that the platform leaves off M8 and M9
+  set given [expr {[info exists ::env(SPEF_SS)] && $::env(SPEF_SS) ne "" && [info exists ::env(SPEF_FF)] && $::env(SPEF_FF) ne ""}]
+  if {!$given} {
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+    source $platform_dir/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $layout_dir/layout.spef
+    set ::env(SPEF_SS) $layout_dir/layout.spef
+    set ::env(SPEF_FF) $layout_dir/layout.spef
+  }
+}
+
 source [file join [file dirname $main_script] layout_timing.tcl]
 
 # The specification's limits, in ps
