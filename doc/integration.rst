@@ -12,40 +12,126 @@ specification*.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout of the repository with
-the installed tools. You receive:
+``make handoff`` builds every view from the final routed database into
+``build/ctx_top/handoff``, reads each one back, and lists them with their
+sizes. It fails when a view is missing, empty or does not read back cleanly.
+The views are build output. Only the pin order is kept in the repository, as
+*Crabapple-CTX pin order*.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 26 52
 
    * - View
-     - Content
+     - File
+     - How it is made
    * - Routed database
-     - the final layout as DEF, with the database of the router
+     - ``ctx_top.odb``
+     - the final stage of the layout, copied
    * - GDS
-     - the block's layout, with the kit's cells and macros merged
-   * - LEF
-     - the abstract, with the pins, the M9 supply straps as power pins, and
-       obstructions on M1 to M7
+     - ``ctx_top.gds``
+     - the routed layout with the kit's cell layouts merged in
+   * - LEF abstract
+     - ``ctx_top.lef``
+     - written by the router from the database, with the signal pins on M4
+       to M7, VDD and VSS on every M8 and M9 shape of the grid, and an
+       obstruction over the whole block on M1 to M7 only
    * - Liberty
-     - timing views of the block at the slow and fast corners, made from the
-       routed layout
+     - ``ctx_top_SS.lib``, ``ctx_top_FF.lib``
+     - one timing model for each corner in the functional mode, each written
+       in a session of its own from the extracted layout, with propagated
+       clocks and without port drivers
    * - Netlist
-     - the routed Verilog netlist with the scan chains stitched
+     - ``ctx_top.v``, ``ctx_top_physical.v``
+     - the routed netlist without fill and taps, and with them and the
+       supply connections
    * - SPEF
-     - parasitics of the routed layout
+     - ``ctx_top_SS.spef``, ``ctx_top_FF.spef``
+     - extracted from the database with the kit's rules and the M8 and M9
+       resistance that the platform leaves out
    * - SDC
-     - one file for the functional mode and one for scan shift
+     - ``ctx_top_func.sdc``, ``ctx_top_shift.sdc``
+     - the project's constraints written out flat, with the port budgets
+       resolved to numbers and every exception under its reason
    * - Pin order
-     - the placed pins, and the pin list of the specification's floorplan
-   * - Reports
-     - the sign-off report, the Gray-pointer spread and crossing delay
-       report, the timestamp-error run, the static IR drop, and the scan
-       chain list with the length of each chain
+     - ``pin_order.rst``
+     - every pin with its edge, layer and position, from the database
+   * - Crossings
+     - ``crossings.rpt``, ``crossings_SS.txt``, ``crossings_FF.txt``
+     - the crossing and Gray pointer check run on the routed database at SS
+       and FF, with the full list of crossing paths
+   * - Timestamp errors
+     - ``timestamp_error.rpt``
+     - the timestamp-error run
 
-Timing of the seven SRAM macros rests on a typical view with a 10% derate, so
-figures that depend on them are estimates.
+The read-back loads the LEF and each Liberty model into a fresh session of the
+router with the kit's technology, each SDC and the slow SPEF against the
+netlist, the physical netlist with the fast SPEF, and the database. A warning
+in any of these fails the build. The only note that is let through is the
+linker's remark that the fill cells have no timing view.
+
+What rests on estimates
+-----------------------
+
+The kit gives the seven SRAM macros a typical view only, derated by 10% in
+both modes. Every arc of the Liberty models that passes through a memory is
+therefore an estimate, and so is any slack that you measure through one. The
+kit also has one set of extraction rules, so the SS and FF SPEF carry the same
+wires and only the cells' views differ between the corners.
+
+The models contain the block's own derates (5% on cells and wires, 10% on the
+memories). Exclude the block's arcs from your own derates to avoid counting
+them twice. Note that the router's model writer leaves out exceptions that
+end on pins, so the models are slightly tighter than the block. Hold inside
+the block is 4 to 6 ps worse in flat timing than from the models.
+
+Port budgets in the SDC
+-----------------------
+
+The project's constraints count each port budget from the mean clock arrival
+at the block's registers, through a helper that is not part of the hand-off.
+The stand-alone SDC adds that mean to each input delay and takes it off each
+output delay. Of the SS and FF means, each side uses the one that makes its
+check harder, so one file serves both corners. The means were measured on the
+routed layout with propagated clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS (ps)
+     - FF (ps)
+     - Sign-off SS (ps)
+   * - core_clk
+     - 208.7
+     - 132.7
+     - 227.2
+   * - rx_clk0
+     - 101.7
+     - 62.2
+     - 114.3
+   * - rx_clk1
+     - 99.2
+     - 60.3
+     - 113.4
+   * - rx_clk2
+     - 94.3
+     - 57.5
+     - 107.9
+   * - rx_clk3
+     - 100.3
+     - 62.3
+     - 125.3
+   * - mgmt_clk
+     - 39.4
+     - 26.3
+     - 51.2
+
+The first two columns come from the hand-off build of the release1 layout, the
+last from the sign-off run release1. Sign-off extracts with its own via
+resistance, so its arrivals are 10 to 20% later. The arrivals are the same in
+both modes in release1, so the shift SDC uses the functional means.
 
 Clocks
 ======
@@ -75,7 +161,39 @@ Clocks
      - a free-running clock while the register port is used
 
 The block's insertion delay is under 350 ps for core_clk and for each
-rx_clkN, with skew under 80 ps, at the slow corner. The core_clk port
+rx_clkN, with skew under 80 ps, at the slow corner. The sign-off run release1
+(full4 at commit 7bc2ead) measured:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - core_clk mean arrival (ps)
+     - 227.2
+     - 174.5
+     - 146.6
+   * - rx_clkN mean arrival (ps)
+     - 107.9 to 125.3
+     - 80.1 to 92.1
+     - 64.9 to 74.5
+   * - mgmt_clk mean arrival (ps)
+     - 51.2
+     - 38.7
+     - 32.3
+   * - Worst skew (ps)
+     - 28.9
+     -
+     -
+   * - Worst port register off the mean (ps)
+     - 8.5
+     -
+     -
+
+Balance your tree to the block's mean arrival at each corner. The core_clk port
 budgets count from the mean clock arrival at the block's registers, so you
 must balance the chip's tree to that mean. In scan shift the tester drives
 every clock port at 100 MHz.
@@ -83,14 +201,32 @@ every clock port at 100 MHz.
 Power and IR drop
 =================
 
-The block's supply pins are its M9 straps (VDD and VSS, 1.6 um wide, in pairs
-no more than 20 um apart). Connect your grid to every strap. The block holds
-its own static drop under 3% of the supply, 18.9 mV at 0.63 V, measured from
-its M9 straps at the slow corner, with each single-port SRAM taken at 3 mW and
-each two-port SRAM at 2 mW. The drop of the chip grid down to these straps
-adds to it, so your share of the chip's IR budget must not count on the
-block's 3%. The block's total power at the sustained workload is in the
-sign-off report.
+The block's supply pins are its M9 straps, 21 for VDD and 24 for VSS, each
+1.6 um wide and running the full height of the core in pairs no more than
+20 um apart. Connect your grid to every strap. The abstract also offers the
+M8 straps and pads of the grid as pin shapes. The block holds its own static
+drop under 3% of the supply at the slow corner, measured from its M9 straps,
+with each single-port SRAM taken at 3 mW and each two-port SRAM at 2 mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (release1)
+     - Value
+     - Limit
+   * - Static IR drop at SS
+     - 15.4 mV (2.45%)
+     - 18.9 mV (3%)
+   * - Total power at the sustained workload
+     - 83.2 mW
+     -
+   * - Memories' share of the power
+     - 47.7 mW
+     -
+
+The drop of the chip grid down to these straps adds to the block's, so your
+share of the chip's IR budget must not count on the block's 3%.
 
 Scan
 ====
@@ -120,8 +256,27 @@ Scan
      - north
      - high for shift, low in the functional mode
 
+The chains of the routed layout in release1 have these lengths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chains
+     - Clock
+     - Registers in each
+   * - 0 to 15
+     - core_clk
+     - 1315 or 1316
+   * - 16 to 19
+     - rx_clk0 to rx_clk3
+     - 370
+   * - 20
+     - mgmt_clk
+     - 83
+
 Shift runs at 100 MHz with every clock port driven from the tester and scan_en
-high. Hold every reset pin high during shift. Synchronizer flops are not in
+high, so loading the longest chain takes 13.2 us. Hold every reset pin high during shift. Synchronizer flops are not in
 the chains. The pass-through's two stages are in chains 0 and 15, so those
 chains are the longest, and pt_out carries chain 15's data during shift. The
 line FEC's schedule must ignore the pass-through during shift.
@@ -159,6 +314,54 @@ answers a few mgmt_clk cycles after both its domain and the core domain are
 out of reset. The client traffic returns after block lock and marker lock,
 which take up to three marker periods (about 630 us at the standard period of
 16384 blocks).
+
+Port timing
+===========
+
+The top sees the line and pass-through ports with these budgets, counted from
+the block's mean core_clk arrival. An input budget is the time after that
+arrival at which your data may reach the pin, and an output budget is the
+time before the next arrival that the block leaves you. The resolved numbers
+in the stand-alone SDC include the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 20 20
+
+   * - Ports
+     - Direction
+     - Budget (ps)
+     - func SDC -max (ps)
+     - func SDC -min (ps)
+   * - pt_in
+     - input
+     - 500
+     - 708.7
+     - 132.7
+   * - tod_in
+     - input
+     - 550
+     - 758.7
+     - 132.7
+   * - line_ready
+     - input
+     - 500
+     - 708.7
+     - 132.7
+   * - pt_out
+     - output
+     - 500
+     - 367.3
+     - -208.7
+   * - line_data, line_valid
+     - output
+     - 450
+     - 317.3
+     - -208.7
+
+The resolved numbers are from the hand-off build of the release1 layout. The
+rx_dataN inputs are timed against rx_clkN at the pin (150 to 600 ps) and are
+not resolved.
 
 Line-side mapper
 ================
