@@ -13,7 +13,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 FLOW_TCL := $(filter-out flow/image.tcl flow/handoff%,$(wildcard flow/*.tcl))
 TOOLS := $(wildcard tools/*)
 
-.PHONY: all ci test bench lock early synth equiv signoff own-checks clean help
+.PHONY: all ci test bench lock early synth equiv signoff own-checks timestamp clean help
 
 all: finish
 
@@ -32,6 +32,10 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 test: bench
+
+# Timestamp error at the specification's skews, into build/ctx_top/timestamp/timestamp_error.rpt
+timestamp:
+	$(MAKE) -f tools/tools.mk timestamp-run TOP=$(TOP) BUILD=$(BUILD)
 
 # Synthesis
 synth:
@@ -70,6 +74,7 @@ own-checks:
 	$(OWN_ENV) python3 signoff/scripts/scan_shift.py
 	python3 signoff/scripts/xprop.py
 	tests/run_own_checks_fail.sh
+	tests/timestamp_bad.sh
 
 clean:
 	rm -rf build/*

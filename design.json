@@ -117,9 +117,9 @@
       "+test=workload +seed=1",
       "+test=ptp +seed=2",
       "+test=fcs +seed=3",
-      "+test=skew +ppm=100 +seed=4",
-      "+test=skew +ppm=-100 +seed=5",
-      "+test=skew +ppm=0 +seed=6",
+      "+test=skew +ppm=100 +seed=4 +skew_ns=180",
+      "+test=skew +ppm=-100 +seed=5 +skew_ns=180",
+      "+test=skew +ppm=0 +seed=6 +skew_ns=180",
       "+test=resets +seed=7",
       "+test=reset_sweep +seed=8",
       "+test=overflow +seed=9",
