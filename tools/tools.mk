@@ -54,14 +54,17 @@ timestamp-run:
 	  python3 scripts/design_files.py bench | tr ' ' '\n'; \
 	  echo $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v; } > $(TIMESTAMP_DIR)/files.f
 
-# Run each case, then join the runs' own report lines
+# Run each case, keep the report line that each run prints, then join them
 	for run in $(TIMESTAMP_RUNS); do \
 	  set -- $$(echo $$run | tr : ' '); name=$$1; seed=$$2; skew=$$3; ppm=$$4; \
 	  echo "timestamp: $$name, seed $$seed, skew $$skew ns, $$ppm ppm"; \
 	  $(SIM) -f $(TIMESTAMP_DIR)/files.f --top ctx_tb --seed $$seed --threads 1 --build-threads 1 --timescale 1ns/1ps \
 	    +test=skew +seed=$$seed +skew_ns=$$skew +ppm=$$ppm +period_ns=1 +run=$$name \
-	    +report=$(TIMESTAMP_DIR)/runs/$$name.rpt $(TIMESTAMP_FLAGS) > $(TIMESTAMP_DIR)/runs/$$name.log 2>&1; \
+	    +report $(TIMESTAMP_FLAGS) > $(TIMESTAMP_DIR)/runs/$$name.log 2>&1; \
 	  status=$$?; \
+	  if grep -q '^TIMESTAMP REPORT ' $(TIMESTAMP_DIR)/runs/$$name.log; then \
+	    grep '^TIMESTAMP REPORT ' $(TIMESTAMP_DIR)/runs/$$name.log | sed 's/^TIMESTAMP REPORT //' > $(TIMESTAMP_DIR)/runs/$$name.rpt; \
+	  fi; \
 	  echo "timestamp: $$name exit $$status, $$(grep -E '^BENCH' $(TIMESTAMP_DIR)/runs/$$name.log)"; \
 	done
 	python3 scripts/timestamp_report.py $(TIMESTAMP_DIR) $(foreach run,$(TIMESTAMP_RUNS),$(word 1,$(subst :, ,$(run))))
