@@ -68,7 +68,7 @@ OWN_ENV := DEF=$(BUILD)/pnr/final.def \
 
 own-checks:
 	mkdir -p build/own
-	$(OWN_ENV) REPORT_DIR=build/own openroad -no_init -exit signoff/scripts/crossings.tcl
+	$(OWN_ENV) DEF= ODB=$(PNR_DIR)/5_final.odb REPORT_DIR=build/own $(PNR) signoff/scripts/crossings.tcl
 	$(OWN_ENV) openroad -no_init -exit signoff/scripts/clock_tree.tcl
 	$(OWN_ENV) python3 signoff/scripts/vt_share.py
 	$(OWN_ENV) python3 signoff/scripts/scan_shift.py
