@@ -47,7 +47,7 @@ so the staging buffer drains after a gap of the mapper.
      - 2.0 blocks per core cycle
      - Staging
    * - Ingress timestamp error
-     - -1.68 to +0.68 ns against +/-2 ns
+     - -1.57 to +0.57 ns against +/-2 ns
      - Ingress timestamp
 
 Normal operation
@@ -611,24 +611,25 @@ Error budget
      - 0 to -1.000 ns
    * - Lane-to-lane spread of rx insertion delay and pointer path delay in
        the routed design, with the mean taken into RESIDENCE (measured
-       spreads 24.1 ps and 21.3 ps at SS, added)
-     - +/-0.023 ns
+       spreads 47.5 ps and 30.0 ps at SS, added)
+     - +/-0.039 ns
    * - BLOCK_TIME at +/-100 ppm, 12.8 ns x 100 ppm x up to 25 blocks back
      - +/-0.032 ns
    * - Rounding of UI_TIME, BLOCK_TIME and ROW_SLOT_TIME, and UI at
        +/-100 ppm over the words back to a block's first bit
      - 0.0014 ns
    * - Total
-     - -1.556 to +0.556 ns
+     - -1.572 to +0.572 ns
 
-The total stays within the +/-2 ns target with 0.44 ns of margin. The routed
+The total stays within the +/-2 ns target with 0.43 ns of margin. The routed
 spread was measured by ``scripts/timestamp_spread.tcl`` on the layout of
-sign-off run release1 (commit 3fd1ca0) with its SS and FF parasitics. At SS
+sign-off run full5 (commit 2444616) with sign-off's SS and FF parasitics of
+that layout. At SS
 the rx_clkN insertion delay to the port, buffer and write pointer registers
-spreads by 24.1 ps over the four lanes, and the path from the write_gray clock
-pin to the first synchronizer stage spreads by 21.3 ps. Both spreads are
+spreads by 47.5 ps over the four lanes, and the path from the write_gray clock
+pin to the first synchronizer stage spreads by 30.0 ps. Both spreads are
 smaller at FF. The budget adds the two, although the arrival at the first
-stage measured against core_clk there spreads by only 22.2 ps. A new layout
+stage measured against core_clk there spreads by 53.2 ps between the lanes' means. A new layout
 needs a new measurement.
 
 In RTL simulation the routed delays are absent and the bound is -1.533 to

@@ -63,38 +63,45 @@ failing on a run without a report line and on a run that measured nothing.
 Routed spread
 -------------
 
-``scripts/timestamp_spread.tcl`` read ``build/ctx_top/pnr/final.def``, which
-is byte for byte the layout of sign-off run release1 (commit 3fd1ca0), with
-release1's SS and FF parasitics. It took 6 minutes for both corners.
+``scripts/timestamp_spread.tcl`` first read the layout of sign-off run
+release1 (commit 3fd1ca0). The layout then changed with the corrected timing
+aim, so it was run again on the layout of commit 2444616 (the DEF of run
+full5), with sign-off's SS and FF parasitics of that layout from the run
+so_exp1. It took 6 minutes for both corners.
 
 .. list-table:: Lane-to-lane spread in ps
    :header-rows: 1
 
    * - Figure
-     - SS
-     - FF
+     - SS, 3fd1ca0
+     - SS, 2444616
+     - FF, 2444616
    * - rx_clkN insertion at the port, buffer and write pointer registers
      - 24.1
-     - 17.1
+     - 47.5
+     - 28.8
    * - write_gray clock pin to the first synchronizer stage
      - 21.3
-     - 9.3
-   * - Arrival at the first stage less core_clk there
+     - 30.0
+     - 13.1
+   * - Arrival at the first stage less core_clk there, lane means
      - 22.2
-     - 12.1
+     - 53.2
+     - 30.9
 
-The lanes at SS, in ps:
+The lanes at SS on 2444616, in ps:
 
 .. code-block:: text
 
    lane   flops    ins min    ins max   ins mean   path min   path max  lead mean
-   0        368      114.6      128.8      125.1      108.1      114.0      -16.1
-   1        368      121.6      126.0      124.3      113.6      123.5       -1.3
-   2        368      115.5      119.8      118.0      110.0      129.4      -12.7
-   3        368      134.1      138.7      136.5      108.7      120.9       -3.6
+   0        368      109.0      130.3      122.0      109.6      117.4      -28.0
+   1        368      118.7      122.6      120.7      105.9      111.1      -23.9
+   2        368      109.7      119.4      116.6      107.0      135.3      -16.8
+   3        368      147.5      156.5      154.3      105.3      128.8       25.2
 
-The budget adds the two SS spreads (45.4 ps) and takes half of it, +/-0.023
-ns, for the term that the specification had held at +/-0.150 ns.
+rx_clk3 reaches its registers about 33 ps later than the other three lanes'
+clocks. The budget adds the two SS spreads (77.5 ps) and takes half of it,
++/-0.039 ns, for the term that the specification had held at +/-0.150 ns.
 
 .. list-table:: Error budget
    :header-rows: 1
@@ -104,19 +111,20 @@ ns, for the term that the specification had held at +/-0.150 ns.
      - After
    * - Routed lane spread
      - +/-0.150 ns (0.3 ns assumed)
-     - +/-0.023 ns (45.4 ps measured)
+     - +/-0.039 ns (77.5 ps measured)
    * - Total
      - -1.683 to +0.683 ns
-     - -1.556 to +0.556 ns
+     - -1.572 to +0.572 ns
    * - Margin to +/-2 ns
      - 0.32 ns
-     - 0.44 ns
+     - 0.43 ns
 
 Not checked
 -----------
 
 The runs are RTL simulation, so the routed delays enter only through the
-budget. The spread was measured on the release1 layout alone, and a new
-layout needs ``timestamp_spread.tcl`` again. The runs in ``design.json``
-still use 178 ns. The Verilator runs of the seven cases were made by hand and
+budget. A new layout needs ``timestamp_spread.tcl`` again. The three skew runs in
+``design.json`` now use ``+skew_ns=180`` too. The bench first wrote its report
+line into a file, which the sign-off command's design check refuses; it now
+prints the line and the target keeps it. The Verilator runs of the seven cases were made by hand and
 are not part of the make target. Each case ran with one seed.
