@@ -130,6 +130,7 @@ def cut(match):
         ports.append(following)
         declarations.append("  output " + following + ";")
         if "SE" in pins:
+            declarations.append("  wire \\" + register + ".se_n ;")
             lines.append("  INVx1_ASAP7_75t_R \\cut_se." + register + " (.A(" + pins["SE"] + "), .Y(\\" + register + ".se_n ));")
             lines.append("  AO22x1_ASAP7_75t_R \\cut_mux." + register + " (.A1(" + pins["SE"] + "), .A2(" + pins["SI"]
                          + "), .B1(\\" + register + ".se_n ), .B2(" + pins["D"] + "), .Y(" + following + "));")
