@@ -1,0 +1,122 @@
+CRC registers proved register by register
+=========================================
+
+The sign-off comparison of run full4 left 141 of its 69,760 compare points on
+20,000 random cycles. They are the CRC and FCS registers of the line side and
+of the parse unit, and two scrambler bits that they feed. Their next-state
+logic is a wide XOR tree over 128 data bits and 32 state bits, which the
+comparison's SAT sweep did not settle.
+
+What the main equivalence step proves
+-------------------------------------
+
+``make equiv`` (``tools/equiv.sh``) was run at 2444616 on the synthesized
+netlist of the release layout (``synth.v``, sha256 aba3f342). It passed in
+25 s. It compares the whole design at its 836 outputs and 905 macro pins, with
+the registers free rather than paired, and its certificate was replayed by the
+checker's own proof checker. Asked for the points that stay open, the checker
+reported none. That claim names no register, though, so the CRC registers are
+covered only through what they do at the outputs.
+
+When the same checker is asked to pair registers by name over the whole
+design, it gives no answer (exit code 2). 28 RTL registers have no partner in
+the netlist: ``u_fcs_regen.entry_carry_fcs[7:0]``, which nothing reads, and 20
+in the virtual lane units.
+
+The cut proof
+-------------
+
+``tools/equiv_crc.sh NETLIST`` cuts every register of both designs into a free
+state input and a next-state output. Yosys cuts the reference and removes the
+logic outside the kept cones. A netlist flip-flop becomes an inverter from its
+state input onto its QN net, and a scan flip-flop's next state is its scan mux
+with ``scan_en`` held at 0. The next-state outputs of the seven registers below
+are kept, and the equivalence checker compares the two combinational cones.
+An x of the RTL counts as a free input, which is stricter than the main step.
+Registers are paired by name, and the script fails unless every kept bit was
+compared.
+
+.. code-block:: text
+
+   equiv_crc: the golden cut reads 1032 inputs, 0 of them only there
+   equiv_crc: the netlist cut reads 1032 inputs, 0 of them only there
+   equiv_crc: checker exit code 0 after 3 s
+   equiv_crc: 475 of 475 next-state bits proved, 1033 inputs free
+   equiv_crc: PASS
+
+The routed netlist of the release run (``layout/final.v``, sha256 f1aee6c2)
+passed the same way. Its cut reads 33 more inputs, the scan inputs of the kept
+flip-flops, and the proof holds for every value of them with ``scan_en`` at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Undecided in full4
+     - Proved, synthesized
+     - Proved, routed
+   * - ``u_line_out.u_fcs_regen.crc_q``
+     - 32
+     - 32
+     - 32
+     - 32
+   * - ``u_line_out.u_fcs_regen.raw_crc``
+     - 32
+     - 32
+     - 32
+     - 32
+   * - ``u_line_out.u_fcs_regen.fcs_q``
+     - 32
+     - 11
+     - 32
+     - 32
+   * - ``u_line_out.u_scrambler.state_q``
+     - 58
+     - 1
+     - 58
+     - 58
+   * - ``u_line_out.u_scrambler.line_data``
+     - 257
+     - 1
+     - 257
+     - 257
+   * - ``u_parse.u_fcs_check.state``
+     - 32
+     - 32
+     - 32
+     - 32
+   * - ``u_parse.u_fcs_check.end_state``
+     - 32
+     - 32
+     - 32
+     - 32
+   * - Total
+     - 475
+     - 141
+     - 475
+     - 475
+
+All three runs used ``tools/equiv_crc.sh`` at d559f02 with two threads. Each
+took about 30 s, most of it in writing and cutting the reference.
+
+Bad input
+---------
+
+In a copy of ``synth.v`` (sha256 8e52d0e1), gate ``_135747_`` in the cone of
+``crc_q[5]`` was changed from ``XOR2x2_ASAP7_75t_L`` to ``XNOR2x2_ASAP7_75t_L``.
+The cut proof failed with exit code 1 in 2 s. It named the next state of
+``crc_q[5]`` and ``raw_crc[5]`` as different. The main equivalence step failed
+on the same copy, but only with no answer (exit code 2) after 848 s, and
+without naming a difference.
+
+What was not checked
+--------------------
+
+The cut proof assumes that the registers feeding the cones match by name.
+These are ``half_q``, ``held_data`` and the transcoder's ``out_data``, for
+example. That match comes from the main equivalence step, not from this run.
+The clock pins of the kept flip-flops are not compared. The script only checks
+that each one is on ``core_clk`` and has no asynchronous set or clear.
+Scan mode itself is unchecked. The sign-off command's own comparison is
+unchanged and still lists the 141 points as resting on simulation.
