@@ -29,6 +29,11 @@ equiv-run:
 	TOP=$(TOP) BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) \
 	  tools/equiv.sh $(EQUIV_NETLIST)
 
+# Register-by-register proof of the CRC, FCS and scrambler next-state logic
+equiv-crc-run:
+	TOP=$(TOP) BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) \
+	  tools/equiv_crc.sh $(EQUIV_NETLIST)
+
 # Timestamp error of the skew test at the specification's skews and clock offsets
 # Each run is NAME:SEED:SKEW_NS:PPM, and TIMESTAMP_FLAGS adds plusargs to every run
 TIMESTAMP_DIR = $(BUILD)/timestamp
@@ -69,7 +74,7 @@ timestamp-run:
 	done
 	python3 scripts/timestamp_report.py $(TIMESTAMP_DIR) $(foreach run,$(TIMESTAMP_RUNS),$(word 1,$(subst :, ,$(run))))
 
-.PHONY: synth-run equiv-run timestamp-run
+.PHONY: synth-run equiv-run equiv-crc-run timestamp-run
 
 # Leave the default goal to the file that includes this one
 .DEFAULT_GOAL :=
