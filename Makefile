@@ -13,7 +13,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 FLOW_TCL := $(filter-out flow/image.tcl flow/handoff%,$(wildcard flow/*.tcl))
 TOOLS := $(wildcard tools/*)
 
-.PHONY: all ci test bench lock early synth equiv signoff own-checks timestamp clean help
+.PHONY: all ci test bench lock early synth equiv signoff own-checks timestamp equiv-crc clean help
 
 all: finish
 
@@ -32,6 +32,10 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 test: bench
+
+# Register-by-register proof of the CRC, FCS and scrambler registers
+equiv-crc: synth
+	$(MAKE) -f tools/tools.mk equiv-crc-run TOP=$(TOP) BUILD=$(BUILD)
 
 # Timestamp error at the specification's skews, into build/ctx_top/timestamp/timestamp_error.rpt
 timestamp:
