@@ -47,6 +47,12 @@ compared.
 The routed netlist of the release run (``layout/final.v``, sha256 f1aee6c2)
 passed the same way. Its cut reads 33 more inputs, the scan inputs of the kept
 flip-flops, and the proof holds for every value of them with ``scan_en`` at 0.
+That netlist is release1's layout. The routed netlist of run full5 (commit
+2444616, ``layout/final.v``, sha256 2c1ad49e) was proved the same way after
+that run, in 25 s: 475 of 475 next-state bits, 1049 inputs free. full5's rtl
+check left 145 points on simulation, all of them bits of the seven registers
+in the table below (crc_q 32, raw_crc 32, fcs_q 12, line_data 4, state_q 1,
+state 32, end_state 32).
 
 .. list-table::
    :header-rows: 1
