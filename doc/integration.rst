@@ -161,8 +161,8 @@ Clocks
      - a free-running clock while the register port is used
 
 The block's insertion delay is under 350 ps for core_clk and for each
-rx_clkN, with skew under 80 ps, at the slow corner. The sign-off run release1
-(full4 at commit 7bc2ead) measured:
+rx_clkN, with skew under 80 ps, at the slow corner. The sign-off run full5
+(commit 2444616, the release layout) measured:
 
 .. list-table::
    :header-rows: 1
@@ -173,25 +173,29 @@ rx_clkN, with skew under 80 ps, at the slow corner. The sign-off run release1
      - TT
      - FF
    * - core_clk mean arrival (ps)
-     - 227.2
-     - 174.5
-     - 146.6
-   * - rx_clkN mean arrival (ps)
-     - 107.9 to 125.3
-     - 80.1 to 92.1
-     - 64.9 to 74.5
+     - 235.5
+     - 181.1
+     - 152.4
+   * - rx_clk0 to rx_clk2 mean arrival (ps)
+     - 106.6 to 111.2
+     - 79.0 to 82.7
+     - 64.0 to 67.3
+   * - rx_clk3 mean arrival (ps)
+     - 142.8
+     - 105.4
+     - 85.6
    * - mgmt_clk mean arrival (ps)
-     - 51.2
-     - 38.7
-     - 32.3
-   * - Worst skew (ps)
-     - 28.9
-     -
-     -
+     - 52.5
+     - 39.6
+     - 32.9
    * - Worst port register off the mean (ps)
-     - 8.5
-     -
-     -
+     - 14.8
+     - 12.0
+     - 12.8
+
+At SS rx_clk3 reaches its registers about 33 ps later than the other lane
+clocks. Each rx_clkN has its own budget against its own pin, and the
+timestamp budget in the specification takes the lane spread into account.
 
 Balance your tree to the block's mean arrival at each corner. The core_clk port
 budgets count from the mean clock arrival at the block's registers, so you
@@ -212,14 +216,17 @@ with each single-port SRAM taken at 3 mW and each two-port SRAM at 2 mW:
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure (release1)
+   * - Figure (full5)
      - Value
      - Limit
-   * - Static IR drop at SS
-     - 15.4 mV (2.45%)
+   * - Static IR drop at SS, VDD
+     - 12.5 mV (1.99%)
+     - 18.9 mV (3%)
+   * - Static IR drop at SS, VSS
+     - 6.9 mV (1.10%)
      - 18.9 mV (3%)
    * - Total power at the sustained workload
-     - 83.2 mW
+     - 82.8 mW
      -
    * - Memories' share of the power
      - 47.7 mW
@@ -256,7 +263,7 @@ Scan
      - north
      - high for shift, low in the functional mode
 
-The chains of the routed layout in release1 have these lengths:
+The chains have these lengths, the same in the layouts of release1 and full5:
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,71 @@
+DRC over more of the die
+========================
+
+The sign-off command's drc check runs the kit's deck on 81 of the die's 403
+windows, drawn by a seed. full5 judged one draw. Four more draws ran on the
+same layout with ``signoff run signoff/ctx_top.toml --only drc --seed N -j 3``,
+each with its own ``--out``, from a checkout whose DEF equals full5's (commit
+2444616, flow run exp1, same MD5 as the DEF of full5 and of rel11). The GDS of
+that checkout was merged from the same DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Windows
+     - Verdict
+     - Markers outside the stock rules
+     - Markers in stock rules
+     - Time (s)
+   * - full5
+     - default
+     - 81
+     - PASS
+     - 0
+     - 35,614
+     - in the whole run
+   * - drc_seed1
+     - 1
+     - 81
+     - PASS
+     - 0
+     - 36,527
+     - 1,579
+   * - drc_seed2
+     - 2
+     - 81
+     - PASS
+     - 0
+     - 36,785
+     - 1,608
+   * - drc_seed3
+     - 3
+     - 81
+     - PASS
+     - 0
+     - 34,850
+     - 1,316
+   * - drc_seed4
+     - 4
+     - 81
+     - PASS
+     - 0
+     - 36,976
+     - 1,326
+
+The windows were told apart by the centre of each window's clipped layout on a
+31 x 13 grid of the die, in a scratch script that is not part of the project.
+By that count the five draws covered 232 distinct windows of the 403 (58% of
+the die). The count found 80 distinct windows in full5's draw, where the check
+reports 81, so it may undercount by one.
+
+No marker fell outside the rules that stock blocks break too, so nothing was
+left to fix. The markers that the check does not judge lie in these rules,
+summed over the five draws: V5.M6.AUX.2, M1.S.2, LIG.S.4-5, V7.M8.AUX.2,
+V2.M3.AUX.2, M8.W.2, M4.S.5, V4.M5.AUX.2, M5.S.5, LIG.LISD.S.7, V0.S.1,
+GATE.S.1, V1.S.4, M4.S.3, M4.S.4, NSELECT.W.1, LIG.SDT.S.8, PSELECT.W.1 and
+GATE.ACTIVE.S.4.
+
+Not run: the remaining 171 windows. The memories have no layout and are taken
+as their LEF pins, as in every drc run.

@@ -10,39 +10,47 @@ the line FEC passes through it in exactly two flop stages. The design holds
 seven SRAM macros: four two-port register files for deskew and three
 single-port memories for staging.
 
-![Routed layout](runs/layout.png)
+![Placed design by unit](runs/layout.png)
 
-The picture is the routed layout of commit 7bc2ead, drawn by `flow/image.tcl` (the upper layers, the supply grid and the fill are hidden). The two staging payload memories stand in the southeast, the tag memory west of them, and the four deskew register files along the south edge in lane order.
+The picture is the placed design of commit 2444616 (the layout of runs full5 and rel11), drawn by `flow/image.tcl` (`make image`) with the wiring, the fill and the supply grid hidden, north up. Cells are coloured by unit, as the legend under the die shows. Synthesis keeps unit names on flops only, so every numbered logic cell takes the unit of the nearest named cell. Clock-tree, repair, scan and reset cells are grey. The four deskew register files stand along the south edge in lane order, and the tag memory and the two payload memories are in the southeast. The pass-through flops fill the strips at the west and east edges.
 
 ## Status
 
-The slice is **signed off** at commit 7bc2ead: the run full4 took it from a clean clone through `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` (8 minutes of flow, 57 minutes of sign-off) and ended in SIGNOFF PASS, both modes (func, shift) at SS, TT and FF. The clone had no locked copy beside it, so lock read N/A there; in this checkout the lock check passes 2 of 2 items on the same commit. `runs/signoff_full4.rst` gives the run and its excerpts, and `runs/signoff.csv` holds its recorded figures. A release run on the same layout in this checkout (release1, `signoff run signoff/ctx_top.toml --release -j 6`, commit 3fd1ca0) also ended in SIGNOFF PASS, with 29 checks passed, lock and the record comparison with `runs/signoff.csv` among them. A dry run of `.ci/run` on a clean clone of 3fd1ca0 with an empty HOME passed in 10 minutes 16 seconds.
+The slice is **signed off** at commit 2444616. The run full5 took it from a clean clone beside the locked limits through `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` and ended in SIGNOFF PASS with 28 checks passed, in both modes (func, shift) at SS, TT and FF, with the lock check and the outline goal (die area 36,578 um2, at most 36,600) among them. `runs/signoff_full5.rst` gives the run and its excerpts, and `runs/signoff.csv` holds its recorded figures, with the bench figures renewed after the skew runs moved to exactly 180 ns. The commits after 2444616 change the bench, the records, the hand-off scripts and the documents, and no input of the layout.
+
+Release 1.0 is not named yet. Its run (rel11: `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, from a clean clone of commit 884e1dc) had not ended when this README was written. Until a README names it, the release is open.
 
 RTL freeze is declared at commit 32e8e2d (the parse unit's terminate-block fix). A later RTL change needs a reason from a report, a review or a failing test.
 
 What stays open or weak:
-- Two mutants of the control draw survive (18 of 20 caught, bar 14): 90 (`~broken` stuck at 1 in the deskew control's launch decision) and 106 (`reading` stuck at 1 at the deskew output's issue). A copy of the bench that printed every line transfer saw output identical to the unmutated design in every run that loses alignment. Working through the logic, a row launched in the cycle of an alignment loss meets the idle state, which wins in the write, fetch and time units, and an extra pair issued then lands in the error pair's slot, which the error blocks win. No test was found for them.
+- Two mutants of the control draw survive (18 of 20 caught, bar 14): 90 (`~broken` stuck at 1 in the deskew control's launch decision) and 106 (`reading` stuck at 1 at the deskew output's issue). Neither is proved equivalent. A formal miter of the deskew unit (`tests/formal/`) caught the bench-killed mutant 17 in 30 s but found no difference for 90 and 106 within 21 bounded cycles, which is too shallow to mean anything. Working through the RTL, mutant 106 does change the deskew unit's output after an alignment loss that comes before the first pair, and no test for either has been written yet (`runs/mutants_90_106.rst`).
+- The 145 compare points that sign-off's rtl check leaves on simulation (the CRC, FCS and scrambler registers of `u_fcs_regen`, `u_scrambler` and `u_fcs_check`) are proved register by register on the synthesized netlist and on full5's routed netlist by `make equiv-crc`, 475 of 475 next-state bits (`runs/equiv_crc.rst`). That proof takes the registers feeding those cones as paired by name, which the whole-design equivalence step covers.
+- The flow reads setup up to 20 ps worse than sign-off on the worst paths, from its own extraction and timer (`runs/timer_correlation.rst`). This costs repair cells, not margin.
+- The pass-through west registers take 1,141 hold cells and the deskew holding registers 1,148, because their clocks arrive after the mean arrival that the port budgets count from (`runs/added_cells.rst`). An earlier clock branch for them was not built.
 - Power and IR drop are estimates, because the memories' power is only what Liberty and the specification's macro figures give, and paths through the memories rest on typical-only timing views.
+- Read back against the netlist on the release1 layout, the hand-off SDC showed 0.8 ps of hold at SS where sign-off showed 40.4 ps; the difference was not traced (`doc/integration.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, func and shift, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | full4, 7bc2ead |
-| Setup and hold, all modes and corners | >= 0 | 42 of 42 items; setup +134.7 ps, hold +8.7 ps | full4, 7bc2ead |
-| core_clk setup, SS, func (flow, extracted) | >= 0 ps | +33.2 ps | flow reports, 7bc2ead |
-| Hold, FF (flow, extracted) | >= 0 ps | +3.7 ps | flow reports, 7bc2ead |
-| core_clk skew, SS, memories included | < 80 ps | 31.3 ps | `clock_tree.tcl`, full4 |
-| core_clk insertion, SS | < 350 ps | 266.0 ps | `clock_tree.tcl`, full4 |
-| Each rx_clk skew and insertion, SS | < 80 ps, < 350 ps | at most 14.2 ps and 138.7 ps | `clock_tree.tcl`, full4 |
-| SLVT share | <= 28 % | 5.33 % | `vt_share.py`, full4 |
-| Crossing delay, launch to capture | < 800 ps | 320.4 ps worst, SS | `crossings.tcl`, full4 |
-| Gray pointer bit spread | < 200 ps | 19.4 ps worst, SS | `crossings.tcl`, full4 |
-| Static IR drop per rail | < 3 % | VDD 2.45 %, VSS 1.35 % | sign-off ir, full4 |
-| Ingress timestamp error, 180 ns skew, +/-100 ppm | +/-2 ns | -0.50 to +0.495 ns | bench, full4 |
-| Line drain rate after a mapper gap | >= 2.0 blocks/cycle | 2.0 | bench, full4 |
-| Mutant draw | 26 of 30, 14 of 20 in control | 30 of 30 (one proved equivalent), 18 of 20 | full4 |
-| Utilization at the start of placement | 54 % | 53.4 % (core 298.08 x 116.64 um, rounded to the row grid) | floorplan, 7bc2ead |
-| Standard cells after routing | about 50,000 planned | 100,883 (83,281 from synthesis) | `vt_share.py`, full4 |
-| Power | estimate | 83.2 mW | sign-off power, full4 |
+| Sign-off verdict, func and shift, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | full5, 2444616 |
+| Setup and hold, all modes and corners | >= 0 | 42 of 42 items; setup +50.8 ps (func, SS), hold +8.9 ps (FF) | full5, 2444616 |
+| core_clk setup, SS, func (flow, extracted) | >= 0 ps | +36.9 ps | flow reports, 2444616 |
+| Hold, FF (flow, extracted) | >= 0 ps | +9.7 ps | flow reports, 2444616 |
+| Outline (goal at RTL freeze) | die <= 36,600 um2 | 36,578 um2 (302.40 x 120.96 um) | full5, 2444616 |
+| core_clk skew, SS, memories included | < 80 ps | 40.8 ps | `clock_tree.tcl`, full5 |
+| core_clk insertion, SS | < 350 ps | 275.0 ps | `clock_tree.tcl`, full5 |
+| Each rx_clk skew and insertion, SS | < 80 ps, < 350 ps | at most 27.6 ps (rx_clk0) and 156.5 ps (rx_clk3) | `clock_tree.tcl`, full5 |
+| SLVT share | <= 28 % | 3.11 % | `vt_share.py`, full5 |
+| Crossing delay, launch to capture | < 800 ps | 304.1 ps worst, SS | `crossings.tcl`, full5 |
+| Gray pointer bit spread | < 200 ps | 28.3 ps worst, SS | `crossings.tcl`, full5 |
+| Static IR drop per rail | < 3 % | VDD 1.99 %, VSS 1.10 % | sign-off ir, full5 |
+| Ingress timestamp error, 180 ns skew, +/-100 ppm | +/-2 ns | -0.561 to +0.502 ns in the seven runs of `make timestamp`; budget with the routed spread -1.572 to +0.572 ns | `runs/timestamp_error.rst` |
+| Line drain rate after a mapper gap | >= 2.0 blocks/cycle | 2.0 | bench, full5 |
+| Mutant draw | 26 of 30, 14 of 20 in control | 30 of 30 (one proved equivalent), 18 of 20 | full5 |
+| Utilization at the start of placement | 54 % | 53.4 % (core 298.08 x 116.64 um, rounded to the row grid) | floorplan, 2444616 |
+| Standard cells after routing | about 50,000 planned | 97,757 (83,281 from synthesis) | full5 |
+| Power | estimate | 82.8 mW | sign-off power, full5 |
+| DRC beyond the stock rules | 0 | 0 in full5's 81 windows and in four more seeds (`runs/drc_seeds.rst`) | full5, drc seeds 1 to 4 |
 
 The die is 302.40 x 120.96 um (aspect 2.5, long side east to west). The cell count is about twice the plan's estimate: the first synthesis counted 80,243 cells at the smallest elastic-buffer depth, so EB_DEPTH stays at 8 (`runs/synthesis_first.rst`).
 
@@ -58,10 +66,32 @@ versions; the sign-off command is part of the project's tool set, and only its S
 | `make ci` | locked limits, design description, bench, mutants and coverage, synthesis, equivalence of the netlist with the RTL, floorplan and placement, the floorplan and scan check, early sign-off on the placed layout |
 | `make place` | synthesis, floorplan, scan swap, placement and scan stitching |
 | `make finish` | clock trees, routing, filler and the GDS |
-| `make signoff` | the whole rebuild, the sign-off command, and the project's own checks (`SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` as in full4) |
+| `make signoff` | the whole rebuild, the sign-off command, and the project's own checks (`SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` as in full5) |
+| `make timestamp` | the timestamp-error runs at 0, 180 and 280 ns of skew, and their report |
+| `make equiv-crc` | the register-by-register proof of the CRC, FCS and scrambler next-state logic |
+| `make handoff` | the hand-off views of the routed block, each read back once (see below) |
+| `make image` | the layout picture `runs/layout.png` |
 
 `build/` is a scratch folder and is never committed. A stage is redone only
 when the content of its inputs changes.
+
+## Hand-off
+
+`make handoff` builds the views that the top-level owner receives into `build/ctx_top/handoff/`, reads each back once (the LEF and each timing model in a fresh session of the router with the kit's technology, each SDC against the netlist with SPEF), fails when a view is missing, empty or unread, and lists the views with their sizes:
+
+| View | File |
+|---|---|
+| Routed database and merged GDS | `ctx_top.odb`, `ctx_top.gds` |
+| LEF abstract (pins, M8 and M9 supply pins, M1 to M7 obstructions) | `ctx_top.lef` |
+| Timing models at SS and FF, func | `ctx_top_SS.lib`, `ctx_top_FF.lib` |
+| Netlists without and with fill and taps | `ctx_top.v`, `ctx_top_physical.v` |
+| Parasitics at SS and FF | `ctx_top_SS.spef`, `ctx_top_FF.spef` |
+| Stand-alone SDC for func and shift | `ctx_top_func.sdc`, `ctx_top_shift.sdc` |
+| Pin order | `pin_order.rst` (also committed as `doc/pin_order.rst`) |
+| Crossing and Gray-pointer report, SS and FF | `crossings.rpt`, `crossings_SS.txt`, `crossings_FF.txt` |
+| Timestamp-error report | `timestamp_error.rpt` |
+
+`doc/integration.rst` says how each view was made and what rests on estimates.
 
 ## Layout of the repository
 
