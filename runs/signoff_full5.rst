@@ -134,3 +134,15 @@ same layout with the sign-off command's extracted parasitics.
        (rx_clk3) and 27.6 ps skew (rx_clk0). Worst clock slew 71.6 ps.
    * - ``vt_share.py``
      - PASS. 3.11% SLVT.
+   * - ``scan_shift.py``
+     - PASS. 21 chains traced against the flow's chain list and shifted
+       through, 1,572 cycles, no mismatch.
+   * - ``xprop.py``
+     - PASS. 1,098 samples after the resets, none with an unknown control
+       output.
+   * - ``tests/run_own_checks_fail.sh``
+     - Every check failed on its bad input.
+
+The whole ``make signoff`` took 80 minutes 48 seconds and exited 0. The
+timestamp run's fail test joined the own checks after 2444616 and is recorded
+in ``timestamp_error.rst``.
