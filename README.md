@@ -16,7 +16,7 @@ The picture is the placed design of commit 2444616 (the layout of runs full5 and
 
 ## Status
 
-The slice is **signed off** at commit 2444616. The run full5 took it from a clean clone beside the locked limits through `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` and ended in SIGNOFF PASS with 28 checks passed, in both modes (func, shift) at SS, TT and FF, with the lock check and the outline goal (die area 36,578 um2, at most 36,600) among them. `runs/signoff_full5.rst` gives the run and its excerpts, and `runs/signoff.csv` holds its recorded figures, with the bench figures renewed after the skew runs moved to exactly 180 ns. The commits after 2444616 change the bench, the records, the hand-off scripts and the documents, and no input of the layout.
+The slice is **signed off** at commit 2444616. The run full5 took it from a clean clone beside the locked limits through `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` and ended in SIGNOFF PASS with 28 checks passed, in both modes (func, shift) at SS, TT and FF, with the lock check and the outline goal (die area 36,578 um2, at most 36,600) among them. `runs/signoff_full5.rst` gives the run and its excerpts, and `runs/signoff.csv` holds its recorded figures, with the bench figures renewed after the skew runs moved to exactly 180 ns. The commits after 2444616 change the bench, the records, the hand-off scripts and the documents, and no input of the layout. A dry run of `.ci/run` on a clean clone of af390c5 with an empty HOME passed in 12 minutes.
 
 Release 1.0 is not named yet. Its run (rel11: `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, from a clean clone of commit 884e1dc) had not ended when this README was written. Until a README names it, the release is open.
 
