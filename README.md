@@ -18,7 +18,9 @@ The picture is the placed design of commit 2444616 (the layout of runs full5 and
 
 The slice is **signed off** at commit 2444616. The run full5 took it from a clean clone beside the locked limits through `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` and ended in SIGNOFF PASS with 28 checks passed, in both modes (func, shift) at SS, TT and FF, with the lock check and the outline goal (die area 36,578 um2, at most 36,600) among them. `runs/signoff_full5.rst` gives the run and its excerpts, and `runs/signoff.csv` holds its recorded figures, with the bench figures renewed after the skew runs moved to exactly 180 ns. The commits after 2444616 change the bench, the records, the hand-off scripts and the documents, and no input of the layout. A dry run of `.ci/run` on a clean clone of af390c5 with an empty HOME passed in 12 minutes.
 
-Release 1.0 is not named yet. Its run (rel11: `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, from a clean clone of commit 884e1dc) had not ended when this README was written. Until a README names it, the release is open.
+**Release 1.0 is commit 884e1dc.** The run rel11 took it from a clean clone beside the locked limits through `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release` and `make handoff`. The sign-off command ended in SIGNOFF PASS with 29 checks and nothing open, the lock, both goals and the record comparison with `runs/signoff.csv` (18 of 18 figures within 2%) among them. The project's own checks passed, and `make handoff` built and read back all 16 hand-off views (`runs/signoff_rel11.rst`). Its routed DEF equals full5's byte for byte, so the figures below hold for 1.0.
+
+Release 1.0 contains the frozen RTL (32e8e2d), the bench with the timestamp-error runs at exactly 180 ns, the layout of 2444616, the sign-off configuration with the locked limits, the own checks, and the hand-off views that `make handoff` builds. It does not contain the fixes listed as open below: the two surviving mutants, the hold cells at the pass-through and deskew holding registers, and silicon-grade memory views (power, IR drop and memory paths are estimates).
 
 RTL freeze is declared at commit 32e8e2d (the parse unit's terminate-block fix). A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -28,11 +30,11 @@ What stays open or weak:
 - The flow reads setup up to 20 ps worse than sign-off on the worst paths, from its own extraction and timer (`runs/timer_correlation.rst`). This costs repair cells, not margin.
 - The pass-through west registers take 1,141 hold cells and the deskew holding registers 1,148, because their clocks arrive after the mean arrival that the port budgets count from (`runs/added_cells.rst`). An earlier clock branch for them was not built.
 - Power and IR drop are estimates, because the memories' power is only what Liberty and the specification's macro figures give, and paths through the memories rest on typical-only timing views.
-- Read back against the netlist on the release1 layout, the hand-off SDC showed 0.8 ps of hold at SS where sign-off showed 40.4 ps; the difference was not traced (`doc/integration.rst`).
+- Read back against the netlist in rel11, the stand-alone hand-off SDC gives +38.6 ps setup and +11.1 ps hold in func and +1.5 ps hold in shift, where sign-off gives +50.8 and +8.9 ps. The stand-alone files take the harder of the SS and FF mean arrivals for each side, and the shift figure was not traced (`runs/signoff_rel11.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, func and shift, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | full5, 2444616 |
+| Sign-off verdict, func and shift, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; with --release, 29 checks and nothing open | full5, 2444616; rel11, 884e1dc (release 1.0) |
 | Setup and hold, all modes and corners | >= 0 | 42 of 42 items; setup +50.8 ps (func, SS), hold +8.9 ps (FF) | full5, 2444616 |
 | core_clk setup, SS, func (flow, extracted) | >= 0 ps | +36.9 ps | flow reports, 2444616 |
 | Hold, FF (flow, extracted) | >= 0 ps | +9.7 ps | flow reports, 2444616 |
