@@ -10,6 +10,17 @@ proc hook_constraints {} {
   set_opt_config -keep_port_buffers 1
 }
 
+# Time with the router's crosstalk estimate, without its extra factor on late
+# data, which is not the specification's derate
+proc hook_crosstalk {} {
+  set_signoff_aim -placed -coupling 2
+}
+
+# Time as sign-off reads the layout again
+proc hook_no_crosstalk {} {
+  set_signoff_aim -placed
+}
+
 # Bound the skew that the tree builder may spend on timing
 proc hook_clock_tree {} {
   return [list -max_skew $::clock_skew_limit]
