@@ -10,7 +10,7 @@ STAGE := scripts/stage.sh
 RTL := $(shell python3 scripts/design_files.py files)
 BENCH := $(shell python3 scripts/design_files.py bench)
 SDC := constraints/func.sdc constraints/shift.sdc
-FLOW_TCL := $(filter-out flow/image.tcl flow/handoff%,$(wildcard flow/*.tcl))
+FLOW_TCL := $(filter-out flow/image.tcl flow/crosstalk.tcl flow/handoff%,$(wildcard flow/*.tcl))
 TOOLS := $(wildcard tools/*)
 
 .PHONY: all ci test bench lock early synth equiv signoff own-checks timestamp equiv-crc clean help
@@ -79,6 +79,7 @@ own-checks:
 	python3 signoff/scripts/xprop.py
 	tests/run_own_checks_fail.sh
 	tests/timestamp_bad.sh
+	$(MAKE) crosstalk crosstalk-bad
 
 clean:
 	rm -rf build/*

@@ -2,8 +2,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Load the routed design with both corners and both modes
-load_stage 4_routed {SS FF}
+# Load the routed design after the hold ECO, with both corners and both modes
+load_stage 4_eco {SS FF}
 set ::clock_tree_built 1
 read_modes
 define_scenes

@@ -121,6 +121,10 @@ set memory_clock_lead 0
 set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# Hold ECO on the routed design, against the crosstalk estimate
+set eco_hold_margin 2
+set eco_buffer_percent 5
+
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 
