@@ -5,11 +5,19 @@ HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_ENV := PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
 TIMESTAMP_REPORT := $(BUILD)/timestamp/timestamp_error.rpt
+SIGNOFF_DIR ?= build/signoff/$(TOP)
+HANDOFF_TIMED := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+HANDOFF_RUN ?=
+
+# The stand-alone constraints are measured and read back in sign-off's timer,
+# since the router's timer reads the same netlist, SDC and SPEF up to 3 ps
+# apart from it
+HANDOFF_STA ?= openroad -no_splash -threads 2 -exit
 
 # Run a step into its log, and show the log's end if it fails
 handoff_logged = { $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -n 40 $(HANDOFF_LOGS)/$(1).log; exit 1; }; }
 
-.PHONY: handoff pin-order
+.PHONY: handoff pin-order port-timing
 
 handoff: finish timestamp
 	@test -s $(TIMESTAMP_REPORT) || { echo "handoff: $(TIMESTAMP_REPORT) is missing or empty"; exit 1; }
@@ -26,16 +34,31 @@ handoff: finish timestamp
 	python3 scripts/handoff_views.py lef $(HANDOFF_WORK)/abstract_full.lef $(HANDOFF_DIR)/$(TOP).lef
 	python3 scripts/handoff_views.py pin-order $(HANDOFF_WORK)/pin_order.tsv $(HANDOFF_DIR)/pin_order.rst --top $(TOP)
 
+	# SPEF of every corner, sign-off's own when it timed this layout
+	python3 scripts/handoff_views.py spef $(SIGNOFF_DIR) $(PNR_DIR)/final.def \
+	  $(HANDOFF_WORK)/$(TOP)_extracted.spef $(HANDOFF_DIR) --top $(TOP)
+
 	# Timing models, one session per corner
 	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF_WORK)/func_model.sdc
 	$(call handoff_logged,timing_SS,CORNER=SS $(HANDOFF_ENV) $(PNR) flow/handoff_timing.tcl)
 	$(call handoff_logged,timing_FF,CORNER=FF $(HANDOFF_ENV) $(PNR) flow/handoff_timing.tcl)
 	grep "^handoff:" $(HANDOFF_LOGS)/timing_SS.log $(HANDOFF_LOGS)/timing_FF.log
 
-	# Stand-alone constraints with the measured clock arrivals
-	for mode in func shift; do \
-	  TOP=$(TOP) tclsh scripts/handoff_sdc.tcl constraints/$$mode.sdc $(HANDOFF_WORK)/arrival_SS.txt \
-	    $(HANDOFF_WORK)/arrival_FF.txt $(HANDOFF_DIR)/$(TOP)_$$mode.sdc || exit 1; \
+	# Clock gate views without the condition on their clock arc
+	$(HANDOFF_ENV) tclsh flow/handoff_liberty.tcl
+
+	# Reference arrivals, one session per mode and corner, two at a time
+	echo $(HANDOFF_TIMED) | tr ' ' '\n' | xargs -n 1 -P 2 sh -c ' \
+	  mode=$${1%_*}; corner=$${1#*_}; \
+	  MODE=$$mode CORNER=$$corner $(HANDOFF_ENV) $(HANDOFF_STA) flow/handoff_arrival.tcl \
+	    > $(HANDOFF_LOGS)/arrival_$$1.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/arrival_$$1.log; exit 1; }' sh
+	cat $(HANDOFF_LOGS)/arrival_*.log | grep "^handoff:"
+
+	# Stand-alone constraints, one file per mode and corner
+	for view in $(HANDOFF_TIMED); do \
+	  mode=$${view%_*}; corner=$${view#*_}; \
+	  TOP=$(TOP) tclsh scripts/handoff_sdc.tcl constraints/$$mode.sdc $(HANDOFF_WORK)/arrival_$$view.txt \
+	    $(HANDOFF_DIR)/$(TOP)_$$view.sdc $$mode $$corner || exit 1; \
 	done
 
 	# Crossing and Gray pointer report from the routed database
@@ -46,13 +69,26 @@ handoff: finish timestamp
 	cp $(HANDOFF_WORK)/crossings_SS.txt $(HANDOFF_WORK)/crossings_FF.txt $(HANDOFF_DIR)/
 
 	# Read every view back
-	for view in abstract_SS abstract_FF func shift physical database; do \
+	for view in abstract_SS abstract_FF physical database; do \
 	  echo "handoff: reading back $$view"; \
 	  VIEW=$$view $(HANDOFF_ENV) $(PNR) flow/handoff_check.tcl > $(HANDOFF_LOGS)/read_$$view.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_LOGS)/read_$$view.log; exit 1; }; \
 	done
+	echo $(HANDOFF_TIMED) | tr ' ' '\n' | xargs -n 1 -P 2 sh -c ' \
+	  echo "handoff: reading back $$1"; \
+	  VIEW=$$1 $(HANDOFF_ENV) $(HANDOFF_STA) flow/handoff_check.tcl > $(HANDOFF_LOGS)/read_$$1.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_LOGS)/read_$$1.log; exit 1; }' sh
+	python3 scripts/handoff_views.py timing $(HANDOFF_DIR) $(SIGNOFF_DIR) $(PNR_DIR)/final.def
 	python3 scripts/handoff_views.py check $(HANDOFF_DIR) --top $(TOP)
+
+	# Arrival and port timing tables for the integration notes
+	python3 scripts/handoff_tables.py $(HANDOFF_DIR) $(HANDOFF_DIR)/port_timing.rst \
+	  --signoff $(SIGNOFF_DIR) --def $(PNR_DIR)/final.def --top $(TOP) --run "$(HANDOFF_RUN)"
 
 # Refresh the pin order table in doc/ from the last hand-off
 pin-order:
 	cp $(HANDOFF_DIR)/pin_order.rst doc/pin_order.rst
+
+# Refresh the arrival and port timing tables in doc/ from the last hand-off
+port-timing:
+	cp $(HANDOFF_DIR)/port_timing.rst doc/port_timing.rst

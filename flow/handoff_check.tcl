@@ -16,16 +16,38 @@ switch $view {
     set cell [get_lib_cells ${top_module}_$corner/$top_module]
     puts "handoff check: model ${top_module}_$corner has [llength [get_lib_pins -of_objects $cell]] pins"
   }
-  func - shift {
-    # Read the mode's constraints against the netlist and the slow SPEF
+  func_SS - func_TT - func_FF - shift_SS - shift_TT - shift_FF {
+    # Time the netlist with one mode's constraints and the SPEF of their corner
+    # The kit's Liberty has timing groups on output ports, which the timer
+    # notes once for each group.
+    lassign [split $view _] mode corner
+    suppress_message STA 1212
     read_lefs
-    read_liberties SS
+
+    # Read the clock gate copies in place of the kit's files
+    foreach path [liberty_files $corner] {
+      set copy $handoff_dir/work/liberty/[file tail $path]
+      if {[file exists $copy]} {
+        set path $copy
+      }
+      read_liberty $path
+    }
+
     read_verilog $handoff_dir/$top_module.v
     link_design $top_module
     read_sdc $handoff_dir/${top_module}_$view.sdc
-    read_spef $handoff_dir/${top_module}_SS.spef
-    report_worst_slack -max
-    report_worst_slack -min
+    read_spef $handoff_dir/${top_module}_$corner.spef
+
+    # Check recovery, removal and clock gating too
+    set sta_recovery_removal_checks_enabled 1
+    set sta_gated_clock_checks_enabled 1
+
+    # Report the worst slacks and the paths behind them
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    report_checks -path_delay max -format full_clock_expanded -digits 3
+    report_checks -path_delay min -format full_clock_expanded -digits 3
+    puts [format "handoff check: %s %s setup %.3f hold %.3f ps" $mode $corner $setup $hold]
   }
   physical {
     # Link the netlist with fill and taps, and the FF SPEF against it

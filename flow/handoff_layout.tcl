@@ -84,9 +84,8 @@ write_verilog -remove_cells $physical_masters $handoff_dir/$top_module.v
 write_verilog -include_pwr_gnd $handoff_dir/${top_module}_physical.v
 
 # Extract the wires
-# The kit has one set of extraction rules, so the SS and FF files carry the
-# same wires. Each corner's Liberty gives its own cell delays.
+# The kit has one set of extraction rules, so one file serves every corner.
+# The views carry sign-off's own extraction instead when it timed this layout.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $handoff_dir/${top_module}_SS.spef
-write_spef $handoff_dir/${top_module}_FF.spef
+write_spef $work_dir/${top_module}_extracted.spef
 puts "handoff: layout views written to $handoff_dir"

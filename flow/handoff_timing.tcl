@@ -19,15 +19,12 @@ set ::clock_tree_built 1
 read_sdc $work_dir/func_model.sdc
 set_propagated_clock [all_clocks]
 
-# Record the mean clock arrival of each clock
-set arrivals [open $work_dir/arrival_$corner.txt w]
+# Log the mean clock arrival of each clock
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set mean [mean_clock_arrival $name]
-  puts $arrivals "$name $mean"
   puts "handoff: $name mean arrival at $corner [format %.1f $mean] ps"
 }
-close $arrivals
 
 # Write the timing model
 write_timing_model -library_name ${top_module}_$corner $handoff_dir/${top_module}_$corner.lib

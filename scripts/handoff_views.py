@@ -3,6 +3,9 @@
 
 import argparse
 import csv
+import hashlib
+import json
+import shutil
 import pathlib
 import re
 import sys
@@ -63,6 +66,10 @@ def write_pin_order(source, target, top):
     print(f"handoff: pin order of {len(rows)} pins written to {target}")
 
 
+MODES = ["func", "shift"]
+CORNERS = ["SS", "TT", "FF"]
+TIMED_VIEWS = [f"{mode}_{corner}" for mode in MODES for corner in CORNERS]
+
 VIEWS = [
     ("routed database", "{top}.odb"),
     ("GDS", "{top}.gds"),
@@ -71,16 +78,95 @@ VIEWS = [
     ("Liberty FF", "{top}_FF.lib"),
     ("netlist", "{top}.v"),
     ("netlist with fill and taps", "{top}_physical.v"),
-    ("SPEF SS", "{top}_SS.spef"),
-    ("SPEF FF", "{top}_FF.spef"),
-    ("SDC func", "{top}_func.sdc"),
-    ("SDC shift", "{top}_shift.sdc"),
+    *[(f"SPEF {corner}", f"{{top}}_{corner}.spef") for corner in CORNERS],
+    *[(f"SDC {mode} {corner}", f"{{top}}_{mode}_{corner}.sdc") for mode in MODES for corner in CORNERS],
     ("pin order", "pin_order.rst"),
     ("crossings SS", "crossings_SS.txt"),
     ("crossings FF", "crossings_FF.txt"),
     ("crossing and Gray report", "crossings.rpt"),
     ("timestamp errors", "timestamp_error.rpt"),
 ]
+READ_BACKS = ["abstract_SS", "abstract_FF", *TIMED_VIEWS, "physical", "database"]
+TOLERANCE_PS = 1.0
+
+
+def signoff_report(signoff_dir, def_file):
+    """Sign-off's report when it timed this layout, else None and the reason."""
+    report_file = pathlib.Path(signoff_dir) / "report.json"
+    if not report_file.exists():
+        return None, f"{report_file} is missing"
+    report = json.loads(report_file.read_text())
+    digest = hashlib.sha256(pathlib.Path(def_file).read_bytes()).hexdigest()
+    hashes = [value for key, value in report.get("inputs", {}).items() if key.endswith("/final.def")]
+    if digest not in hashes:
+        return None, f"{report_file} is of another layout than {def_file}"
+    return report, ""
+
+
+def choose_spef(signoff_dir, def_file, extracted, folder, top):
+    """Carry sign-off's extraction when it timed this layout, else the router's."""
+    report, reason = signoff_report(signoff_dir, def_file)
+    folder = pathlib.Path(folder)
+    for corner in CORNERS:
+        source = pathlib.Path(signoff_dir) / "parasitics" / f"{corner}.spef"
+        if report is None or not source.exists():
+            source = pathlib.Path(extracted)
+        shutil.copyfile(source, folder / f"{top}_{corner}.spef")
+        print(f"handoff: SPEF {corner} from {source}")
+    note = "signoff" if report is not None else f"extracted, since {reason}"
+    (folder / "work" / "spef_source.txt").write_text(note + "\n")
+    if report is None:
+        print(f"handoff: NOTE the SPEF is the router's extraction, since {reason}")
+
+
+def read_figures(folder):
+    """Worst setup and hold of each timed view, from its read-back log."""
+    figures = {}
+    pattern = re.compile(r"^handoff check: (\w+) (\w+) setup (\S+) hold (\S+) ps")
+    for view in TIMED_VIEWS:
+        log = pathlib.Path(folder) / "logs" / f"read_{view}.log"
+        if not log.exists():
+            continue
+        for line in log.read_text(errors="replace").splitlines():
+            match = pattern.match(line)
+            if match:
+                figures[view] = (float(match[3]), float(match[4]))
+    return figures
+
+
+def compare_timing(folder, signoff_dir, def_file):
+    """Print each view's worst slacks beside sign-off's, and fail on a difference over the tolerance."""
+    figures = read_figures(folder)
+    report, reason = signoff_report(signoff_dir, def_file)
+    faults = [f"read_{view}.log has no slack line" for view in TIMED_VIEWS if view not in figures]
+    print(f"{'View':10} {'Setup':>9} {'Sign-off':>9} {'Hold':>9} {'Sign-off':>9}   (ps)")
+    for view in TIMED_VIEWS:
+        if view not in figures:
+            continue
+        setup, hold = figures[view]
+        if report is None:
+            print(f"{view:10} {setup:9.1f} {'-':>9} {hold:9.1f} {'-':>9}")
+            continue
+        values = report["figures"]
+        reference = [values.get(f"{kind}_slack_{view}_ns") for kind in ("setup", "hold")]
+        if None in reference:
+            faults.append(f"sign-off's report has no slack figures of {view}")
+            continue
+        reference = [value * 1000 for value in reference]
+        print(f"{view:10} {setup:9.1f} {reference[0]:9.1f} {hold:9.1f} {reference[1]:9.1f}")
+        for kind, ours, theirs in zip(("setup", "hold"), (setup, hold), reference):
+            if abs(ours - theirs) > TOLERANCE_PS:
+                faults.append(f"{view} {kind} {ours:.1f} ps against sign-off's {theirs:.1f} ps")
+    if report is None:
+        print(f"handoff timing: NOT COMPARED with sign-off, since {reason}")
+    for fault in faults:
+        print(f"handoff timing: FAIL {fault}")
+    if faults:
+        return 1
+    if report is not None:
+        print(f"handoff timing: PASS, {len(TIMED_VIEWS)} views within {TOLERANCE_PS} ps of sign-off")
+    return 0
+
 
 FAULT = re.compile(r"^\s*(\[(WARNING|ERROR)\b|Warning:|Error:)")
 
@@ -113,10 +199,11 @@ def check(folder, top):
             faults.append(f"{path.name} is missing or empty")
 
     # Read-back logs
-    logs = sorted((folder / "logs").glob("read_*.log"))
-    if len(logs) < 6:
-        faults.append(f"{len(logs)} read-back logs in {folder / 'logs'}, 6 expected")
+    logs = [folder / "logs" / f"read_{view}.log" for view in READ_BACKS]
     for log in logs:
+        if not log.exists():
+            faults.append(f"{log.name} is missing")
+            continue
         text = log.read_text(errors="replace").splitlines()
         bad = [line for line in text if FAULT.search(line)]
         if bad:
@@ -154,6 +241,16 @@ def main():
     pins.add_argument("source")
     pins.add_argument("target")
     pins.add_argument("--top", default="ctx_top")
+    spef = commands.add_parser("spef")
+    spef.add_argument("signoff_dir")
+    spef.add_argument("def_file")
+    spef.add_argument("extracted")
+    spef.add_argument("folder")
+    spef.add_argument("--top", default="ctx_top")
+    timing = commands.add_parser("timing")
+    timing.add_argument("folder")
+    timing.add_argument("signoff_dir")
+    timing.add_argument("def_file")
     final = commands.add_parser("check")
     final.add_argument("folder")
     final.add_argument("--top", default="ctx_top")
@@ -162,6 +259,10 @@ def main():
         filter_abstract(arguments.source, arguments.target)
     elif arguments.command == "pin-order":
         write_pin_order(arguments.source, arguments.target, arguments.top)
+    elif arguments.command == "spef":
+        choose_spef(arguments.signoff_dir, arguments.def_file, arguments.extracted, arguments.folder, arguments.top)
+    elif arguments.command == "timing":
+        sys.exit(compare_timing(arguments.folder, arguments.signoff_dir, arguments.def_file))
     else:
         sys.exit(check(arguments.folder, arguments.top))
 
