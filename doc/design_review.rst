@@ -97,8 +97,9 @@ plusargs.
      - A falling marker lock, or a ring about to overwrite its remembered
        marker, abandons the attempt without an alignment loss. The next
        attempt takes every lane's next marker.
-     - the bring-up of every run, at a random marker phase. No run resets a
-       lane during an attempt yet.
+     - the bring-up of every run, at a random marker phase, and the first
+       early loss of +test=resets +seed=7 and +test=reset_sweep +seed=8, a
+       lane reset that reaches the control in the attempt's merge cycles
    * - R10
      - One bit error in one marker makes the row partial and ends the
        alignment, although marker lock holds for three more misses.

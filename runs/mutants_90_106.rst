@@ -5,7 +5,10 @@ Mutants 90 and 106 of the control draw survive the bench. Mutant 90 holds
 ``~broken`` at 1 in the deskew control's launch decision
 (``rtl/ctx_deskew_control.sv`` line 137). Mutant 106 holds ``reading`` at 1 in
 ``assign issue = reading`` (``rtl/ctx_deskew_output.sv`` line 55). Neither is
-proved equivalent, and no bench run kills either of them yet. Both stay open.
+proved equivalent. The resets and reset_sweep runs now reach the case of
+mutant 106 on both of their seeds, but mutant 106 still passes them, because
+its line port shows what the design shows for a loss one cycle later (see
+Bench runs for mutant 106). Both stay open.
 
 Set-up
 ------
@@ -70,7 +73,8 @@ Why the unit's ports show mutant 106
 ------------------------------------
 
 Reading the RTL shows that the unit's ports differ for mutant 106, so the
-proof at these ports cannot pass. This was not confirmed by a trace.
+proof at these ports cannot pass. The bench runs below confirm it in
+simulation.
 
 In the first cycle after the control leaves READ, ``rows_waiting``,
 ``head_valid`` and ``need0``/``need1`` still hold their READ values, so the
@@ -83,16 +87,14 @@ error pair.
   parse unit reads ds_time only for a start block.
 * If no pair had been sent, the mutant outputs a real pair (the first pair
   after the marker row) with ds_valid in the align_loss cycle, where the
-  original outputs nothing. The parse unit would then complete a half entry
-  with error blocks, so the line port would show an entry that the original
-  never sends.
+  original outputs nothing. The parse unit then completes the half entry
+  with error blocks. The original sends the same entry when the loss comes
+  one cycle later.
 
 The second case needs the last READ cycle to be exactly the cycle before the
-heads of pair 0 are all valid, which is 9 to 13 cycles after the control
-enters READ. A marker lock that falls at that moment, for example from a
-stopped rx clock swept in 1 ns steps across the alignment, would give it. A
-test that kills 106 must check that no error block and no data block reaches
-the line port after an alignment loss that came before the first pair.
+first pair can issue. In the runs below the first pair issued 19 to 22 core
+cycles after the start pulse, not 9 to 13 as estimated from the RTL, because
+the data row after the marker row reaches every ring only then.
 
 What mutant 90 changes
 ----------------------
@@ -114,9 +116,189 @@ a second ring at 25 entries taking a block in the next cycle, and a marker in
 the next two cycles. Whether the upstream units can produce all three was not
 settled.
 
+Bench runs for mutant 106
+-------------------------
+
+Stimulus
+~~~~~~~~
+
+The resets run (``+test=resets +seed=7``) and the reset_sweep run
+(``+test=reset_sweep +seed=8``) now end with eight early alignment losses. A
+lane reset starts the series. For each loss the testbench then reads AM_LOCK
+until all 20 marker locks are back, takes the next marker row that the sender
+builds, which is the row the unit aligns on, and notes the pin time of the
+first bit of its latest marker. It then asserts rx_rst_nN of a random lane
+0.3 ns after a core_clk edge, at a set time after that pin time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loss
+     - Lane reset after the latest marker's first bit
+     - Where the loss falls
+   * - 1
+     - 18 ns, then the next core edge
+     - inside the alignment attempt (MERGE), so the attempt is abandoned
+   * - 2 to 8
+     - 37 to 43 ns in 1 ns steps, then the next core edge
+     - about one core cycle later in each step, across the first pair
+
+The pin time moves a little from row to row, so one step can move the loss by
+zero or two cycles. Each lane reset also starts the next realignment. The
+marker row and
+its pin time come from the sender, so the stimulus uses the ports alone. The
+loss pulse follows the reset edge by 7 core cycles in every attempt.
+
+Check
+~~~~~
+
+From the pin time on, the line checker watches the line port until 300 ns
+after the reset. Every data or control block must be the next block of the
+sender's stream after the aligning marker row (the first payload is not
+compared, since the descrambler cannot know it). Error blocks may follow only
+after whole pairs of that alignment, and nothing but error blocks may follow
+them. Error blocks with no pair of the alignment before them fail the run,
+which is the specification's rule that no error pair is output after a loss
+before the first pair (see Alignment loss).
+
+The check was seen to fail on a bad input. With ``error1 <= loss`` in place of
+``error1 <= loss & sent`` in a copy of ``rtl/ctx_deskew_output.sv``, the
+resets run failed five times, once for each loss before the first pair:
+
+.. code-block:: text
+
+   [49580.600 ns] ERROR line word 2296 has error blocks of an alignment loss, but no pair of that alignment came before them
+   [49859.900 ns]   error blocks alone reached the line port
+   BENCH FAIL: 5 errors
+
+Commands
+~~~~~~~~
+
+The bench was built with Verilator exactly as sign-off builds it (its
+``bench/build.log.cmd``), once on ``rtl/`` and once on a copy of ``rtl/``
+whose line 55 reads ``assign issue = 1'b1``. A diagnostic module bound into
+``ctx_deskew_output``, kept outside the repository, printed the start pulse,
+the first issue and the loss pulse with their cycle counts. The bench itself
+cannot print them, because sign-off allows no reference inside dut. Each run
+was then started from the project's root as sign-off starts it:
+
+.. code-block:: text
+
+   obj/bench +verilator+seed+1 +test=resets +seed=7 +period_ns=1
+   obj/bench +verilator+seed+1 +test=reset_sweep +seed=8 +period_ns=1
+
+Sign-off ran on commit 8e0e104 with
+``signoff run signoff/ctx_top.toml -j 4 --only lock,design,bench,mutants``
+and an ``--out`` folder outside the repository.
+
+Results
+~~~~~~~
+
+Losses 2 to 8 on both seeds, for the design and for mutant 106. The cycle of
+the loss pulse is counted from the start pulse. The first pair's cycle is
+known only where a pair issued. Loss 1 showed no block on the line port in
+both runs, for the design and for the mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Reset after marker (ns)
+     - Loss pulse (cycle)
+     - First pair (cycle)
+     - Blocks before the error blocks, design
+     - Same, mutant 106
+   * - resets, seed 7
+     - 37.6, 38.9, 40.1, 40.4
+     - 16, 18, 19, 19
+     - not issued
+     - none
+     - none
+   * - resets, seed 7
+     - 41.6
+     - 20
+     - 20 (mutant, in the loss cycle)
+     - none
+     - 2
+   * - resets, seed 7
+     - 42.9, 44.0
+     - 21, 23
+     - 19, 20
+     - 4, 6
+     - 4, 6
+   * - reset_sweep, seed 8
+     - 37.4, 38.5, 39.7, 40.9, 42.1
+     - 16, 17, 18, 20, 21
+     - not issued
+     - none
+     - none
+   * - reset_sweep, seed 8
+     - 42.3
+     - 21
+     - 21 (mutant, in the loss cycle)
+     - none
+     - 2
+   * - reset_sweep, seed 8
+     - 43.6
+     - 22
+     - 21
+     - 2
+     - 2
+
+On each seed one loss fell in the cycle in which the first pair could first
+issue, so the case of mutant 106 was hit. The mutant then sent the first pair
+with the loss and the line port carried two blocks of the aligning row and two
+error blocks, where the design carried nothing. Both runs still passed on the
+mutant. The mutant's entry is the one that the design sends for a loss one
+cycle later (the first pair, then its error pair), with the same blocks. In a
+probe of twelve swept losses on two more seeds, the design's entries left the
+line port 22 to 24 core cycles after the loss pulse, and the mutant's entry 23
+or 24 cycles after it, inside that spread. The line port therefore shows mutant
+106 only to a testbench that knows the first pair's cycle exactly. From the
+pins that cycle is known to about two cycles, because it depends on where the
+rx words and the pointer crossings fall. The testbench would need a
+cycle-exact model of the deskew to kill 106, or a check inside dut, which
+sign-off does not allow.
+
+Sign-off on commit 8e0e104 (lock, design, bench, mutants):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - bench
+     - PASS, all 12 runs. resets 4.9 s and reset_sweep 5.7 s (87 and
+       85 us simulated), was 2.2 and 2.1 s. All runs 28 s together
+     - 106 s
+   * - mutants
+     - PASS, 30 of 30 of the whole draw and 18 of 20 of the control draw
+       caught, as in release 1.0. Mutants 90 and 106 survive
+     - 617 s
+
+Sign-off's own build of mutant 106 (its ``bench0`` with
+``+signoff_mutant=106``) printed the same lines as the mutant built here, for
+example in the resets run:
+
+.. code-block:: text
+
+   [71160.900 ns]   2 blocks of the alignment reached the line port before the error blocks
+   BENCH PASS
+
+The simulator (one thread, the kit's memory models with a plain write, as for
+the timestamp runs) passed both runs on the design and on the mutant, in 9.0
+and 10.6 s on the design. Its event order gives other loss times than
+Verilator's. In its reset_sweep run, loss 7 showed no block for the design and
+two blocks for the mutant, so the case was hit there too. In its resets run
+the design and the mutant printed the same counts, so the case was not shown.
+
 Not checked
 -----------
 
 The unbounded proof was not run, because the unit's ports show 106 by the
 reasoning above. The zero start state covers one power-up state only. No
-top-level simulation of either stimulus was made.
+top-level simulation of the stimulus for mutant 90 was made. The early losses
+run at 100 ppm and a marker period of 64 only, and the testbench does not
+check ALIGN_LOSSES after them. Which cycle each loss fell in was read from the
+diagnostic module, not from the bench's own output.
