@@ -145,9 +145,9 @@ first bit of its latest marker. It then asserts rx_rst_nN of a random lane
 
 The pin time moves a little from row to row, so one step can move the loss by
 zero or two cycles. Each lane reset also starts the next realignment. The
-marker row and
-its pin time come from the sender, so the stimulus uses the ports alone. The
-loss pulse follows the reset edge by 7 core cycles in every attempt.
+marker row and its pin time come from the sender, so the stimulus uses the
+ports alone. The loss pulse follows the reset edge by 7 core cycles in every
+attempt.
 
 Check
 ~~~~~
