@@ -112,10 +112,10 @@ proc at_mean_arrival {clock} {
   return [list -clock $clock -reference_arrival]
 }
 
-# A delay against a reference pin counts from that register's clock arrival.
-# The timer adds the late arrival to an input's -max and the early one to its
-# -min, and for outputs takes the early arrival off -max and the late one off
-# -min, because that is the capture clock of each check.
+# A delay against a reference pin counts from that register's clock arrival,
+# the late one for -max and the early one for -min. The timer takes them so
+# for outputs too, where the capture clock of each check would suggest the
+# opposite, so outputs subtract the same arrival that inputs add.
 proc port_delay {command arguments} {
   set clock ""
   set side ""
@@ -154,8 +154,8 @@ proc port_delay {command arguments} {
     switch -- $command,$side {
       set_input_delay,-max {set delay [expr {$delay + $late}]}
       set_input_delay,-min {set delay [expr {$delay + $early}]}
-      set_output_delay,-max {set delay [expr {$delay - $early}]}
-      set_output_delay,-min {set delay [expr {$delay - $late}]}
+      set_output_delay,-max {set delay [expr {$delay - $late}]}
+      set_output_delay,-min {set delay [expr {$delay - $early}]}
     }
   }
   foreach object [concat {*}$rest] {
