@@ -15,8 +15,9 @@ Hand-off views
 ``make handoff`` builds every view from the final routed database into
 ``build/ctx_top/handoff``, reads each one back, and lists them with their
 sizes. It fails when a view is missing, empty or does not read back cleanly.
-The views are build output. Only the pin order is kept in the repository, as
-*Crabapple-CTX pin order*.
+The views are build output. Only the pin order (*Crabapple-CTX pin order*)
+and the timing tables below are kept in the repository, and ``make pin-order``
+and ``make port-timing`` refresh them from the last hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -39,20 +40,23 @@ The views are build output. Only the pin order is kept in the repository, as
    * - Liberty
      - ``ctx_top_SS.lib``, ``ctx_top_FF.lib``
      - one timing model for each corner in the functional mode, each written
-       in a session of its own from the extracted layout, with propagated
-       clocks and without port drivers
+       in a session of its own with the hand-off SPEF, with propagated clocks
+       and without port drivers
    * - Netlist
      - ``ctx_top.v``, ``ctx_top_physical.v``
      - the routed netlist without fill and taps, and with them and the
        supply connections
    * - SPEF
-     - ``ctx_top_SS.spef``, ``ctx_top_FF.spef``
-     - extracted from the database with the kit's rules and the M8 and M9
-       resistance that the platform leaves out
+     - ``ctx_top_SS.spef``, ``ctx_top_TT.spef``, ``ctx_top_FF.spef``
+     - sign-off's own extraction of the layout, with the same wires in all
+       three files
    * - SDC
-     - ``ctx_top_func.sdc``, ``ctx_top_shift.sdc``
-     - the project's constraints written out flat, with the port budgets
-       resolved to numbers and every exception under its reason
+     - ``ctx_top_func_SS.sdc``, ``ctx_top_func_TT.sdc``,
+       ``ctx_top_func_FF.sdc``, ``ctx_top_shift_SS.sdc``,
+       ``ctx_top_shift_TT.sdc``, ``ctx_top_shift_FF.sdc``
+     - the project's constraints written out flat for one mode and corner,
+       with the port budgets resolved against that corner's clock arrivals
+       and every exception under its reason
    * - Pin order
      - ``pin_order.rst``
      - every pin with its edge, layer and position, from the database
@@ -65,10 +69,23 @@ The views are build output. Only the pin order is kept in the repository, as
      - the timestamp-error run
 
 The read-back loads the LEF and each Liberty model into a fresh session of the
-router with the kit's technology, each SDC and the slow SPEF against the
-netlist, the physical netlist with the fast SPEF, and the database. A warning
-in any of these fails the build. The only note that is let through is the
-linker's remark that the fill cells have no timing view.
+router with the kit's technology, the physical netlist with the fast SPEF, and
+the database. Each SDC file is read in a session of its own against the netlist
+and the SPEF and Liberty of its corner, and its worst setup and hold slack are
+printed next to sign-off's figures for the same mode and corner. A warning in
+any of these sessions fails the build, and so does a slack that differs from
+sign-off's by more than 1 ps. The only note that is let through is the linker's
+remark that the fill cells have no timing view.
+
+The SPEF files are sign-off's own extraction, which ``make handoff`` copies
+from ``build/signoff/ctx_top/parasitics`` when sign-off's report names the
+DEF of this layout. Otherwise the build carries the router's extraction, says
+so in its log and in the tables below, and compares nothing with sign-off.
+The router's extraction has no via resistance. On the rel11 layout it reads
+the clock tree 10 to 12 ps faster at SS than sign-off's extraction does, and
+the worst functional setup slack 9.0 ps lower (41.8 against 50.8 ps on
+``u_line_out.u_fcs_regen.fcs_q[17]``). Use the hand-off SPEF, not an
+extraction of your own, when you compare the block with its sign-off figures.
 
 What rests on estimates
 -----------------------
@@ -88,50 +105,35 @@ the block is 4 to 6 ps worse in flat timing than from the models.
 Port budgets in the SDC
 -----------------------
 
-The project's constraints count each port budget from the mean clock arrival
-at the block's registers, through a helper that is not part of the hand-off.
-The stand-alone SDC adds that mean to each input delay and takes it off each
-output delay. Of the SS and FF means, each side uses the one that makes its
-check harder, so one file serves both corners. The means were measured on the
-routed layout with propagated clocks:
+The project's constraints count each port budget from the clock arrival at
+one register of the block, the reference register, which sign-off's helper
+picks as the register nearest the mean arrival of its clock at that corner.
+The helper is not part of the hand-off, so each stand-alone file holds the
+budgets resolved against its own corner's reference arrival. The timer takes
+the reference register's late arrival for every ``-max`` delay and its early
+arrival for every ``-min`` delay, outputs included. Each input delay is
+therefore the budget plus that arrival, and each output delay the budget
+minus it. Read each file only with the Liberty and SPEF of its own corner.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 25 25
+Every file reads sign-off's worst setup and hold slack of its mode and corner
+to within 0.1 ps, as the table below shows. For the func SS and FF files all
+93,835 setup and hold endpoints were also compared one by one with sign-off's
+report of the rel11 layout, and none differed by more than 0.001 ps. The
+endpoints of the TT and shift files were compared only through their worst
+slack.
 
-   * - Clock
-     - SS (ps)
-     - FF (ps)
-     - Sign-off SS (ps)
-   * - core_clk
-     - 208.7
-     - 132.7
-     - 227.2
-   * - rx_clk0
-     - 101.7
-     - 62.2
-     - 114.3
-   * - rx_clk1
-     - 99.2
-     - 60.3
-     - 113.4
-   * - rx_clk2
-     - 94.3
-     - 57.5
-     - 107.9
-   * - rx_clk3
-     - 100.3
-     - 62.3
-     - 125.3
-   * - mgmt_clk
-     - 39.4
-     - 26.3
-     - 51.2
+.. include:: port_timing.rst
+   :end-before: .. end of the arrival tables
 
-The first two columns come from the hand-off build of the release1 layout, the
-last from the sign-off run release1. Sign-off extracts with its own via
-resistance, so its arrivals are 10 to 20% later. The arrivals are the same in
-both modes in release1, so the shift SDC uses the functional means.
+In scan shift, note that the kit's ICG cells pass their clock under a
+condition on ENA and SE, and OpenSTA passes no rising edge through a gate
+whose SE is held at 1. With the kit's Liberty as it is, every register behind
+a clock gate is then untimed in shift. Read that way on the rel11 layout, the
+shift files gave 13 to 21 ps more setup slack than sign-off (517.3 against
+495.9 ps at SS). Sign-off times the clock arc without that condition. The
+hand-off does the same with copies of the kit's SEQ Liberty files whose ICG
+clock arcs have no ``when``, written to ``build/ctx_top/handoff/work/liberty``.
+You must read the shift files with such copies too.
 
 Clocks
 ======
@@ -325,50 +327,17 @@ which take up to three marker periods (about 630 us at the standard period of
 Port timing
 ===========
 
-The top sees the line and pass-through ports with these budgets, counted from
-the block's mean core_clk arrival. An input budget is the time after that
-arrival at which your data may reach the pin, and an output budget is the
-time before the next arrival that the block leaves you. The resolved numbers
-in the stand-alone SDC include the mean arrival.
+The top sees every port that is not timed at its pin with a budget counted
+from the block's reference arrival of its clock. An input budget is the time
+after that arrival at which your data may reach the pin, and an output budget
+is the time before the next arrival that the block leaves you. The tables
+give each budget and the resolved delays of the stand-alone files, which
+include the reference arrival of their corner. The rx_dataN inputs are timed
+against rx_clkN at the pin (150 to 600 ps in the functional mode) and are not
+resolved.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 15 15 20 20
-
-   * - Ports
-     - Direction
-     - Budget (ps)
-     - func SDC -max (ps)
-     - func SDC -min (ps)
-   * - pt_in
-     - input
-     - 500
-     - 708.7
-     - 132.7
-   * - tod_in
-     - input
-     - 550
-     - 758.7
-     - 132.7
-   * - line_ready
-     - input
-     - 500
-     - 708.7
-     - 132.7
-   * - pt_out
-     - output
-     - 500
-     - 367.3
-     - -208.7
-   * - line_data, line_valid
-     - output
-     - 450
-     - 317.3
-     - -208.7
-
-The resolved numbers are from the hand-off build of the release1 layout. The
-rx_dataN inputs are timed against rx_clkN at the pin (150 to 600 ps) and are
-not resolved.
+.. include:: port_timing.rst
+   :start-after: .. end of the arrival tables
 
 Line-side mapper
 ================
