@@ -13,12 +13,12 @@ SDC := constraints/func.sdc constraints/shift.sdc
 FLOW_TCL := $(filter-out flow/image.tcl flow/crosstalk.tcl flow/handoff%,$(wildcard flow/*.tcl))
 TOOLS := $(wildcard tools/*)
 
-.PHONY: all ci test bench lock early synth equiv signoff own-checks timestamp equiv-crc clean help
+.PHONY: all ci test bench lock early synth equiv signoff own-checks timestamp equiv-crc mutant-proof clean help
 
 all: finish
 
 help:
-	@echo "make ci        what CI runs: lock, design, bench and mutants, synthesis, placement, equivalence, early sign-off, floorplan check"
+	@echo "make ci        what CI runs: lock, design, bench and mutants, upstream proofs, synthesis, placement, equivalence, early sign-off, floorplan check"
 	@echo "make synth     synthesis of $(TOP)"
 	@echo "make place     floorplan, scan, placement"
 	@echo "make finish    clock tree, routing, GDS"
@@ -37,6 +37,11 @@ test: bench
 equiv-crc: synth
 	$(MAKE) -f tools/tools.mk equiv-crc-run TOP=$(TOP) BUILD=$(BUILD)
 
+# Upstream facts that the deskew mutant proofs assume, proved by k-induction
+mutant-proof:
+	tests/formal/run.sh upstream regs
+	tests/formal/run.sh upstream vlane
+
 # Timestamp error at the specification's skews, into build/ctx_top/timestamp/timestamp_error.rpt
 timestamp:
 	$(MAKE) -f tools/tools.mk timestamp-run TOP=$(TOP) BUILD=$(BUILD)
@@ -52,7 +57,7 @@ include flow/flow.mk
 -include flow/handoff.mk
 
 # What CI runs, up to global placement
-ci: lock bench synth equiv place floorplan-check floorplan-check-bad early
+ci: lock bench mutant-proof synth equiv place floorplan-check floorplan-check-bad early
 
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/pnr/2_placed.def --out build/signoff/early
