@@ -1,76 +1,24 @@
 Mutants 90 and 106
 ==================
 
-Mutants 90 and 106 of the control draw survive the bench. Mutant 90 holds
-``~broken`` at 1 in the deskew control's launch decision
+Mutants 90 and 106 of the control draw survive the bench, and both stay open.
+Mutant 90 holds ``~broken`` at 1 in the deskew control's launch decision
 (``rtl/ctx_deskew_control.sv`` line 137). Mutant 106 holds ``reading`` at 1 in
-``assign issue = reading`` (``rtl/ctx_deskew_output.sv`` line 55). Neither is
-proved equivalent. The resets and reset_sweep runs now reach the case of
-mutant 106 on both of their seeds, but mutant 106 still passes them, because
-its line port shows what the design shows for a loss one cycle later (see
-Bench runs for mutant 106). Both stay open.
+``assign issue = reading`` (``rtl/ctx_deskew_output.sv`` line 55).
 
-Set-up
-------
+For mutant 106, the resets and reset_sweep runs now reach its case on both of
+their seeds, but it still passes them, because its line port shows what the
+design shows for a loss one cycle later. For mutant 90, the upstream facts
+that rule out its three conditions are proved without a depth bound, but three
+attempts at the unbounded proof through the deskew unit did not end. The
+formal runs use z3 throughout, since the installed Yices can pass a false
+property on the 64-bit times.
 
-``tests/formal/run.sh MUTANT TASK`` builds a miter of the original
-``ctx_deskew`` and a copy with the one line changed (``mutate.sh``), and runs
-``deskew.sby`` on it. The miter is built as follows:
+Mutant 106
+----------
 
-* every input of the unit is free in every cycle and both copies get the same
-  inputs, with test_en low,
-* rst is high for the first four core cycles and free after that,
-* registers without a reset and the ring memories start at zero in both
-  copies (the bench's register file model, mapped to registers),
-* the clock gate cell is a latch model, so the run is multiclock, and one core
-  cycle is two solver steps.
-
-The ``raw_bmc`` task compares every port in every cycle. The ``bmc`` and
-``prove`` tasks compare ds_valid, aligned and align_loss in every cycle, and
-ds_block0, ds_block1 and ds_time only while ds_valid is high, which is when
-the parse unit uses them.
-
-Results
--------
-
-The runs were made on commit 4fb78bb, with the RTL frozen at 32e8e2d.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Task
-     - Result
-     - Time
-   * - 17 (caught by the bench, ``lost3`` inverted)
-     - raw_bmc, depth 40
-     - FAIL, counterexample at step 9 (align_loss)
-     - 30 s
-   * - 90
-     - bmc, depth 120
-     - no failure in steps 0 to 42 (21 core cycles), stopped in step 43
-     - 8 min
-   * - 106
-     - bmc, depth 120
-     - no failure in steps 0 to 42 (21 core cycles), stopped in step 43
-     - 8 min
-   * - 90, 106, none
-     - prove
-     - not run
-     -
-
-.. code-block:: text
-
-   [deskew_raw_bmc] summary: engine_0 (smtbmc yices) returned FAIL
-   [deskew_raw_bmc] summary:   failed assertion ... at deskew_miter.v:96.7-96.44 step 9
-   [deskew_raw_bmc] DONE (FAIL, rc=2)
-
-The bounded runs for 90 and 106 show nothing. The unit needs about 30 core
-cycles after reset to align, launch a row and lose the alignment, and the
-solver had not finished step 43 after five minutes.
-
-Why the unit's ports show mutant 106
-------------------------------------
+Why the unit's ports show it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Reading the RTL shows that the unit's ports differ for mutant 106, so the
 proof at these ports cannot pass. The bench runs below confirm it in
@@ -96,31 +44,11 @@ first pair can issue. In the runs below the first pair issued 19 to 22 core
 cycles after the start pulse, not 9 to 13 as estimated from the RTL, because
 the data row after the marker row reaches every ring only then.
 
-What mutant 90 changes
-----------------------
-
-For mutant 90 the extra launch comes in the first WAIT cycle, where the idle
-state wins in the write, fetch and time units. Two effects outlive it:
-
-* ``marker_pending`` of a marker row head is cleared, which the next capture
-  overwrites before READ,
-* ``freed`` in the write unit is not gated by idle, so a marker row launch can
-  hide a ring that is full in that cycle, and ``overrun`` stays low one cycle
-  later.
-
-The control is in ARM by then if the locks are up. The original returns to
-WAIT on the overrun and drops any marker captured in the first two ARM
-cycles, while the mutant keeps it and can align one marker period earlier.
-That needs an all-marker row decided in the READ cycle of an overrun loss,
-a second ring at 25 entries taking a block in the next cycle, and a marker in
-the next two cycles. Whether the upstream units can produce all three was not
-settled.
-
-Bench runs for mutant 106
--------------------------
+Bench runs
+~~~~~~~~~~
 
 Stimulus
-~~~~~~~~
+^^^^^^^^
 
 The resets run (``+test=resets +seed=7``) and the reset_sweep run
 (``+test=reset_sweep +seed=8``) now end with eight early alignment losses. A
@@ -150,7 +78,7 @@ ports alone. The loss pulse follows the reset edge by 7 core cycles in every
 attempt.
 
 Check
-~~~~~
+^^^^^
 
 From the pin time on, the line checker watches the line port until 300 ns
 after the reset. Every data or control block must be the next block of the
@@ -172,7 +100,7 @@ resets run failed five times, once for each loss before the first pair:
    BENCH FAIL: 5 errors
 
 Commands
-~~~~~~~~
+^^^^^^^^
 
 The bench was built with Verilator exactly as sign-off builds it (its
 ``bench/build.log.cmd``), once on ``rtl/`` and once on a copy of ``rtl/``
@@ -192,7 +120,7 @@ Sign-off ran on commit 8e0e104 with
 and an ``--out`` folder outside the repository.
 
 Results
-~~~~~~~
+^^^^^^^
 
 Losses 2 to 8 on both seeds, for the design and for mutant 106. The cycle of
 the loss pulse is counted from the start pulse. The first pair's cycle is
@@ -294,11 +222,248 @@ two blocks for the mutant, so the case was hit there too. In its resets run
 the design and the mutant printed the same counts, so the case was not shown.
 
 Not checked
------------
+^^^^^^^^^^^
 
-The unbounded proof was not run, because the unit's ports show 106 by the
-reasoning above. The zero start state covers one power-up state only. No
-top-level simulation of the stimulus for mutant 90 was made. The early losses
-run at 100 ppm and a marker period of 64 only, and the testbench does not
-check ALIGN_LOSSES after them. Which cycle each loss fell in was read from the
-diagnostic module, not from the bench's own output.
+The early losses run at 100 ppm and a marker period of 64 only, and the
+testbench does not check ALIGN_LOSSES after them. Which cycle each loss fell
+in was read from a diagnostic module, not from the bench's own output. No
+proof shows that the mutant's output always equals the design's output for a
+loss one cycle later, so the claim that no test at the block's ports can kill
+mutant 106 rests on the runs above and on reading the RTL.
+
+Mutant 90
+---------
+
+Mutant 90 lets the control decide a launch in the READ cycle where the
+alignment is lost. The extra launch lands in the first WAIT cycle, where only
+two of its effects survive: ``marker_pending`` of a marker row head is
+cleared, and a marker row launch hides a full ring from ``overrun`` for one
+cycle. The second effect keeps the mutant in ARM for one cycle while the
+original returns to WAIT, so the ports can differ only if a marker is captured
+in the first two ARM cycles. Mutant 90 stays open: the upstream facts below
+are proved, but the unbounded proof through the deskew did not end.
+
+Why the ports should not show it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three conditions that the mutant needs (an all-marker row decided in the
+READ cycle of an overrun loss, a second ring at 25 entries taking a block in
+the next cycle, and a marker captured in the two cycles after that) can't
+occur together, by the following reasoning from the RTL.
+
+* The launch that hides the overrun is an all-marker row, so in the cycle
+  before the decision every virtual lane has its latest marker at the head of
+  its ring. A ring holds at most 26 entries at that point, so no virtual lane
+  has received more than 25 blocks since its latest marker.
+* A virtual lane marks a block as a marker only every AM_PERIOD blocks while
+  it stays locked, and the AM_PERIOD register never holds less than 64. A lock
+  that falls stays down for more than one cycle.
+* The capture that would make the difference must come two or three cycles
+  after the decision, with every lock up since the first WAIT cycle. That is
+  at most 28 blocks after the latest marker, which is 35 blocks too early.
+
+The first two conditions need a ring of 25 entries while the heads are a
+marker row, which takes about 24 blocks of lane skew, beyond the
+specification's 180 ns. Whether the ports can give them was not tried in
+simulation. They leave no trace at the ports without the third.
+
+Set-up
+~~~~~~
+
+The proof is split in two parts, both by k-induction.
+
+The first part proves the upstream facts as assertions on the units that
+give them, from reset with every other register in an arbitrary state:
+
+* ``ctx_regs`` holds AM_PERIOD at 64 or more after reset (``regs`` task of
+  ``tests/formal/upstream.sby``),
+* every virtual lane (``ctx_vlane`` with any words, times, clears and any
+  period of 64 or more) asserts vl_valid only while am_lock is high and vl_am
+  only with vl_valid, gives at least 63 blocks between two markers while its
+  lock stays up, and never takes am_lock high, low and high again in three
+  cycles (``vlane`` task). ``marker_monitor.sv`` counts the blocks.
+
+The second part is the miter of ``deskew_miter.sv``. Its ``control`` and
+``prove`` tasks take the same monitor as assumptions on each of the 20 lane
+inputs, so the deskew sees only what the first part proves. Every other input
+stays free. The miter asserts the ports as before and adds helper assertions
+that make the proof inductive:
+
+* every register of the two copies is equal, except for the extra launch and
+  its effects, which are allowed exactly in the cycles where the mutant can
+  make them (launch and hold-off in the first two WAIT cycles, overrun in the
+  second, the state in the third, lane_id in the fourth, and marker_pending or
+  row_marker only while the virtual lane is not tracking in WAIT or ARM),
+* the original keeps its ring bookkeeping (indices below 25, read index plus
+  stored equal to the accept index, at most 25 entries unless overrun is
+  already raised, pending at most two),
+* while a virtual lane tracks a pending marker under lock, the blocks from the
+  read index to the marker plus the blocks counted since the marker equal the
+  stored count, modulo 25 and as an upper bound. At an all-marker row this
+  gives the bound of 25 blocks above.
+
+The ``control`` task leaves out the data path (the block and time values and
+the reference lane selection), because nothing of the control, ds_valid,
+aligned or align_loss reads it. The ``prove`` task adds it, with the ring
+contents compared row by row.
+
+The upstream runs and the runs of mutant 17 were made with the files of
+commit 93ac228, with the RTL frozen at 32e8e2d, on z3 4.13.3 in every task.
+The attempts on mutant 90 below say which helper set they used. A run is
+started with ``tests/formal/run.sh upstream regs``, ``tests/formal/run.sh upstream vlane``
+or ``tests/formal/run.sh 90 control``.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Task
+     - Result
+     - Time
+   * - AM_PERIOD floor
+     - upstream regs, k-induction depth 4
+     - PASS
+     - 1 s
+   * - AM_PERIOD floor on a copy with a floor of 32
+     - upstream regs
+     - FAIL at step 3
+     - 1 s
+   * - virtual lane markers and lock
+     - upstream vlane, k-induction depth 40
+     - PASS (inductive at 5 steps)
+     - 11 s
+   * - virtual lane on a copy that sets vl_valid without lock
+     - upstream vlane
+     - FAIL at step 23 (vl_valid without am_lock)
+     - 2 s
+   * - 17 (``lost3`` inverted)
+     - raw_bmc, depth 40
+     - FAIL at step 9 (align_loss)
+     - 5 min 30 s
+   * - 17
+     - control, first helper set
+     - FAIL in the basecase at step 9 (align_loss and its helper)
+     - 19 s
+   * - 90
+     - control, depth 12 (commit 93ac228)
+     - basecase passed, induction undecided at step 3 of 12
+     - stopped after 67 min
+   * - 90
+     - prove, depth 10, first helper set
+     - basecase passed, induction stopped after 20 minutes
+     -
+
+.. code-block:: text
+
+   [upstream_vlane] summary: engine_0 (smtbmc z3) returned pass for induction
+   [upstream_vlane] summary: successful proof by k-induction.
+   [deskew_raw_bmc] summary:   failed assertion ... at deskew_miter.sv:107.7-107.45 step 9
+   [deskew_raw_bmc] DONE (FAIL, rc=2)
+
+Attempts
+~~~~~~~~
+
+Mutant 90 stays open. Three attempts were made, and none of them ended.
+
+#. The ``control`` task at depth 16 with the first helper set. It still
+   compared the reference lane selection, so the 64-bit marker times stayed in
+   the proof, and each induction step took about five minutes. The basecase
+   passed. It was stopped after 25 minutes at step 5, when the next attempt
+   started.
+#. The ``control`` task at depth 10 without the reference lane selection. The
+   basecase passed in one minute. No window down to step 2 closed the
+   induction, and it was stopped by its time limit after
+   67 minutes at step 1.
+#. The ``control`` task at depth 12 with four more helpers on the launch
+   spacing (a launch has hold-off 2, a data launch comes only with launch, and
+   only with every pending count at one or less, and a launch never takes from
+   an empty ring). This is the helper set of commit 93ac228. The basecase
+   passed. The induction reached step 3 in 36 minutes and was stopped by its
+   time limit after 67 minutes.
+
+A separate induction of depth 4 on the first helper set failed only on
+``pending <= 2``, which needs three cycles of history. The counterexamples of
+the longer windows were not read, because no run reached its end. A
+counterexample at the end of a window would name the helper that is still
+missing. The next step is to run attempt 3 without a time limit, or to cut
+the miter into the control unit and the write units with the helpers as the
+contract between them.
+
+Not checked
+~~~~~~~~~~~
+
+The miter starts both copies with every register without a reset at zero, so
+it covers one power-up state only. The upstream checks start from an
+arbitrary state. The lanes' receive buffers, the gearboxes' times and the
+parse unit were not part of any proof. No simulation was made of the first two
+conditions, which a lane about 24 blocks late is expected to give.
+
+Bounded runs of release 1.0
+---------------------------
+
+These runs were made on commit 4fb78bb with the first miter,
+``deskew_miter.v`` on Yices, which ``tests/formal/deskew_miter.sv`` on z3 has
+replaced since. They are kept as the record of the first attempt on both
+mutants.
+
+Miter set-up
+~~~~~~~~~~~~
+
+``tests/formal/run.sh MUTANT TASK`` builds a miter of the original
+``ctx_deskew`` and a copy with the one line changed (``mutate.sh``), and runs
+``deskew.sby`` on it. The miter is built as follows:
+
+* every input of the unit is free in every cycle and both copies get the same
+  inputs, with test_en low,
+* rst is high for the first four core cycles and free after that,
+* registers without a reset and the ring memories start at zero in both
+  copies (the bench's register file model, mapped to registers),
+* the clock gate cell is a latch model, so the run is multiclock, and one core
+  cycle is two solver steps.
+
+The ``raw_bmc`` task compares every port in every cycle. The ``bmc`` and
+``prove`` tasks compare ds_valid, aligned and align_loss in every cycle, and
+ds_block0, ds_block1 and ds_time only while ds_valid is high, which is when
+the parse unit uses them.
+
+Results
+~~~~~~~
+
+The runs were made on commit 4fb78bb, with the RTL frozen at 32e8e2d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Task
+     - Result
+     - Time
+   * - 17 (caught by the bench, ``lost3`` inverted)
+     - raw_bmc, depth 40
+     - FAIL, counterexample at step 9 (align_loss)
+     - 30 s
+   * - 90
+     - bmc, depth 120
+     - no failure in steps 0 to 42 (21 core cycles), stopped in step 43
+     - 8 min
+   * - 106
+     - bmc, depth 120
+     - no failure in steps 0 to 42 (21 core cycles), stopped in step 43
+     - 8 min
+   * - 90, 106, none
+     - prove
+     - not run
+     -
+
+.. code-block:: text
+
+   [deskew_raw_bmc] summary: engine_0 (smtbmc yices) returned FAIL
+   [deskew_raw_bmc] summary:   failed assertion ... at deskew_miter.v:96.7-96.44 step 9
+   [deskew_raw_bmc] DONE (FAIL, rc=2)
+
+The bounded runs for 90 and 106 show nothing. The unit needs about 30 core
+cycles after reset to align, launch a row and lose the alignment, and the
+solver had not finished step 43 after five minutes.
