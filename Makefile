@@ -37,10 +37,12 @@ test: bench
 equiv-crc: synth
 	$(MAKE) -f tools/tools.mk equiv-crc-run TOP=$(TOP) BUILD=$(BUILD)
 
-# Upstream facts that the deskew mutant proofs assume, proved by k-induction
+# Deskew mutant proofs and the upstream facts they assume, by k-induction
 mutant-proof:
 	tests/formal/run.sh upstream regs
 	tests/formal/run.sh upstream vlane
+	tests/formal/shift106/run.sh 106 prove
+	tests/formal/shift106/run.sh 106 shift
 
 # Timestamp error at the specification's skews, into build/ctx_top/timestamp/timestamp_error.rpt
 timestamp:
