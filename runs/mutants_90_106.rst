@@ -7,8 +7,11 @@ Mutant 90 holds ``~broken`` at 1 in the deskew control's launch decision
 ``assign issue = reading`` (``rtl/ctx_deskew_output.sv`` line 55).
 
 For mutant 106, the resets and reset_sweep runs now reach its case on both of
-their seeds, but it still passes them, because its line port shows what the
-design shows for a loss one cycle later. For mutant 90, the upstream facts
+their seeds, but it still passes them. When no pair has left since the
+alignment, its line port shows what the design shows for a loss one cycle
+later, and after a later pair what the design shows for a loss in the same
+cycle. Two unbounded proofs at the pair output unit show that the deskew
+unit's own ports do tell the mutant apart, but the bench cannot see them. For mutant 90, the upstream facts
 that rule out its three conditions are proved without a depth bound, but three
 attempts at the unbounded proof through the deskew unit did not end. The
 formal runs use z3 throughout, since the installed Yices can pass a false
@@ -221,15 +224,245 @@ Verilator's. In its reset_sweep run, loss 7 showed no block for the design and
 two blocks for the mutant, so the case was hit there too. In its resets run
 the design and the mutant printed the same counts, so the case was not shown.
 
+Proof at the pair output unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 106 changes only ``ctx_deskew_output``, and the deskew unit's ports
+are that unit's ds_valid, ds_block0, ds_block1, ds_time, aligned and
+align_loss. The proof therefore takes the pair output unit alone. Its extra
+consume falls in the first WAIT cycle, where ``idle`` clears every head in
+the fetch units, and its extra select only changes the candidates that come
+back into the same unit. The miter models that path from the heads.
+
+Both proofs pass by k-induction, so they hold without a depth bound under
+the assumptions below. At the unit's ports the mutant is not the original
+with the loss one cycle later. Its pairs leave in that original's cycles and
+carry its times, but its align_loss, aligned and error pair come one cycle
+earlier, and after a first pair it sends no error pair at all. The mutant
+also gives one port sequence that the original gives for no input, so a
+check at the deskew unit's ports would kill it. At the block's pins the
+parse unit stands between.
+
+Set-up
+^^^^^^
+
+``tests/formal/shift106/shift106_miter.sv`` holds three copies of the unit:
+
+* the original,
+* the mutant, made by ``tests/formal/mutate.sh``,
+* the original with the loss one cycle later (called the shifted original
+  below). It reads ``reading`` held high for one more cycle and the loss
+  pulse one cycle later, and every other input as the other two.
+
+The inputs are driven as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Drive
+   * - reading
+     - free, low in the two reset cycles
+   * - start, loss
+     - the first cycle of READ and the first cycle after it, as the control
+       sets them
+   * - reading after a loss
+     - stays low for six cycles (WAIT, ARM and four MERGE cycles)
+   * - row_valid
+     - only after two READ cycles, because a row needs a data launch decided
+       in READ
+   * - row_time, lane_id, head_valid
+     - free in every cycle
+   * - candidate0, candidate1
+     - each copy's select0 and select1 applied to 20 free heads, registered
+       as in ``ctx_deskew_fetch``
+
+The ``prove`` task compares the mutant with the original, and the ``shift``
+task compares it with the shifted original. Each has helper assertions on
+the internal registers that make it inductive. The ``witness`` task covers
+both cases of the extra pair. Registers without a reset start at zero in the
+basecase. The induction step starts from any state that meets the
+assertions.
+
+Commands
+^^^^^^^^
+
+The runs used the files of commit 55e3bf7 with the RTL at 32e8e2d, sby 0.68
+and z3 4.13.3, one job at a time or two side by side. Each was started from
+the project's root with an output folder outside it:
+
+.. code-block:: text
+
+   tests/formal/shift106/run.sh 106 prove OUT
+   tests/formal/shift106/run.sh 106 shift OUT
+   tests/formal/shift106/run.sh 106 witness OUT
+   tests/formal/shift106/run.sh none witness OUT
+   tests/formal/shift106/run.sh 17 prove OUT
+   tests/formal/shift106/run.sh 17 shift OUT
+
+Results
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Task
+     - Result
+     - Time
+   * - 106
+     - prove, k-induction depth 10
+     - PASS
+     - 72 s
+   * - 106
+     - shift, k-induction depth 10
+     - PASS
+     - 99 s
+   * - 106
+     - witness, cover depth 40
+     - all four covers reached, at steps 7 to 10
+     - 1 s
+   * - none
+     - witness
+     - FAIL, the three covers of the extra pair unreached
+     - 3 s
+   * - 17 (``lost3`` inverted)
+     - prove
+     - FAIL at step 3 (align_loss against the original)
+     - 1 s
+   * - 17
+     - shift
+     - FAIL at step 3 (align_loss helper)
+     - 2 s
+
+.. code-block:: text
+
+   [shift106_prove] summary: engine_0 (smtbmc z3) returned pass for induction
+   [shift106_prove] summary: successful proof by k-induction.
+   [shift106_shift] summary: engine_0 (smtbmc z3) returned pass for induction
+   [shift106_shift] summary: successful proof by k-induction.
+   [shift106_witness] summary:   shift106_miter._witness_.check_1972 at shift106_miter.sv:350.7-350.52
+   [shift106_witness] DONE (FAIL, rc=2)
+
+The last two lines are from the run without a mutant. Its fourth cover is
+reached, because the shifted original always moves align_loss.
+
+What the proofs show
+^^^^^^^^^^^^^^^^^^^^
+
+In the tables, t is a cycle in which the mutant issues a pair and the
+original does not. The ``prove`` task shows that t is always the first
+cycle after READ, with rows waiting, and that this pair reaches the ports in
+t+4.
+
+.. list-table:: Mutant against the original (``prove``)
+   :header-rows: 1
+
+   * - Port
+     - Relation
+   * - aligned, align_loss
+     - equal in every cycle
+   * - ds_valid
+     - equal, except in t+4 after a first pair, where only the mutant has it
+   * - ds_block0, ds_block1
+     - equal whenever both have ds_valid
+   * - ds_time
+     - equal whenever both have ds_valid, except in t+4 after a later pair,
+       where the mutant's error pair carries the time of the extra pair
+   * - in t+4
+     - the mutant has ds_valid with align_loss high and aligned low
+
+.. list-table:: Mutant against the shifted original (``shift``)
+   :header-rows: 1
+
+   * - Port
+     - Relation
+   * - ds_time
+     - equal in every cycle
+   * - align_loss
+     - the shifted original's is the mutant's one cycle later
+   * - aligned
+     - the shifted original's is high when the mutant's is high in that
+       cycle or the one before
+   * - error pairs
+     - the shifted original's are the mutant's one cycle later, plus one in
+       t+5 after a first pair
+   * - issued pairs
+     - reach the ports in the same cycles, with equal blocks when neither
+       copy sends an error pair. In t+4 after a later pair the mutant's error
+       pair takes the place of the shifted original's pair
+
+The original never sends a pair other than the error pair while align_loss
+is high or aligned is low (``prove``). After a first pair the mutant does
+exactly that, so no input sequence and no shift of the loss makes the
+original's ports match. After a later pair the mutant's ports are the
+original's except for the error pair's ds_time, which the parse unit does
+not read.
+
+Kill candidate
+^^^^^^^^^^^^^^
+
+The case that shows at the unit's ports is the one the bench reached. The
+control leaves READ in the cycle t in which the first pair of the alignment
+could first issue (rows waiting, and the heads of PCS lanes 0 and 1 valid),
+and no pair has been sent since the start pulse. For a lock loss this means
+that some virtual lane's vl_am_lock is low in t-2 and every lock was high
+in t-3. The mutant then sends the first pair in t+4 with align_loss high and
+aligned low. A check at the deskew unit's ports that fails on a data pair
+with align_loss high would kill mutant 106. The bench can't make it, since
+sign-off allows no reference inside dut.
+
+At the pins the pair passes through the parse unit. Its input stage and
+frame tracking were read, not proved. The drain after every loss closes any
+half entry, so the first pair opens one. The mutant's pair and loss in one
+cycle make the parse unit step the pair and then fill the half entry with
+error blocks in the first drain cycle. The shifted original's pair and
+error pair give it the same two pairs in the same two cycles, with the loss
+and the drain one cycle later. This agrees with the bench, which saw the
+same blocks at the line port.
+
+After a later pair the mutant is not the shifted original at the pins
+either. The shifted original sends the extra pair as data, while the mutant
+sends the error pair in its place, as the original does for a loss in the
+same cycle. A bounded run in a scratch folder (not kept) fed two copies of
+``ctx_parse`` from the mutant and the shifted original of this miter, and
+compared their write queue entries in order and their frame_done counts. It
+failed at step 27 (13 core cycles) in that case. Behind the shifted
+original's extra pair and its error pair, frame_done was high for two
+cycles, where the mutant's parse unit did not raise it. A comparison of the
+mutant with the original for later pairs, and with the shifted original for
+first pairs, was not run.
+
 Not checked
 ^^^^^^^^^^^
 
+* That the fetch units ignore the extra consume, and the control's timing
+  in the table above, come from reading the RTL. They are not proved.
+* The shifted original is a model. In the real unit a lock lost one cycle
+  later also lets the control decide one more launch in that READ cycle.
+  That row's row_valid is not given to the shifted copy.
+* The parse unit and the line port are not in the proof. Whether the pins
+  can show mutant 106 still rests on the bench runs above. The next step is
+  a check of the parse unit's entries behind the mutant against the
+  original for later pairs and against the shifted original for first
+  pairs. The scratch run above took three minutes for 27 steps, so it needs
+  the pair streams of the tables above as its inputs rather than the pair
+  output units.
+* The covers reach both cases at steps 7 to 10 with free inputs, which shows
+  that the proved relations are not vacuous. It does not give the cycle of
+  the first pair in the design, which was 19 to 22 cycles after the start
+  pulse in the bench runs.
+* A reset after the first two cycles is not modelled.
+
+What stays open for mutant 106
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The early losses run at 100 ppm and a marker period of 64 only, and the
 testbench does not check ALIGN_LOSSES after them. Which cycle each loss fell
-in was read from a diagnostic module, not from the bench's own output. No
-proof shows that the mutant's output always equals the design's output for a
-loss one cycle later, so the claim that no test at the block's ports can kill
-mutant 106 rests on the runs above and on reading the RTL.
+in was read from a diagnostic module, not from the bench's own output. The
+proofs at the pair output unit stop at its ports, and the parse unit is in no
+proof, so the claim that no test at the block's pins can kill mutant 106
+rests on the bench runs and on reading the RTL.
 
 Mutant 90
 ---------
