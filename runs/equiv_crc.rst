@@ -54,6 +54,12 @@ check left 145 points on simulation, all of them bits of the seven registers
 in the table below (crc_q 32, raw_crc 32, fcs_q 12, line_data 4, state_q 1,
 state 32, end_state 32).
 
+The routed netlist of release 1.1, after the hold ECO (runs full6 and rel12,
+``layout/final.v``, sha256 2b9235d2), was proved the same way in 23 s
+(``make -f tools/tools.mk equiv-crc-run EQUIV_NETLIST=...``): 475 of 475
+next-state bits, 1049 inputs free. Its rtl check again left 145 points on
+simulation, all in the same seven registers.
+
 .. list-table::
    :header-rows: 1
 
