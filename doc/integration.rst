@@ -135,6 +135,60 @@ hand-off does the same with copies of the kit's SEQ Liberty files whose ICG
 clock arcs have no ``when``, written to ``build/ctx_top/handoff/work/liberty``.
 You must read the shift files with such copies too.
 
+Margin with crosstalk
+=====================
+
+Sign-off times the block with the Liberty tables, 5% OCV and one extracted
+reading, and without crosstalk. The router's coupling estimate, which delays
+late edges and hastens early ones by each net's coupled share and by the
+switching windows of its neighbours, gives the block's margin against
+crosstalk. ``make crosstalk`` reads it on sign-off's SPEF, one corner a
+session. The hold ECO of release 1.1 repaired hold against that estimate, so
+hold holds with it. Setup with it was not repaired:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Mode and corner
+     - Check
+     - Sign-off, no crosstalk (ps)
+     - With the estimate (ps)
+   * - func, SS
+     - setup
+     - +50.8
+     - -234.5 (794 ends)
+   * - func, FF
+     - hold
+     - +12.2
+     - +3.8
+   * - func, FF
+     - setup
+     - +277.5
+     - +207.8
+   * - shift, SS
+     - setup
+     - +495.8
+     - +399.7
+   * - shift, FF
+     - hold
+     - +12.2
+     - +3.8
+
+The figures come from full6 on the layout of release 1.1, and the setup
+column with the estimate from the router's timer, which reads func SS setup
+2.9 ps below sign-off without it. The setup misses all lie on the paths from
+the FCS regenerator's CRC register (``u_line_out.u_fcs_regen.fcs_q``) into
+the transcoder's output register (``u_line_out.u_transcoder.out_data``),
+where 56 to 77% of the wire capacitance is coupled. With the estimate the
+block therefore closes at about 1.24 ns at SS, which is its speed margin with
+crosstalk. If your chip's sign-off times crosstalk, expect these paths to
+miss at 1.0 GHz at SS unless its analysis is far less pessimistic than the
+estimate. The worst hold ends with the estimate are the register port's
+holding registers from the mgmt pins, at +3.8 to +4.8 ps, so a top that also
+times crosstalk may see those miss by up to 2 ps once its own 4 to 6 ps of
+flat-timing loss is counted.
+
 Clocks
 ======
 
@@ -163,8 +217,9 @@ Clocks
      - a free-running clock while the register port is used
 
 The block's insertion delay is under 350 ps for core_clk and for each
-rx_clkN, with skew under 80 ps, at the slow corner. The sign-off run full5
-(commit 2444616, the release layout) measured:
+rx_clkN, with skew under 80 ps, at the slow corner. The sign-off run rel12
+(release 1.1) measured the figures below. The hold ECO of release 1.1 left
+the clock trees as they were, so full5 measured the same on release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +273,7 @@ with each single-port SRAM taken at 3 mW and each two-port SRAM at 2 mW:
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure (full5)
+   * - Figure (rel12)
      - Value
      - Limit
    * - Static IR drop at SS, VDD
@@ -228,7 +283,7 @@ with each single-port SRAM taken at 3 mW and each two-port SRAM at 2 mW:
      - 6.9 mV (1.10%)
      - 18.9 mV (3%)
    * - Total power at the sustained workload
-     - 82.8 mW
+     - 82.9 mW
      -
    * - Memories' share of the power
      - 47.7 mW
@@ -265,7 +320,7 @@ Scan
      - north
      - high for shift, low in the functional mode
 
-The chains have these lengths, the same in the layouts of release1 and full5:
+The chains have these lengths, the same in the layouts of release 1.0 and 1.1:
 
 .. list-table::
    :header-rows: 1
