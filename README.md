@@ -12,7 +12,7 @@ single-port memories for staging.
 
 ![Placed design by unit](runs/layout.png)
 
-The picture is the placed design of commit 2444616 (release 1.0), drawn by `flow/image.tcl` (`make image`) with the wiring, the fill and the supply grid hidden, north up. Release 1.1 adds only the 2,742 small hold cells of the ECO stage to it, and was not drawn again. Cells are coloured by unit, as the legend under the die shows. Synthesis keeps unit names on flops only, so every numbered logic cell takes the unit of the nearest named cell. Clock-tree, repair, scan and reset cells are grey. The four deskew register files stand along the south edge in lane order, and the tag memory and the two payload memories are in the southeast. The pass-through flops fill the strips at the west and east edges.
+The picture is the placed design of release 1.1 (the layout of runs full6 and rel12, from commit d5c5713's flow), drawn by `flow/image.tcl` (`make image`) with the wiring, the fill and the supply grid hidden, north up. Cells are coloured by unit, as the legend under the die shows. Synthesis keeps unit names on flops only, so every numbered logic cell takes the unit of the nearest named cell. Clock-tree, repair, scan and reset cells are grey. The four deskew register files stand along the south edge in lane order, and the tag memory and the two payload memories are in the southeast. The pass-through flops fill the strips at the west and east edges.
 
 ## Status
 
