@@ -53,7 +53,7 @@ What stays open or weak:
 | Crossing delay, launch to capture | < 800 ps | 304.2 ps worst, SS | `crossings.tcl`, full6 |
 | Gray pointer bit spread | < 200 ps | 28.3 ps worst, SS | `crossings.tcl`, full6 |
 | Static IR drop per rail | < 3 % | VDD 1.99 %, VSS 1.10 % | sign-off ir, full6 |
-| Stand-alone hand-off SDC against sign-off | within 1 ps | six files equal to sign-off at the printed 0.1 ps | `make handoff`, full6 |
+| Stand-alone hand-off SDC against sign-off | within 1 ps | six files equal to sign-off at the printed 0.1 ps | `make handoff`, rel12 and full6 |
 | Ingress timestamp error, 180 ns skew, +/-100 ppm | +/-2 ns | -0.561 to +0.502 ns in the seven runs of `make timestamp`; budget with the routed spread -1.572 to +0.572 ns | `runs/timestamp_error.rst` |
 | Line drain rate after a mapper gap | >= 2.0 blocks/cycle | 2.0 | bench, full6 |
 | Mutant draw | 26 of 30, 14 of 20 in control | 30 of 30 (one proved equivalent), 18 of 20 | full6 |
