@@ -69,3 +69,47 @@ GATE.ACTIVE.S.4.
 
 Not run: the remaining 171 windows. The memories have no layout and are taken
 as their LEF pins, as in every drc run.
+
+Release 1.1
+-----------
+
+The hold ECO of release 1.1 added 2,742 cells and rerouted their nets, so two
+more draws ran on the rel12 layout (DEF MD5 db1edeb5, the same as full6's),
+with the same command at commit d46b673. Both passed with no marker outside
+the stock rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Windows
+     - Verdict
+     - Markers outside the stock rules
+     - Markers in stock rules
+     - Time (s)
+   * - rel12
+     - default
+     - 81
+     - PASS
+     - 0
+     - 35,709
+     - in the whole run
+   * - drc12_seed1
+     - 1
+     - 81
+     - PASS
+     - 0
+     - 36,699
+     - 1,166
+   * - drc12_seed2
+     - 2
+     - 81
+     - PASS
+     - 0
+     - 36,810
+     - 1,176
+
+By the same window count, the three draws on the rel12 layout covered 178
+distinct windows of the 403. Every marker lies in a rule named above. The
+other windows of the rel12 layout were not run.

@@ -137,9 +137,9 @@ that it prints (the gate is 1 ps):
 The pin order equals the committed ``doc/pin_order.rst``, and
 ``doc/port_timing.rst`` is this build's table (``make port-timing``).
 
-Not run in rel12: the drc draws with other seeds (``drc_seeds.rst``, on
-release 1.0's layout, which the ECO changed only by the new cells and their
-wires), ``make equiv-crc`` (run on full6's routed netlist, which equals this
+Not run in rel12 itself: two more drc draws (seeds 1 and 2, run afterwards on
+the same DEF with ``--only drc``, both PASS, ``drc_seeds.rst``),
+``make equiv-crc`` (run on full6's routed netlist, which equals this
 run's, ``equiv_crc.rst``), and ``make mutant-proof``, which CI runs. A dry run
 of ``.ci/run`` on a clean clone of 735759c with an empty HOME passed in 11
 minutes.

@@ -60,7 +60,7 @@ What stays open or weak:
 | Utilization at the start of placement | 54 % | 53.4 % (core 298.08 x 116.64 um, rounded to the row grid) | floorplan, 9756862 |
 | Standard cells after routing | about 50,000 planned | 100,499 (83,281 from synthesis) | full6 |
 | Power | estimate | 82.9 mW | sign-off power, full6 |
-| DRC beyond the stock rules | 0 | 0 in full6's 81 windows; on release 1.0 also in four more seeds (`runs/drc_seeds.rst`) | full6 |
+| DRC beyond the stock rules | 0 | 0 in rel12's draw and two more seeds on the 1.1 layout (178 of 403 windows), and in five draws on release 1.0 (`runs/drc_seeds.rst`) | rel12, drc12 seeds 1 and 2 |
 
 The die is 302.40 x 120.96 um (aspect 2.5, long side east to west). The cell count is about twice the plan's estimate: the first synthesis counted 80,243 cells at the smallest elastic-buffer depth, so EB_DEPTH stays at 8 (`runs/synthesis_first.rst`).
 
