@@ -16,6 +16,13 @@ proc hook_crosstalk {} {
   set_signoff_aim -placed -coupling 2
 }
 
+# Repair setup against the crosstalk estimate, with more area for time than
+# the default price, since only the failing ends are repaired
+proc hook_crosstalk_setup {} {
+  set_signoff_aim -placed -coupling 2
+  set_opt_config -area_per_period $::crosstalk_area_per_period
+}
+
 # Time as sign-off reads the layout again
 proc hook_no_crosstalk {} {
   set_signoff_aim -placed
