@@ -11,11 +11,13 @@ run_hook constraints
 file mkdir $report_dir/eco
 
 # Time with the router's coupling estimate on top of sign-off's reading
-# Sign-off times without crosstalk, and the estimate reads early edges on
-# coupled nets up to 40 ps sooner at FF. Hold cannot be recovered by a slower
-# clock, so hold is repaired against the estimate; setup is only reported.
-if {[llength [info commands hook_crosstalk]] == 0} {
-  error "eco: no crosstalk timing hook"
+# Sign-off times without crosstalk. The estimate reads late edges on long
+# coupled nets later at SS and early edges sooner at FF, so both setup and
+# hold are repaired against it here.
+foreach hook {crosstalk crosstalk_setup} {
+  if {[llength [info commands hook_$hook]] == 0} {
+    error "eco: no $hook timing hook"
+  }
 }
 run_hook crosstalk
 
@@ -27,25 +29,76 @@ proc extract_routed {name} {
   read_spef $report_dir/eco/$name.spef
 }
 
-# Worst slack of each scene, with and without the coupling estimate
+# Input ports whose paths end at a register: all but the clocks and the scan enable
+proc port_inputs {} {
+  global scan_enable_port
+  set ports {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne $scan_enable_port} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
+# Worst slack of each scene, with and without the coupling estimate, and the
+# worst hold from the input ports
 proc eco_slacks {tag} {
   global report_dir
   set file [open $report_dir/eco/slack.rpt a]
+  set inputs [port_inputs]
   foreach reading {crosstalk no_crosstalk} {
     run_hook $reading
     foreach scene [lmap scene [sta::scenes] {$scene name}] {
       set setup [lindex [find_timing_paths -path_delay max -scenes $scene -sort_by_slack] 0]
       set hold [lindex [find_timing_paths -path_delay min -scenes $scene -sort_by_slack] 0]
+      set port_hold [lindex [find_timing_paths -path_delay min -from $inputs -scenes $scene -sort_by_slack] 0]
+      set setup_misses [llength [find_timing_paths -path_delay max -scenes $scene \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
       set hold_misses [llength [find_timing_paths -path_delay min -scenes $scene \
         -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-      set line [format "%-8s %-10s %-12s setup %8.1f hold %8.1f hold misses %5d" $tag $reading $scene \
-        [get_property $setup slack] [get_property $hold slack] $hold_misses]
+      set line [format "%-8s %-12s %-12s setup %8.1f misses %5d hold %8.1f misses %5d port hold %8.1f" \
+        $tag $reading $scene [get_property $setup slack] $setup_misses [get_property $hold slack] $hold_misses \
+        [get_property $port_hold slack]]
       puts $file $line
       puts "eco: $line"
     }
   }
   run_hook crosstalk
   close $file
+}
+
+# Give the first register behind each input port the hold that flat timing
+# at the top takes from a block, with the estimate at FF: a delay cell in
+# front of each such register input that reads under the margin, in rounds
+proc pad_port_hold {} {
+  global eco_port_hold_margin eco_port_hold_rounds hold_cells
+  set inputs [port_inputs]
+  set padded 0
+  for {set round 1} {$round <= $eco_port_hold_rounds} {incr round} {
+    set pins [dict create]
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+      if {![string match *_fast $scene]} {
+        continue
+      }
+      foreach end [find_timing_paths -path_delay min -from $inputs -scenes $scene \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max $eco_port_hold_margin] {
+        set pin [get_pins -quiet [get_full_name [get_property $end endpoint]]]
+        if {$pin ne ""} {
+          dict set pins [get_full_name $pin] $pin
+        }
+      }
+    }
+    if {[dict size $pins] == 0} {
+      break
+    }
+    dict for {name pin} $pins {
+      insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin -buffer_name port_hold -net_name port_hold
+    }
+    incr padded [dict size $pins]
+    puts "eco: port hold round $round, [dict size $pins] register inputs under $eco_port_hold_margin ps padded"
+  }
+  return $padded
 }
 
 file delete -force $report_dir/eco/slack.rpt
@@ -59,10 +112,14 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair hold against the estimate
+# Repair setup, then hold, against the estimate, and pad the input ports' hold
 global_route -start_incremental
+run_hook crosstalk_setup
+repair_timing -setup -setup_margin $eco_setup_margin
+run_hook crosstalk
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
+pad_port_hold
 set_dont_use $hold_cells
 
 # Place only the new cells, with every other cell held

@@ -22,6 +22,15 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup
+
+# Repair setup again with the crosstalk estimate, which only the ends that
+# miss with it take; plain timing left weak drivers on long coupled nets
+if {[llength [info commands hook_crosstalk_setup]] == 0} {
+  error "route: no crosstalk_setup timing hook"
+}
+run_hook crosstalk_setup
+repair_timing -setup
+run_hook no_crosstalk
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

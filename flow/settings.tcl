@@ -121,14 +121,26 @@ set memory_clock_lead 0
 set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# Hold ECO on the routed design, against the crosstalk estimate
+# Setup repair on the global routes with the crosstalk estimate: percent of
+# area that one percent of the period is worth
+set crosstalk_area_per_period 20
+
+# ECO on the routed design, against the crosstalk estimate: setup and hold
+# margins, and the hold that the first register behind each input port keeps
+# for the top's flat-timing loss (4 to 6 ps) plus the hold margin
+set eco_setup_margin 10
 set eco_hold_margin 2
 set eco_buffer_percent 5
+set port_hold_limit 6
+set eco_port_hold_margin 8
+set eco_port_hold_rounds 3
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 
-# Reports
+# Reports, and the setup slack under which the crosstalk check lists every end by class
 set report_path_count 10
+set crosstalk_class_limit 30
+set crosstalk_plain_limit 700
 set image_resolution 0.25
 set image_hidden_layers {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8}
