@@ -45,6 +45,14 @@ proc slack_of {path_end} {
   format %.1f [get_property $path_end slack]
 }
 
+# Input ports whose paths end at a register: all but the clocks and the scan enable
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne $scan_enable_port} {
+    lappend inputs $port
+  }
+}
+
 # Worst setup and hold of each mode, and the worst ends, with and without the estimate
 set table [open $out_dir/crosstalk_$corner.tsv w]
 puts $table [join {kind mode corner reading slack count endpoint startpoint plain_slack nets} \t]
@@ -62,6 +70,49 @@ foreach mode {func shift} {
       puts $table [join [list worst_$check $mode $corner $reading [slack_of $worst] [llength $ends] \
         [get_full_name [get_property $worst endpoint]] [get_full_name [get_property $worst startpoint]] {} {}] \t]
       puts "crosstalk: $mode $corner $check $reading worst [slack_of $worst] ps, [llength $ends] misses"
+    }
+
+    # Every setup end under the class limit with the estimate, with its plain slack
+    if {$check eq "setup"} {
+      run_hook crosstalk
+      set listed [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max $crosstalk_class_limit]
+      set rows {}
+      foreach end $listed {
+        lappend rows [list [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]] \
+          [slack_of $end]]
+      }
+      set plain [dict create]
+      if {[llength $rows] > 0} {
+        run_hook no_crosstalk
+        foreach end [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000000 \
+          -endpoint_path_count 1 -slack_max $crosstalk_plain_limit] {
+          dict set plain [get_full_name [get_property $end endpoint]] [slack_of $end]
+        }
+      }
+      set list [open $out_dir/ends_${mode}_$corner.tsv w]
+      puts $list [join {endpoint startpoint slack plain_slack} \t]
+      foreach row $rows {
+        lassign $row endpoint startpoint slack
+        set plain_slack [expr {[dict exists $plain $endpoint] ? [dict get $plain $endpoint] : "over"}]
+        puts $list [join [list $endpoint $startpoint $slack $plain_slack] \t]
+      }
+      close $list
+    }
+
+    # Worst hold from the input ports with the estimate, and its ten worst ends
+    if {$check eq "hold"} {
+      run_hook crosstalk
+      set ends [find_timing_paths -path_delay min -from $inputs -scenes $scene -sort_by_slack \
+        -group_path_count $report_path_count -endpoint_path_count 1]
+      if {[llength $ends] == 0} {
+        error "crosstalk: no hold path from the input ports in $scene"
+      }
+      foreach end $ends {
+        puts $table [join [list port_hold $mode $corner crosstalk [slack_of $end] 1 \
+          [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]] {} {}] \t]
+      }
+      puts "crosstalk: $mode $corner hold from the input ports with the estimate [slack_of [lindex $ends 0]] ps"
     }
 
     # Ten worst ends with the estimate, and each one's slack without it

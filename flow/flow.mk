@@ -18,7 +18,7 @@ run_logged = mkdir -p $(PNR_LOGS) && { $(2) > $(PNR_LOGS)/$(1).log 2>&1 || { tai
 LAYOUT_SDC := constraints/func.sdc constraints/shift.sdc
 GDS_EMPTY_CELLS := fake.*
 
-.PHONY: floorplan place cts route eco finish image crosstalk crosstalk-bad floorplan-check floorplan-check-bad
+.PHONY: floorplan place cts route eco finish image crosstalk crosstalk-bad crosstalk-bad-release floorplan-check floorplan-check-bad
 
 # Outline, macros, pins, taps, grid and scan twins
 floorplan: synth
@@ -69,7 +69,8 @@ image: finish
 
 # Setup and hold with the crosstalk estimate, one session per corner, on the
 # extraction of sign-off where a sign-off run left one and on the flow's own
-# otherwise; hold must not miss
+# otherwise; setup at SS and hold must not miss, and the first register behind
+# each input port must keep the top's flat-timing loss
 CROSSTALK_DIR := $(BUILD)/crosstalk
 CROSSTALK_ODB ?= $(PNR_DIR)/5_final.odb
 SIGNOFF_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
@@ -94,6 +95,25 @@ crosstalk-bad: finish
 	  tail -n 5 $(BUILD)/crosstalk_bad.log; echo "the crosstalk check passed the design before the ECO"; exit 1; fi
 	@grep "^crosstalk: FAIL worst hold" $(BUILD)/crosstalk_bad.log
 	@echo "crosstalk check failed before the ECO as expected"
+
+# The same check on release 1.1's routed design, built again from its commit,
+# must fail on setup at SS; about ten minutes, so not among the own checks
+RELEASE_1_1 := d5c5713
+RELEASE_1_1_DIR := $(BUILD)/release_1_1
+RELEASE_1_1_PNR := $(RELEASE_1_1_DIR)/build/$(TOP)/pnr
+
+crosstalk-bad-release:
+	rm -rf $(RELEASE_1_1_DIR)
+	mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)
+	$(MAKE) -C $(RELEASE_1_1_DIR) eco THREADS=$(THREADS) > $(BUILD)/release_1_1.log 2>&1 || { tail -n 20 $(BUILD)/release_1_1.log; exit 1; }
+	@echo "crosstalk check on release 1.1's routed design, which must fail on setup"
+	@if $(MAKE) --no-print-directory crosstalk CROSSTALK_DIR=$(BUILD)/crosstalk_release_1_1 \
+	  CROSSTALK_ODB=$(RELEASE_1_1_PNR)/4_eco.odb CROSSTALK_SPEF_SS=$(RELEASE_1_1_PNR)/reports/eco/after.spef \
+	  CROSSTALK_SPEF_FF=$(RELEASE_1_1_PNR)/reports/eco/after.spef > $(BUILD)/crosstalk_release_1_1.log 2>&1; then \
+	  tail -n 5 $(BUILD)/crosstalk_release_1_1.log; echo "the crosstalk check passed release 1.1"; exit 1; fi
+	@grep "^crosstalk: FAIL worst setup at SS" $(BUILD)/crosstalk_release_1_1.log
+	@echo "crosstalk check failed on release 1.1 as expected"
 
 # Floorplan and scan targets on the placed design
 floorplan-check: place

@@ -73,6 +73,46 @@ def coupling_caps(spef_path, wanted):
     return caps
 
 
+def settings_value(name):
+    """A number set in the layout settings."""
+    path = Path(__file__).resolve().parent.parent / "flow" / "settings.tcl"
+    for line in path.read_text().splitlines():
+        match = re.match(rf"set {name} ([-0-9.]+)\s*$", line)
+        if match:
+            return float(match.group(1))
+    fail(f"{path} does not set {name}")
+
+
+def fold(name):
+    """A register's bus name with its bits folded, the class of an end or start."""
+    name = re.sub(r"\$.*", "", name)
+    return re.sub(r"\[\d+\]", "[*]", name)
+
+
+def class_lines(path, limit):
+    """Setup ends under the limit with the estimate, by class."""
+    if not path.is_file():
+        fail(f"{path} is missing")
+    with path.open() as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    classes = {}
+    for row in rows:
+        if None in row or any(value is None for value in row.values()):
+            fail(f"{path}: unparsed line {row}")
+        key = (fold(row["startpoint"]), fold(row["endpoint"]))
+        classes.setdefault(key, []).append(row)
+    lines = [f"{len(rows)} ends under {limit:.0f} ps with the estimate, "
+             f"{sum(1 for row in rows if float(row['slack']) < 0)} under zero, in {len(classes)} classes"]
+    if rows:
+        lines.append(f"{'ends':>5} {'<0':>5} {'estimate':>9} {'plain':>8}  start -> end")
+    for key, members in sorted(classes.items(), key=lambda item: min(float(row["slack"]) for row in item[1])):
+        plains = [float(row["plain_slack"]) for row in members if row["plain_slack"] != "over"]
+        plain = f"{min(plains):8.1f}" if plains else "    over"
+        lines.append(f"{len(members):5d} {sum(1 for row in members if float(row['slack']) < 0):5d} "
+                     f"{min(float(row['slack']) for row in members):9.1f} {plain}  {key[0]} -> {key[1]}")
+    return lines
+
+
 def share(nets, caps):
     total = sum(caps[net][0] for net in nets if net in caps)
     coupled = sum(caps[net][1] for net in nets if net in caps)
@@ -86,7 +126,10 @@ def main():
     parser.add_argument("--spef-SS", required=True)
     parser.add_argument("--spef-FF", required=True)
     parser.add_argument("--hold-min", type=float, default=0.0)
+    parser.add_argument("--setup-min", type=float, default=0.0)
     args = parser.parse_args()
+    port_hold_min = settings_value("port_hold_limit")
+    class_limit = settings_value("crosstalk_class_limit")
     spefs = {"SS": args.spef_SS, "FF": args.spef_FF}
 
     tables = {corner: read_table(args.report_dir / f"crosstalk_{corner}.tsv") for corner in CORNERS}
@@ -114,6 +157,7 @@ def main():
     lines.append("")
     lines.append(f"{'mode':6} {'corner':6} {'check':6} {'no crosstalk':>13} {'crosstalk':>10} {'misses':>7}  worst endpoint")
     worst_hold = None
+    worst_setup = None
     for mode in MODES:
         for corner in CORNERS:
             for check in ("setup", "hold"):
@@ -124,6 +168,8 @@ def main():
                 slack = float(rows["crosstalk"]["slack"])
                 if check == "hold":
                     worst_hold = slack if worst_hold is None else min(worst_hold, slack)
+                if check == "setup" and corner == "SS":
+                    worst_setup = slack if worst_setup is None else min(worst_setup, slack)
                 lines.append(f"{mode:6} {corner:6} {check:6} {float(rows['no_crosstalk']['slack']):13.1f} "
                              f"{slack:10.1f} {int(rows['crosstalk']['count']):7d}  {rows['crosstalk']['endpoint']}")
 
@@ -140,13 +186,37 @@ def main():
                 lines.append(f"{float(row['slack']):10.1f} {float(row['plain_slack']):8.1f} {path_share:6.1%} "
                              f"{end_share:6.1%}  {row['endpoint']} <- {row['startpoint']}")
 
+    # Hold at the first register behind each input port, FF
+    worst_port_hold = None
+    for mode in MODES:
+        rows = [row for row in tables["FF"] if row["kind"] == "port_hold" and row["mode"] == mode]
+        if not rows:
+            fail(f"{mode} FF: no hold rows from the input ports")
+        lines.append("")
+        lines.append(f"Ten worst hold ends from the input ports, {mode} at FF, with the estimate (ps)")
+        for row in rows:
+            slack = float(row["slack"])
+            worst_port_hold = slack if worst_port_hold is None else min(worst_port_hold, slack)
+            lines.append(f"{slack:10.1f}  {row['endpoint']} <- {row['startpoint']}")
+
+    # Every setup end under the class limit at SS, by class
+    for mode in MODES:
+        lines.append("")
+        lines.append(f"Setup ends under {class_limit:.0f} ps with the estimate, {mode} at SS, by class")
+        lines.extend(class_lines(args.report_dir / f"ends_{mode}_SS.tsv", class_limit))
+
     lines.append("")
-    verdict = "PASS" if worst_hold >= args.hold_min else "FAIL"
-    lines.append(f"crosstalk: {verdict} worst hold with the estimate {worst_hold:.1f} ps, limit {args.hold_min:.1f} ps")
+    verdicts = []
+    for name, worst, limit in (("setup at SS", worst_setup, args.setup_min),
+                               ("hold", worst_hold, args.hold_min),
+                               ("hold from the input ports at FF", worst_port_hold, port_hold_min)):
+        verdict = "PASS" if worst >= limit else "FAIL"
+        verdicts.append(verdict)
+        lines.append(f"crosstalk: {verdict} worst {name} with the estimate {worst:.1f} ps, limit {limit:.1f} ps")
     text = "\n".join(lines) + "\n"
     (args.report_dir / "crosstalk.rpt").write_text(text)
     print(text, end="")
-    return 0 if verdict == "PASS" else 1
+    return 0 if all(verdict == "PASS" for verdict in verdicts) else 1
 
 
 if __name__ == "__main__":
