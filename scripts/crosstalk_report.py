@@ -192,6 +192,7 @@ def main():
         rows = [row for row in tables["FF"] if row["kind"] == "port_hold" and row["mode"] == mode]
         if not rows:
             fail(f"{mode} FF: no hold rows from the input ports")
+        rows = sorted(rows, key=lambda row: float(row["slack"]))[:10]
         lines.append("")
         lines.append(f"Ten worst hold ends from the input ports, {mode} at FF, with the estimate (ps)")
         for row in rows:
