@@ -1,6 +1,10 @@
 Setup and hold margin with crosstalk
 ====================================
 
+This is release 1.1's record. Release 1.2 repairs setup and the input ports'
+hold against the same estimate (*Setup and hold margin with crosstalk,
+release 1.2*, ``crosstalk_fix.rst``).
+
 Sign-off times the block with the Liberty tables, 5% OCV and one extracted
 reading, without crosstalk. This record gives the block's margin when the
 router's coupling estimate is added, repairs the hold misses that it shows,
