@@ -113,3 +113,47 @@ the stock rules:
 By the same window count, the three draws on the rel12 layout covered 178
 distinct windows of the 403. Every marker lies in a rule named above. The
 other windows of the rel12 layout were not run.
+
+Release 1.2
+-----------
+
+The crosstalk repairs of release 1.2 resized and added cells and rerouted
+their nets, so two more draws ran on the rel13r layout (the same layout as
+rel13), from the rel13r clone of commit ce45705 with the same command. Both
+passed with no marker outside the stock rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Windows
+     - Verdict
+     - Markers outside the stock rules
+     - Markers in stock rules
+     - Time (s)
+   * - rel13r
+     - default
+     - 81
+     - PASS
+     - 0
+     - 36,237
+     - in the whole run
+   * - drc13_seed1
+     - 1
+     - 81
+     - PASS
+     - 0
+     - 36,975
+     - 1,174
+   * - drc13_seed2
+     - 2
+     - 81
+     - PASS
+     - 0
+     - 37,431
+     - 1,172
+
+By the same window count, the three draws on the release 1.2 layout covered
+179 distinct windows of the 403. Every marker lies in a rule named above. The
+other windows of the release 1.2 layout were not run.
