@@ -60,6 +60,12 @@ The routed netlist of release 1.1, after the hold ECO (runs full6 and rel12,
 next-state bits, 1049 inputs free. Its rtl check again left 145 points on
 simulation, all in the same seven registers.
 
+The routed netlist of release 1.2 (run rel13r, ``layout/final.v``, sha256
+7f677260), whose setup repair with the crosstalk estimate rebuilt 22 small
+cones of logic, was proved the same way in 31 s: 475 of 475 next-state bits,
+1049 inputs free. Its rtl check left 144 points on simulation, in the same
+seven registers (line_data 3 bits where release 1.1 had 4).
+
 .. list-table::
    :header-rows: 1
 
