@@ -143,8 +143,10 @@ reading, and without crosstalk. The router's coupling estimate, which delays
 late edges and hastens early ones by each net's coupled share and by the
 switching windows of its neighbours, gives the block's margin against
 crosstalk. ``make crosstalk`` reads it on sign-off's SPEF, one corner a
-session. The hold ECO of release 1.1 repaired hold against that estimate, so
-hold holds with it. Setup with it was not repaired:
+session, and fails on setup under zero at SS, on hold under zero, and on hold
+under 6 ps at the first register behind any input port at FF. Release 1.2
+repairs setup and hold against the estimate in the flow, so the block meets
+1.0 GHz with it:
 
 .. list-table::
    :header-rows: 1
@@ -156,38 +158,45 @@ hold holds with it. Setup with it was not repaired:
      - With the estimate (ps)
    * - func, SS
      - setup
-     - +50.8
-     - -234.5 (794 ends)
+     - +85.2
+     - +30.0
    * - func, FF
      - hold
-     - +12.2
-     - +3.8
+     - +16.3
+     - +2.6
+   * - func, FF
+     - hold from the input ports
+     -
+     - +10.3
    * - func, FF
      - setup
-     - +277.5
-     - +207.8
+     - +276.9
+     - +249.1
    * - shift, SS
      - setup
-     - +495.8
-     - +399.7
+     - +490.4
+     - +396.3
    * - shift, FF
      - hold
-     - +12.2
-     - +3.8
+     - +16.3
+     - +2.6
+   * - shift, FF
+     - hold from the input ports
+     -
+     - +8.6
 
-The figures come from full6 on the layout of release 1.1, and the setup
-column with the estimate from the router's timer, which reads func SS setup
-2.9 ps below sign-off without it. The setup misses all lie on the paths from
-the FCS regenerator's CRC register (``u_line_out.u_fcs_regen.fcs_q``) into
-the transcoder's output register (``u_line_out.u_transcoder.out_data``),
-where 56 to 77% of the wire capacitance is coupled. With the estimate the
-block therefore closes at about 1.24 ns at SS, which is its speed margin with
-crosstalk. If your chip's sign-off times crosstalk, expect these paths to
-miss at 1.0 GHz at SS unless its analysis is far less pessimistic than the
-estimate. The worst hold ends with the estimate are the register port's
-holding registers from the mgmt pins, at +3.8 to +4.8 ps, so a top that also
-times crosstalk may see those miss by up to 2 ps once its own 4 to 6 ps of
-flat-timing loss is counted.
+The figures come from the sign-off run rel13r on the layout of release 1.2;
+the column with the estimate is the router's timer on sign-off's SPEF, which
+reads func SS setup without the estimate at +85.2 ps as sign-off does. The
+least setup margin with the estimate is +30.0 ps on the pass-through bus and
++39.7 ps from the FCS regenerator's CRC register into the transcoder. Hold at
+the first register behind each input port is at least +8.6 ps with the
+estimate, so a top that times crosstalk and loses 4 to 6 ps of hold in flat
+timing keeps at least 2.6 ps there. The least hold with the estimate inside
+the block is +2.6 ps, at the payload memories' write data, which no top path
+reaches. The estimate is not a sign-off crosstalk analysis: if your chip's
+analysis is harsher than it by more than 30 ps on the pass-through bus, expect
+misses there first.
 
 Clocks
 ======
@@ -217,9 +226,10 @@ Clocks
      - a free-running clock while the register port is used
 
 The block's insertion delay is under 350 ps for core_clk and for each
-rx_clkN, with skew under 80 ps, at the slow corner. The sign-off run rel12
-(release 1.1) measured the figures below. The hold ECO of release 1.1 left
-the clock trees as they were, so full5 measured the same on release 1.0.
+rx_clkN, with skew under 80 ps, at the slow corner. The sign-off run rel13r
+(the layout of release 1.2) measured the figures below. The clock trees are
+built before the new repairs of release 1.2, and the mean arrivals moved by
+at most 0.3 ps from release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -234,21 +244,21 @@ the clock trees as they were, so full5 measured the same on release 1.0.
      - 181.1
      - 152.4
    * - rx_clk0 to rx_clk2 mean arrival (ps)
-     - 106.6 to 111.2
+     - 106.7 to 111.2
      - 79.0 to 82.7
-     - 64.0 to 67.3
+     - 64.1 to 67.3
    * - rx_clk3 mean arrival (ps)
-     - 142.8
-     - 105.4
-     - 85.6
+     - 142.5
+     - 105.2
+     - 85.5
    * - mgmt_clk mean arrival (ps)
-     - 52.5
+     - 52.6
      - 39.6
      - 32.9
    * - Worst port register off the mean (ps)
-     - 14.8
-     - 12.0
-     - 12.8
+     - 14.1
+     - 12.6
+     - 13.6
 
 At SS rx_clk3 reaches its registers about 33 ps later than the other lane
 clocks. Each rx_clkN has its own budget against its own pin, and the
@@ -273,17 +283,17 @@ with each single-port SRAM taken at 3 mW and each two-port SRAM at 2 mW:
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure (rel12)
+   * - Figure (rel13r)
      - Value
      - Limit
    * - Static IR drop at SS, VDD
-     - 12.5 mV (1.99%)
+     - 12.4 mV (1.97%)
      - 18.9 mV (3%)
    * - Static IR drop at SS, VSS
-     - 6.9 mV (1.10%)
+     - 7.8 mV (1.23%)
      - 18.9 mV (3%)
    * - Total power at the sustained workload
-     - 82.9 mW
+     - 84.8 mW
      -
    * - Memories' share of the power
      - 47.7 mW

@@ -12,55 +12,60 @@ single-port memories for staging.
 
 ![Placed design by unit](runs/layout.png)
 
-The picture is the placed design of release 1.1 (the layout of runs full6 and rel12, from commit d5c5713's flow), drawn by `flow/image.tcl` (`make image`) with the wiring, the fill and the supply grid hidden, north up. Cells are coloured by unit, as the legend under the die shows. Synthesis keeps unit names on flops only, so every numbered logic cell takes the unit of the nearest named cell. Clock-tree, repair, scan and reset cells are grey. The four deskew register files stand along the south edge in lane order, and the tag memory and the two payload memories are in the southeast. The pass-through flops fill the strips at the west and east edges.
+The picture is the placed design of release 1.2 (the layout of runs rel13r and rel13, from the flow of commit 0121842 on), drawn by `flow/image.tcl` (`make image`) with the wiring, the fill and the supply grid hidden, north up. Cells are coloured by unit, as the legend under the die shows. Synthesis keeps unit names on flops only, so every numbered logic cell takes the unit of the nearest named cell. Clock-tree, repair, scan and reset cells are grey. The four deskew register files stand along the south edge in lane order, and the tag memory and the two payload memories are in the southeast. The pass-through flops fill the strips at the west and east edges.
 
 ## Status
 
-**Release 1.1 is commit d5c5713** (run rel12). The run took it from a clean clone beside the locked limits through `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release`, then `make handoff THREADS=8`. The sign-off command ended in SIGNOFF PASS with 29 checks and nothing open, in both modes (func, shift) at SS, TT and FF, with the lock, both goals and the record comparison with `runs/signoff.csv` among them. The project's own checks passed, the crosstalk check included, and `make handoff` built and read back all 21 views, each stand-alone SDC within 1 ps of sign-off (`runs/signoff_rel12.rst`). Before it, the run full6 (`make signoff` with `--record` on the same layout, commit 9756862) wrote the recorded figures. The commits after d5c5713 change the records, the documents, the formal mutant proofs and the CI target list, and no input of the layout or of sign-off. A dry run of `.ci/run` on a clean clone of 735759c with an empty HOME passed in 11 minutes.
+**Release 1.2 is commit 667cac1** (run rel13). The run took it from a clean clone beside the locked limits through `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release`, then `make handoff THREADS=8 HANDOFF_RUN=rel13`. The sign-off command ended in SIGNOFF PASS with 29 checks and nothing open, in both modes (func, shift) at SS, TT and FF, with the lock, both goals and the record comparison with `runs/signoff.csv` (18 of 18) among them; its routed DEF equals rel13r's byte for byte. The project's own checks passed, the crosstalk check and its bad input included, and `make handoff` built and read back all 21 views, each stand-alone SDC equal to sign-off's worst setup and hold at the printed 0.1 ps. Before it, the run rel13r (`make signoff` with `--record` from a clean clone of ce45705, the same layout) ended in SIGNOFF PASS with 28 checks and wrote the recorded figures, and its own checks passed, the crosstalk check and its bad input included; `make crosstalk-bad-release` in the same clone failed on release 1.1's layout as it must (`runs/signoff_rel13.rst`). The commits after 667cac1 change the records and the documents, and no input of the layout or of sign-off. A dry run of `.ci/run` on a clean clone of 97d50e7 with an empty HOME passed in 14 minutes.
 
-What changed since release 1.0 (884e1dc):
+What changed since release 1.1 (d5c5713):
 
-- A hold ECO stage (`make eco`, `flow/eco.tcl`) between routing and fill repairs hold against the router's crosstalk estimate on the routed database and routes the changed nets again. It added 2,742 delay cells, left sign-off's setup at +50.8 ps and raised its hold from +8.9 to +12.2 ps. `make crosstalk` times both modes at SS and FF with the estimate and fails on hold below zero, and `make crosstalk-bad` shows it failing on the database before the ECO (-38.4 ps). Both run in `make own-checks` (`runs/crosstalk_margin.rst`).
-- The block's setup margin with crosstalk is stated: -234.5 ps at SS in func on the CRC-to-transcoder paths, so about 1.24 ns with the estimate. It is not repaired in this release (*Crabapple-CTX integration notes*, Margin with crosstalk).
-- The hand-off has one stand-alone SDC per mode and corner and carries sign-off's SPEF. Each file reads back sign-off's worst setup and hold within 1 ps, and the build fails otherwise. The old gap was the router's extraction and timer for setup and a hold read at SS with one file's FF arrivals (`runs/handoff_sdc.rst`). The arrival and port-timing tables of the integration notes are generated from the hand-off build (`make port-timing`).
-- The resets and reset_sweep bench runs end with eight lane resets swept across a new alignment, with a check on what reaches the line port. The formal miter runs on z3, and `make mutant-proof` (in CI) proves the upstream facts that mutant 90's argument rests on and mutant 106's behaviour at the deskew pair output unit (`runs/mutants_90_106.rst`).
+- The block meets 1.0 GHz with the router's crosstalk estimate. Setup with it was -234.5 ps at SS in func (792 ends); it is now +30.0 ps, with no end under +30 ps but one pass-through bit, and plain sign-off setup rose from +50.8 to +85.2 ps. The cause was weak drivers on long nets, half or more of whose capacitance couples to same-cycle neighbours, across the staging memories in the line output and along the pass-through bus, which plain timing had seen as easy (`runs/crosstalk_diagnosis.rst`). The flow now repairs setup against the estimate on the global routes and again in the routed ECO, for the ends that miss with it only (`runs/crosstalk_fix.rst`).
+- The ECO puts a delay cell in front of each register behind an input port whose hold with the estimate reads under 8 ps at FF, so hold there is at least +8.6 ps with the estimate, above the 4 to 6 ps that flat timing at a top takes; sign-off's hold rose from +12.2 to +16.3 ps.
+- `make crosstalk` fails on setup under zero at SS in func and shift, on hold under zero, and on input-port hold under 6 ps, and lists every setup end under +30 ps by class. It fails on the routed design before the ECO (`make crosstalk-bad`, in the own checks) and on release 1.1's layout rebuilt from its commit (`make crosstalk-bad-release`, about ten minutes, run once).
+- Cost: 2,292 more cells (102,791), cell area +1.8% (16,065.7 um2), power +2.3% (84.8 mW), wire length +0.5%, SLVT share 6.92%.
+- No RTL, constraint, floorplan or bench change; the testbench is locked from this release on and passes unchanged.
+
+Release 1.1 (d5c5713, run rel12) added the hold ECO against the crosstalk estimate, one stand-alone SDC per mode and corner in the hand-off, and the formal mutant proofs (`runs/crosstalk_margin.rst`, `runs/handoff_sdc.rst`, `runs/mutants_90_106.rst`, `runs/signoff_rel12.rst`). Release 1.0 is 884e1dc.
 
 RTL freeze is declared at commit 32e8e2d (the parse unit's terminate-block fix). A later RTL change needs a reason from a report, a review or a failing test.
 
 What stays open or weak:
 
 - Two mutants of the control draw survive (18 of 20 caught, bar 14), each after three recorded attempts (`runs/mutants_90_106.rst`). Mutant 106 (`reading` stuck at 1 at the deskew output's issue) is reached by the new bench runs on both seeds but passes: at the line port it shows what the design shows for a loss one cycle later (first pair) or in the same cycle (later pairs), and the pins fix the cycle of a loss only to about 2 core cycles. Two unbounded proofs at the deskew pair output unit show that the deskew unit's own ports tell it apart, which the bench cannot see; the parse unit is in no proof. Mutant 90 (`~broken` stuck at 1 in the deskew control's launch decision) needs three conditions that reasoning from the RTL and two unbounded upstream proofs rule out together, but three attempts at the unbounded miter proof through the deskew unit did not end. Neither is proved equivalent or killed.
-- Setup with the crosstalk estimate misses by 234.5 ps at SS (794 ends, all in the line output), and hold with it is +3.8 ps, which a top that times crosstalk may read up to about 2 ps below zero after its flat-timing loss.
-- The 145 compare points that sign-off's rtl check leaves on simulation (the CRC, FCS and scrambler registers of `u_fcs_regen`, `u_scrambler` and `u_fcs_check`) are proved register by register on the synthesized netlist and on the routed netlists of full5 and of release 1.1 by `make equiv-crc`, 475 of 475 next-state bits (`runs/equiv_crc.rst`). That proof takes the registers feeding those cones as paired by name, which the whole-design equivalence step covers.
+- The crosstalk figures rest on the router's estimate, not on a sign-off crosstalk analysis with timing windows and noise, and TT was not timed with it. The least setup margin with it is +30.0 ps on the pass-through bus, and hold with it inside the block is +2.6 ps at the payload memories' write data, below the flat-timing loss that was asked of the input ports only.
+- The 145 compare points that sign-off's rtl check leaves on simulation (the CRC, FCS and scrambler registers of `u_fcs_regen`, `u_scrambler` and `u_fcs_check`) are proved register by register on the synthesized netlist and on the routed netlists of full5, release 1.1 and release 1.2 (rel13r, 144 points left there) by `make equiv-crc`, 475 of 475 next-state bits (`runs/equiv_crc.rst`). That proof takes the registers feeding those cones as paired by name, which the whole-design equivalence step covers.
 - The flow reads setup up to 20 ps worse than sign-off on the worst paths, from its own extraction and timer (`runs/timer_correlation.rst`). This costs repair cells, not margin.
-- The pass-through west registers take 1,141 hold cells and the deskew holding registers 1,148, because their clocks arrive after the mean arrival that the port budgets count from (`runs/added_cells.rst`). An earlier clock branch for them was not built.
+- The setup repair with the estimate also repairs hold against it in the same call, with 3,598 plain buffers where delay cells would be smaller; it was left so, since hold and area targets hold.
+- The pass-through west registers and the deskew holding registers take many hold cells, because their clocks arrive after the mean arrival that the port budgets count from (1,141 and 1,148 in release 1.0, `runs/added_cells.rst`; not counted again for 1.2). An earlier clock branch for them was not built.
 - Power and IR drop are estimates, because the memories' power is only what Liberty and the specification's macro figures give, and paths through the memories rest on typical-only timing views.
 - The hand-off's TT and shift SDC files were compared with sign-off through their worst slack only, not endpoint by endpoint.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, func and shift, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks with --release and nothing open | rel12, d5c5713 (release 1.1); full6, 9756862 (28 checks, --record) |
-| Setup and hold, all modes and corners | >= 0 | 42 of 42 items; setup +50.8 ps (func, SS), hold +12.2 ps (FF) | full6 |
-| Hold with the router's crosstalk estimate, FF | >= 0 (own check) | +3.8 ps | `make crosstalk`, full6 |
-| Setup with the crosstalk estimate, func SS | reported | -234.5 ps (794 ends) | `make crosstalk`, full6 |
-| core_clk setup, SS, func (flow, extracted) | >= 0 ps | +37.0 ps | flow reports, 9756862 |
-| Hold, FF (flow, extracted) | >= 0 ps | +12.3 ps | flow reports, 9756862 |
-| Outline (goal at RTL freeze) | die <= 36,600 um2 | 36,578 um2 (302.40 x 120.96 um) | full6 |
-| core_clk skew, SS, memories included | < 80 ps | 40.8 ps | `clock_tree.tcl`, full6 |
-| core_clk insertion, SS | < 350 ps | 275.0 ps | `clock_tree.tcl`, full6 |
-| Each rx_clk skew and insertion, SS | < 80 ps, < 350 ps | at most 27.6 ps (rx_clk0) and 156.5 ps (rx_clk3) | `clock_tree.tcl`, full6 |
-| SLVT share | <= 28 % | 3.03 % | `vt_share.py`, full6 |
-| Crossing delay, launch to capture | < 800 ps | 304.2 ps worst, SS | `crossings.tcl`, full6 |
-| Gray pointer bit spread | < 200 ps | 28.3 ps worst, SS | `crossings.tcl`, full6 |
-| Static IR drop per rail | < 3 % | VDD 1.99 %, VSS 1.10 % | sign-off ir, full6 |
-| Stand-alone hand-off SDC against sign-off | within 1 ps | six files equal to sign-off at the printed 0.1 ps | `make handoff`, rel12 and full6 |
+| Sign-off verdict, func and shift, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks with --release and nothing open | rel13, 667cac1 (release 1.2); rel13r, ce45705 (28 checks, --record) |
+| Setup and hold, all modes and corners | >= 0 | 42 of 42 items; setup +85.2 ps (func, SS), hold +16.3 ps (FF) | rel13r |
+| Setup with the router's crosstalk estimate, SS, func and shift | >= 0 (own check) | +30.0 ps (func), +396.3 ps (shift) | `make crosstalk`, rel13r |
+| Hold with the crosstalk estimate, FF, first register behind each input port | >= 6 ps, the top's flat-timing loss (own check) | +8.6 ps (shift), +10.3 ps (func) | `make crosstalk`, rel13r |
+| Hold with the crosstalk estimate, FF, everywhere | >= 0 (own check) | +2.6 ps | `make crosstalk`, rel13r |
+| core_clk setup, SS, func (flow, extracted) | >= 0 ps | +78.5 ps, and +22.3 ps with the estimate | flow ECO report, x4 (0121842) |
+| Hold, FF (flow, extracted) | >= 0 ps | +17.1 ps, and +2.9 ps with the estimate | flow ECO report, x4 (0121842) |
+| Outline (goal at RTL freeze) | die <= 36,600 um2 | 36,578 um2 (302.40 x 120.96 um) | rel13r |
+| core_clk skew, SS, memories included | < 80 ps | 41.6 ps | `clock_tree.tcl`, rel13r |
+| core_clk insertion, SS | < 350 ps | 275.2 ps | `clock_tree.tcl`, rel13r |
+| Each rx_clk skew and insertion, SS | < 80 ps, < 350 ps | at most 27.5 ps (rx_clk0) and 156.3 ps (rx_clk3) | `clock_tree.tcl`, rel13r |
+| SLVT share | <= 28 % | 6.92 % | `vt_share.py`, rel13r |
+| Crossing delay, launch to capture | < 800 ps | 309.6 ps worst, SS | `crossings.tcl`, rel13r |
+| Gray pointer bit spread | < 200 ps | 27.8 ps worst, SS | `crossings.tcl`, rel13r |
+| Static IR drop per rail | < 3 % | VDD 1.97 %, VSS 1.23 % | sign-off ir, rel13r |
+| Stand-alone hand-off SDC against sign-off | within 1 ps | six files equal to sign-off at the printed 0.1 ps | `make handoff`, rel13 |
 | Ingress timestamp error, 180 ns skew, +/-100 ppm | +/-2 ns | -0.561 to +0.502 ns in the seven runs of `make timestamp`; budget with the routed spread -1.572 to +0.572 ns | `runs/timestamp_error.rst` |
-| Line drain rate after a mapper gap | >= 2.0 blocks/cycle | 2.0 | bench, full6 |
-| Mutant draw | 26 of 30, 14 of 20 in control | 30 of 30 (one proved equivalent), 18 of 20 | full6 |
+| Line drain rate after a mapper gap | >= 2.0 blocks/cycle | 2.0 | bench, rel13r |
+| Mutant draw | 26 of 30, 14 of 20 in control | 30 of 30 (one proved equivalent), 18 of 20 | rel13r |
 | Utilization at the start of placement | 54 % | 53.4 % (core 298.08 x 116.64 um, rounded to the row grid) | floorplan, 9756862 |
-| Standard cells after routing | about 50,000 planned | 100,499 (83,281 from synthesis) | full6 |
-| Power | estimate | 82.9 mW | sign-off power, full6 |
-| DRC beyond the stock rules | 0 | 0 in rel12's draw and two more seeds on the 1.1 layout (178 of 403 windows), and in five draws on release 1.0 (`runs/drc_seeds.rst`) | rel12, drc12 seeds 1 and 2 |
+| Standard cells after routing | about 50,000 planned | 102,791 (83,281 from synthesis) | rel13r |
+| Power | estimate | 84.8 mW | sign-off power, rel13r |
+| DRC beyond the stock rules | 0 | 0 in rel13r's draw and two more seeds on the 1.2 layout (179 of 403 windows), as in the draws on releases 1.0 and 1.1 (`runs/drc_seeds.rst`) | rel13r, drc13 seeds 1 and 2 |
 
 The die is 302.40 x 120.96 um (aspect 2.5, long side east to west). The cell count is about twice the plan's estimate: the first synthesis counted 80,243 cells at the smallest elastic-buffer depth, so EB_DEPTH stays at 8 (`runs/synthesis_first.rst`).
 
@@ -75,9 +80,9 @@ versions; the sign-off command is part of the project's tool set, and only its S
 |---|---|
 | `make ci` | locked limits, design description, bench, mutants and coverage, the upstream proofs of `make mutant-proof`, synthesis, equivalence of the netlist with the RTL, floorplan and placement, the floorplan and scan check, early sign-off on the placed layout |
 | `make place` | synthesis, floorplan, scan swap, placement and scan stitching |
-| `make finish` | clock trees, routing, the hold ECO (`make eco`), filler and the GDS |
-| `make signoff` | the whole rebuild, the sign-off command, and the project's own checks, the crosstalk check included (`THREADS=8 SIGNOFF_JOBS=6`, with `SIGNOFF_FLAGS=--record` as in full6 or `--release` as in rel12) |
-| `make crosstalk` | setup and hold with the router's crosstalk estimate at SS and FF, failing on hold below zero |
+| `make finish` | clock trees, routing with the setup repair against the crosstalk estimate, the ECO (`make eco`: setup, hold and input-port hold against the estimate), filler and the GDS |
+| `make signoff` | the whole rebuild, the sign-off command, and the project's own checks, the crosstalk check included (`THREADS=8 SIGNOFF_JOBS=6`, with `SIGNOFF_FLAGS=--record` as in rel13r or `--release` as in rel13) |
+| `make crosstalk` | setup and hold with the router's crosstalk estimate at SS and FF, failing on setup at SS or hold below zero and on input-port hold below 6 ps; `make crosstalk-bad-release` rebuilds release 1.1 and must see it fail |
 | `make mutant-proof` | the k-induction proofs of the upstream facts that the deskew mutant proofs assume |
 | `make timestamp` | the timestamp-error runs at 0, 180 and 280 ns of skew, and their report |
 | `make equiv-crc` | the register-by-register proof of the CRC, FCS and scrambler next-state logic |
@@ -114,7 +119,7 @@ the released one was built with `THREADS=8`.
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the self-checking testbench and its reference model |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | floorplan, pins, macros, power grid, scan, placement, clock tree, routing, hold ECO, crosstalk and hand-off scripts |
+| `flow/` | floorplan, pins, macros, power grid, scan, placement, clock tree, routing, the routed ECO, crosstalk and hand-off scripts |
 | `tools/` | the tool-specific synthesis script, hooks and command lines |
 | `signoff/` | the sign-off configuration, locked limits, open items and the project's own checks |
 | `doc/` | specification, interface, integration notes and design review |
