@@ -22,11 +22,12 @@ All of it is in one run, x4, and in the flow from commit 0121842 on:
   coupled nets that the diagnosis found, and leaves the rest of the block as
   plain timing left it. The estimate then goes off again for hold repair.
 - **Setup repair with the estimate in the routed ECO.** The estimate on the
-  global routes reads the line output about 60 to 80 ps better than the routed
-  extraction does, so the ECO stage (``flow/eco.tcl``) now repairs setup
-  against the estimate on the extracted routes, to a margin of 10 ps, before
-  its hold repair. New cells are placed with every other cell held, and the
-  touched nets are routed again, as for hold.
+  global routes reads the line output about 70 to 85 ps better than the routed
+  extraction does (x1: +13.0 ps by the repair's estimate, -71.3 ps routed), so
+  the ECO stage (``flow/eco.tcl``) now repairs setup against the estimate on
+  the extracted routes, to a margin of 10 ps, before its hold repair. New
+  cells are placed with every other cell held, and the touched nets are routed
+  again, as for hold.
 - **Hold at the input ports.** After its hold repair to 2 ps, the ECO puts a
   delay cell in front of every register input behind an input port whose hold
   with the estimate at FF reads under 8 ps, the 6 ps flat-timing loss plus the
@@ -63,30 +64,30 @@ The runs that decided it
      - +82.0
      - failed; the global-route estimate reads the CRC class too well
    * - x2
-     - release 1.1's routed design, setup repair with the estimate in the ECO
-       only (4 threads, scratch copy)
+     - release 1.1's routed design, setup repair with the estimate (10 ps
+       margin) in a scratch copy of the ECO script only, 4 threads
      - -102.2
      - +38.4
      - failed; on routed wires the repair only resizes (418 cells) and stops at
        -60 ps by its own reading
    * - x3
-     - x1's routed design with x2's ECO (4 threads, scratch copy)
+     - x1's routed design with x2's ECO script, 4 threads
      - +8.9
      - +81.8
      - passed; 28 cells resized for 10 ends
    * - x4
-     - x3 in the flow, with the input-port hold cells and a 10 ps ECO setup
-       margin (commit 0121842, 8 threads)
+     - x3 in the flow, with the input-port hold cells (commit 0121842, 8
+       threads)
      - +22.3
      - +78.5
      - passed, the release layout
 
 Every row reads the flow's own extraction after the ECO, and the plain column
-is the router's timer, which reads func SS setup up to 20 ps under sign-off. x4 reads hold
-+2.9 ps with the estimate at FF and +8.5 ps from the input ports (func +10.6,
-shift +8.5); 26 register inputs behind input ports took a delay cell. The
-clean clone rel13r rebuilt x4's layout byte for byte (the ECO's DEF has the
-same MD5).
+is the router's timer, which reads func SS setup up to 20 ps under sign-off.
+x4 reads hold +2.9 ps with the estimate at FF and +8.5 ps from the input ports
+(func +10.6, shift +8.5); 26 register inputs behind input ports took a delay
+cell. The clean clone rel13r rebuilt x4's layout byte for byte (the ECO's DEF
+has the same MD5).
 
 Path classes before and after
 -----------------------------
