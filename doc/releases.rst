@@ -1,0 +1,89 @@
+======================
+Crabapple-CTX releases
+======================
+
+A release of Crabapple-CTX is a commit that a run from a clean clone took
+through ``make signoff`` with ``SIGNOFF_FLAGS=--release`` to SIGNOFF PASS. The
+run's record in ``runs/`` holds its log lines and figures, and the README's
+targets table gives the figures of the newest release.
+
+Release 1.2 (667cac1)
+=====================
+
+Release 1.2 is commit 667cac1 (run rel13). The run took it from a clean clone
+beside the locked limits through
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release``, then
+``make handoff THREADS=8 HANDOFF_RUN=rel13``. The sign-off command ended in
+SIGNOFF PASS with 29 checks and nothing open, in both modes (func, shift) at
+SS, TT and FF, with the lock, both goals and the record comparison with
+``runs/signoff.csv`` (18 of 18) among them. Its routed DEF equals rel13r's byte
+for byte. The project's own checks passed, the crosstalk check and its bad
+input included, and ``make handoff`` built and read back all 21 views, each
+stand-alone SDC equal to sign-off's worst setup and hold at the printed
+0.1 ps.
+
+Before it, the run rel13r (``make signoff`` with ``--record`` from a clean
+clone of ce45705, the same layout) ended in SIGNOFF PASS with 28 checks and
+wrote the recorded figures, and its own checks passed, the crosstalk check and
+its bad input included. ``make crosstalk-bad-release`` in the same clone failed
+on release 1.1's layout as it must
+(`runs/signoff_rel13.rst <../runs/signoff_rel13.rst>`__).
+
+The commits after 667cac1 change the records and the documents, and no input
+of the layout or of sign-off. A dry run of ``.ci/run`` on a clean clone of
+97d50e7 with an empty HOME passed in 14 minutes.
+
+Changes since release 1.1
+-------------------------
+
+These are the changes since release 1.1 (d5c5713):
+
+- The block meets 1.0 GHz with the router's crosstalk estimate. Setup with it
+  was -234.5 ps at SS in func (792 ends). It is now +30.0 ps, with no end under
+  +30 ps but one pass-through bit, and plain sign-off setup rose from +50.8 to
+  +85.2 ps. The cause was weak drivers on long nets, half or more of whose
+  capacitance couples to same-cycle neighbours, across the staging memories in
+  the line output and along the pass-through bus, which plain timing had seen
+  as easy (`runs/crosstalk_diagnosis.rst <../runs/crosstalk_diagnosis.rst>`__).
+  The flow now repairs setup against the estimate on the global routes and
+  again in the routed ECO, for the ends that miss with it only
+  (`runs/crosstalk_fix.rst <../runs/crosstalk_fix.rst>`__).
+- The ECO puts a delay cell in front of each register behind an input port
+  whose hold with the estimate reads under 8 ps at FF, so hold there is at
+  least +8.6 ps with the estimate, above the 4 to 6 ps that flat timing at a
+  top takes. Sign-off's hold rose from +12.2 to +16.3 ps.
+- ``make crosstalk`` fails on setup under zero at SS in func and shift, on hold
+  under zero, and on input-port hold under 6 ps, and lists every setup end
+  under +30 ps by class. It fails on the routed design before the ECO
+  (``make crosstalk-bad``, in the own checks) and on release 1.1's layout
+  rebuilt from its commit (``make crosstalk-bad-release``, about ten minutes,
+  run once).
+- Cost: 2,292 more cells (102,791), cell area +1.8% (16,065.7 um2), power
+  +2.3% (84.8 mW), wire length +0.5%, SLVT share 6.92%.
+- No RTL, constraint, floorplan or bench change. The testbench is locked from
+  this release on and passes unchanged.
+
+Release 1.1 (d5c5713)
+=====================
+
+Release 1.1 is commit d5c5713 (run rel12). It added the hold ECO against the
+crosstalk estimate, one stand-alone SDC per mode and corner in the hand-off,
+and the formal mutant proofs. The records are:
+
+- `runs/crosstalk_margin.rst <../runs/crosstalk_margin.rst>`__
+- `runs/handoff_sdc.rst <../runs/handoff_sdc.rst>`__
+- `runs/mutants_90_106.rst <../runs/mutants_90_106.rst>`__
+- `runs/signoff_rel12.rst <../runs/signoff_rel12.rst>`__
+
+Release 1.0 (884e1dc)
+=====================
+
+Release 1.0 is commit 884e1dc (run rel11,
+`runs/signoff_rel11.rst <../runs/signoff_rel11.rst>`__).
+
+RTL freeze
+==========
+
+RTL freeze is declared at commit 32e8e2d (the parse unit's terminate-block
+fix), before release 1.0. A later RTL change needs a reason from a report, a
+review or a failing test.

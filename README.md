@@ -16,30 +16,14 @@ The picture is the placed design of release 1.2 (the layout of runs rel13r and r
 
 ## Status
 
-**Release 1.2 is commit 667cac1** (run rel13). The run took it from a clean clone beside the locked limits through `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release`, then `make handoff THREADS=8 HANDOFF_RUN=rel13`. The sign-off command ended in SIGNOFF PASS with 29 checks and nothing open, in both modes (func, shift) at SS, TT and FF, with the lock, both goals and the record comparison with `runs/signoff.csv` (18 of 18) among them; its routed DEF equals rel13r's byte for byte. The project's own checks passed, the crosstalk check and its bad input included, and `make handoff` built and read back all 21 views, each stand-alone SDC equal to sign-off's worst setup and hold at the printed 0.1 ps. Before it, the run rel13r (`make signoff` with `--record` from a clean clone of ce45705, the same layout) ended in SIGNOFF PASS with 28 checks and wrote the recorded figures, and its own checks passed, the crosstalk check and its bad input included; `make crosstalk-bad-release` in the same clone failed on release 1.1's layout as it must (`runs/signoff_rel13.rst`). The commits after 667cac1 change the records and the documents, and no input of the layout or of sign-off. A dry run of `.ci/run` on a clean clone of 97d50e7 with an empty HOME passed in 14 minutes.
+Release 1.2 is commit 667cac1 (run rel13, [runs/signoff_rel13.rst](runs/signoff_rel13.rst)).
+The sign-off command ended in SIGNOFF PASS with 29 checks and nothing open, in
+both modes (func, shift) at SS, TT and FF. The project's own checks passed, the
+crosstalk check included, and `make handoff` built and read back all 21 views.
+The run rel13r, on the same layout, recorded the figures below. What changed in
+each release is in [doc/releases.rst](doc/releases.rst).
 
-What changed since release 1.1 (d5c5713):
-
-- The block meets 1.0 GHz with the router's crosstalk estimate. Setup with it was -234.5 ps at SS in func (792 ends); it is now +30.0 ps, with no end under +30 ps but one pass-through bit, and plain sign-off setup rose from +50.8 to +85.2 ps. The cause was weak drivers on long nets, half or more of whose capacitance couples to same-cycle neighbours, across the staging memories in the line output and along the pass-through bus, which plain timing had seen as easy (`runs/crosstalk_diagnosis.rst`). The flow now repairs setup against the estimate on the global routes and again in the routed ECO, for the ends that miss with it only (`runs/crosstalk_fix.rst`).
-- The ECO puts a delay cell in front of each register behind an input port whose hold with the estimate reads under 8 ps at FF, so hold there is at least +8.6 ps with the estimate, above the 4 to 6 ps that flat timing at a top takes; sign-off's hold rose from +12.2 to +16.3 ps.
-- `make crosstalk` fails on setup under zero at SS in func and shift, on hold under zero, and on input-port hold under 6 ps, and lists every setup end under +30 ps by class. It fails on the routed design before the ECO (`make crosstalk-bad`, in the own checks) and on release 1.1's layout rebuilt from its commit (`make crosstalk-bad-release`, about ten minutes, run once).
-- Cost: 2,292 more cells (102,791), cell area +1.8% (16,065.7 um2), power +2.3% (84.8 mW), wire length +0.5%, SLVT share 6.92%.
-- No RTL, constraint, floorplan or bench change; the testbench is locked from this release on and passes unchanged.
-
-Release 1.1 (d5c5713, run rel12) added the hold ECO against the crosstalk estimate, one stand-alone SDC per mode and corner in the hand-off, and the formal mutant proofs (`runs/crosstalk_margin.rst`, `runs/handoff_sdc.rst`, `runs/mutants_90_106.rst`, `runs/signoff_rel12.rst`). Release 1.0 is 884e1dc.
-
-RTL freeze is declared at commit 32e8e2d (the parse unit's terminate-block fix). A later RTL change needs a reason from a report, a review or a failing test.
-
-What stays open or weak:
-
-- Two mutants of the control draw survive (18 of 20 caught, bar 14), each after three recorded attempts (`runs/mutants_90_106.rst`). Mutant 106 (`reading` stuck at 1 at the deskew output's issue) is reached by the new bench runs on both seeds but passes: at the line port it shows what the design shows for a loss one cycle later (first pair) or in the same cycle (later pairs), and the pins fix the cycle of a loss only to about 2 core cycles. Two unbounded proofs at the deskew pair output unit show that the deskew unit's own ports tell it apart, which the bench cannot see; the parse unit is in no proof. Mutant 90 (`~broken` stuck at 1 in the deskew control's launch decision) needs three conditions that reasoning from the RTL and two unbounded upstream proofs rule out together, but three attempts at the unbounded miter proof through the deskew unit did not end. Neither is proved equivalent or killed.
-- The crosstalk figures rest on the router's estimate, not on a sign-off crosstalk analysis with timing windows and noise, and TT was not timed with it. The least setup margin with it is +30.0 ps on the pass-through bus, and hold with it inside the block is +2.6 ps at the payload memories' write data, below the flat-timing loss that was asked of the input ports only.
-- The 145 compare points that sign-off's rtl check leaves on simulation (the CRC, FCS and scrambler registers of `u_fcs_regen`, `u_scrambler` and `u_fcs_check`) are proved register by register on the synthesized netlist and on the routed netlists of full5, release 1.1 and release 1.2 (rel13r, 144 points left there) by `make equiv-crc`, 475 of 475 next-state bits (`runs/equiv_crc.rst`). That proof takes the registers feeding those cones as paired by name, which the whole-design equivalence step covers.
-- The flow reads setup up to 20 ps worse than sign-off on the worst paths, from its own extraction and timer (`runs/timer_correlation.rst`). This costs repair cells, not margin.
-- The setup repair with the estimate also repairs hold against it in the same call, with 3,598 plain buffers where delay cells would be smaller; it was left so, since hold and area targets hold.
-- The pass-through west registers and the deskew holding registers take many hold cells, because their clocks arrive after the mean arrival that the port budgets count from (1,141 and 1,148 in release 1.0, `runs/added_cells.rst`; not counted again for 1.2). An earlier clock branch for them was not built.
-- Power and IR drop are estimates, because the memories' power is only what Liberty and the specification's macro figures give, and paths through the memories rest on typical-only timing views.
-- The hand-off's TT and shift SDC files were compared with sign-off through their worst slack only, not endpoint by endpoint.
+## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -68,6 +52,19 @@ What stays open or weak:
 | DRC beyond the stock rules | 0 | 0 in rel13r's draw and two more seeds on the 1.2 layout (179 of 403 windows), as in the draws on releases 1.0 and 1.1 (`runs/drc_seeds.rst`) | rel13r, drc13 seeds 1 and 2 |
 
 The die is 302.40 x 120.96 um (aspect 2.5, long side east to west). The cell count is about twice the plan's estimate: the first synthesis counted 80,243 cells at the smallest elastic-buffer depth, so EB_DEPTH stays at 8 (`runs/synthesis_first.rst`).
+
+## Open items
+
+Each item is explained in [doc/open_items.rst](doc/open_items.rst).
+
+- [Mutants 90 and 106](doc/open_items.rst#surviving-control-mutants-90-and-106) of the control draw survive, 18 of 20 caught against a bar of 14 ([runs/mutants_90_106.rst](runs/mutants_90_106.rst)).
+- [Crosstalk](doc/open_items.rst#crosstalk-figures-from-an-estimate) rests on the router's estimate, with +30.0 ps least setup margin and +2.6 ps hold inside the block, and TT not timed with it.
+- [145 compare points](doc/open_items.rst#crc-fcs-and-scrambler-compare-points) of the CRC, FCS and scrambler registers are left on simulation by sign-off and proved by `make equiv-crc` instead, 475 of 475 next-state bits ([runs/equiv_crc.rst](runs/equiv_crc.rst)).
+- [The flow's timer](doc/open_items.rst#flow-timing-against-sign-off) reads setup up to 20 ps worse than sign-off on the worst paths ([runs/timer_correlation.rst](runs/timer_correlation.rst)).
+- [The setup repair](doc/open_items.rst#buffers-from-the-crosstalk-setup-repair) against the estimate fixes hold with 3,598 plain buffers where delay cells would be smaller.
+- [Late-clocked registers](doc/open_items.rst#hold-cells-on-late-clocked-registers) (pass-through west and deskew holding) take many hold cells (1,141 and 1,148 in release 1.0, [runs/added_cells.rst](runs/added_cells.rst)).
+- [Power and IR drop](doc/open_items.rst#power-and-ir-drop-estimates) are estimates (84.8 mW, VDD 1.97 %).
+- [The hand-off's TT and shift SDC files](doc/open_items.rst#hand-off-sdc-comparison) were compared with sign-off by worst slack only (equal at the printed 0.1 ps), not endpoint by endpoint.
 
 ## Building
 
@@ -122,6 +119,6 @@ the released one was built with `THREADS=8`.
 | `flow/` | floorplan, pins, macros, power grid, scan, placement, clock tree, routing, the routed ECO, crosstalk and hand-off scripts |
 | `tools/` | the tool-specific synthesis script, hooks and command lines |
 | `signoff/` | the sign-off configuration, locked limits, open items and the project's own checks |
-| `doc/` | specification, interface, integration notes and design review |
+| `doc/` | specification, interface, integration notes, design review, releases and open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | the inputs that the project's own checks must fail on, and the formal mutant proofs |
