@@ -349,7 +349,7 @@ def endpoint_group(instance, pin, components, macros):
     return "logic gates"
 
 
-def trace(hold_cells, kinds, components, macros, loads, driven):
+def trace(hold_cells, kinds, components, loads, driven):
     memo = {}
     passed = Counter()
 
@@ -385,13 +385,13 @@ def trace(hold_cells, kinds, components, macros, loads, driven):
         return unique
 
     first = {}
-    shared = 0
+    several = 0
     for instance in hold_cells:
         reached = endpoints(instance, set())
         first[instance] = reached[0]
         if len(reached) > 1:
-            shared += 1
-    return first, shared, len(passed)
+            several += 1
+    return first, several, len(passed)
 
 
 def read_power(path):
@@ -464,7 +464,7 @@ def main():
     # Trace each hold-only cell to what it pads
     hold_cells = [name for name in order if kinds[name] in HOLD_ONLY]
     print(f"census: tracing {len(hold_cells)} hold-only cells")
-    first, shared, passed = trace(hold_cells, kinds, components, macros, loads, driven)
+    first, several, passed = trace(hold_cells, kinds, components, loads, driven)
     groups = Counter()
     hold_groups = Counter()
     padded = defaultdict(set)
@@ -520,7 +520,7 @@ def main():
     if power:
         lines.append(f"hold-only power_mw {sum(power[key] for key in HOLD_ONLY) * 1e3:.3f}")
     lines += [
-        f"hold-only cells shared by several endpoints {shared}",
+        f"hold-only cells reaching several endpoints {several}",
         f"plain buffers and inverters passed on hold chains {passed}",
         "",
         f"{'endpoint group':<44} {'hold-only':>9} {'hold':>9} {'endpoints':>9}",
