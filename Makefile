@@ -13,7 +13,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 FLOW_TCL := $(filter-out flow/image.tcl flow/crosstalk.tcl flow/handoff%,$(wildcard flow/*.tcl))
 TOOLS := $(wildcard tools/*)
 
-.PHONY: all ci test bench lock early synth equiv signoff own-checks timestamp equiv-crc mutant-proof clean help
+.PHONY: all ci test bench lock early synth equiv signoff own-checks timestamp equiv-crc mutant-proof census clean help
 
 all: finish
 
@@ -32,6 +32,11 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 test: bench
+
+# Cells that the layout adds, by kind and by the endpoint that each hold cell pads
+census: DEF ?= $(BUILD)/pnr/final.def
+census:
+	python3 scripts/cell_census.py --def $(DEF) --out $(BUILD)/census
 
 # Register-by-register proof of the CRC, FCS and scrambler registers
 equiv-crc: synth

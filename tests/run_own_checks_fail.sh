@@ -64,6 +64,14 @@ expect_failure xprop \
   "line_valid x" "MISS a control output is unknown after reset" -- \
   python3 signoff/scripts/xprop.py --netlist $cases/xprop.v --work "$work/xprop"
 
+expect_failure census_dangling \
+  "census: FAIL hold chain from hold3 has no endpoint" -- \
+  python3 scripts/cell_census.py --def tests/cases/census_bad/dangling_hold.def --out "$work/census"
+
+expect_failure census_unknown \
+  "census: FAIL 1 cells fit no kind: mystery1" -- \
+  python3 scripts/cell_census.py --def tests/cases/census_bad/unknown_cell.def --out "$work/census"
+
 if [ $failures -gt 0 ]; then
   echo "own checks: FAIL, $failures checks did not fail as expected"
   exit 1
