@@ -14,6 +14,7 @@ proc hook_constraints {} {
 # data, which is not the specification's derate
 proc hook_crosstalk {} {
   set_signoff_aim -placed -coupling 2
+  reset_opt_config -area_per_period
 }
 
 # Repair setup against the crosstalk estimate, with more area for time than
@@ -23,9 +24,10 @@ proc hook_crosstalk_setup {} {
   set_opt_config -area_per_period $::crosstalk_area_per_period
 }
 
-# Time as sign-off reads the layout again
+# Time as sign-off reads the layout again, at the default price of area
 proc hook_no_crosstalk {} {
   set_signoff_aim -placed
+  reset_opt_config -area_per_period
 }
 
 # Bound the skew that the tree builder may spend on timing
