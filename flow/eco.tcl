@@ -105,64 +105,97 @@ file delete -force $report_dir/eco/slack.rpt
 extract_routed before
 eco_slacks before
 
-# Note the cells and places before the repair
-set block [ord::get_db_block]
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# A cell that changes only its threshold voltage keeps its wires, since the
+# kit draws each voltage alike
+proc footprint {inst} {
+  return [list [$inst getLocation] [lindex [cell_base [[$inst getMaster] getName]] 0]]
 }
 
-# Repair setup, then hold, against the estimate, and pad the input ports' hold
-global_route -start_incremental
-run_hook crosstalk_setup
-repair_timing -setup -setup_margin $eco_setup_margin
-run_hook crosstalk
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
-pad_port_hold
-set_dont_use $hold_cells
-
-# Place only the new cells, with every other cell held
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+# One round of repair on the routed design: setup against the estimate,
+# then, in the first round, the slack beyond that to power and area by
+# higher threshold voltages and smaller cells, and setup again where that
+# went too far; hold against the estimate and the input ports' hold; then
+# place the new cells and route the changed nets
+proc eco_round {round recover} {
+  global hold_cells eco_setup_margin eco_hold_margin eco_buffer_percent recover_power_percent
+  global report_dir signal_layers
+  set block [ord::get_db_block]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [footprint $inst]
   }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
 
-# Take off the wires of every net whose pins were added, moved or resized
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
+  global_route -start_incremental
+  run_hook crosstalk_setup
+  repair_timing -setup -setup_margin $eco_setup_margin
+  if {$recover} {
+    run_hook crosstalk
+    repair_timing -recover_power $recover_power_percent
+    run_hook crosstalk_setup
+    repair_timing -setup -setup_margin $eco_setup_margin
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      dict set touched [$net getName] $net
+  run_hook crosstalk
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
+  pad_port_hold
+  set_dont_use $hold_cells
+
+  # Place only the new cells, with every other cell held
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
-}
-dict for {name net} $touched {
-  odb::dbWire_destroy [$net getWire]
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $places]}] cells added, [dict size $touched] nets to route again"
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 
-# Route the changed nets
-global_route -end_incremental -congestion_report_file $report_dir/eco/congestion.rpt
-global_connect
-detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -output_drc $report_dir/eco/drc.rpt
+  # Take off the wires of every net whose pins were added, moved or resized
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [footprint $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: round $round, [expr {[llength [$block getInsts]] - [dict size $places]}] cells added, [dict size $touched] nets to route again"
 
-# Read the result again on the new wires
-extract_routed after
+  # Route the changed nets
+  global_route -end_incremental -congestion_report_file $report_dir/eco/congestion.rpt
+  global_connect
+  detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -output_drc $report_dir/eco/drc.rpt
+  extract_routed round$round
+}
+
+# Repair in rounds while setup with the estimate misses at the slow corner
+eco_round 1 1
+for {set round 2} {$round <= $eco_rounds} {incr round} {
+  run_hook crosstalk
+  set worst [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {
+    expr {[string match *_slow [$scene name]] ? [sta::worst_slack -max -scene [$scene name]] : 1e9}
+  }]]
+  puts [format "eco: worst setup with the estimate at SS after round %d: %.1f ps" [expr {$round - 1}] $worst]
+  if {$worst >= 0} {
+    break
+  }
+  eco_round $round 0
+}
+
+# Read the result on the final wires
 eco_slacks after
 save_stage 4_eco

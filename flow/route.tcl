@@ -28,10 +28,12 @@ repair_timing -setup
 if {[llength [info commands hook_crosstalk_setup]] == 0} {
   error "route: no crosstalk_setup timing hook"
 }
+# The setup repair also mends the hold that it reads with the estimate, so
+# the delay cells are allowed during it; barred, it padded with plain buffers
 run_hook crosstalk_setup
+unset_dont_use $hold_cells
 repair_timing -setup
 run_hook no_crosstalk
-unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement

@@ -26,6 +26,25 @@ proc shift_successor {net} {
   return ""
 }
 
+# Names of the clock nets above a net, from the root down, through buffers,
+# inverters and clock gates
+proc tree_path {net} {
+  set path {}
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [is_port $driver]} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![is_clock_gate [$inst getMaster]] && ![is_pass_cell [$inst getMaster]]} {
+      break
+    }
+    set net [[clock_input $inst] getNet]
+    set path [linsert $path 0 [$net getName]]
+  }
+  return $path
+}
+
 # Remove buffers and inverters that drive nothing any more, and their nets
 proc remove_dangling {nets} {
   set removed 0
@@ -77,9 +96,11 @@ dict for {clock chains} $scan_chains {
       set next [shift_successor [[$next findITerm QN] getNet]]
     }
 
-    # Keep the registers of one clock leaf together, in the order in which the
-    # chain first reaches each leaf, so that shifts between registers of
-    # different leaves are few
+    # Keep the registers of one clock leaf together, so that shifts between
+    # leaves are few, and take the leaves in the order of the tree, so that
+    # each shift between leaves joins leaves of one branch, whose clock paths
+    # part late. Among the leaves of one buffer the latest comes first, so
+    # that a shift between them never captures later than it launches.
     set leaves {}
     foreach inst $order {
       set leaf [[$inst findITerm CLK] getNet]
@@ -88,7 +109,12 @@ dict for {clock chains} $scan_chains {
       }
       dict lappend leaves $leaf $inst
     }
-    set reordered [concat {*}[dict values $leaves]]
+    set ranked {}
+    dict for {leaf members} $leaves {
+      lappend ranked [list [join [tree_path $leaf] /] [expr {-[driver_arrival $leaf]}] $members]
+    }
+    set ranked [lsort -ascii -index 0 [lsort -real -index 1 $ranked]]
+    set reordered [concat {*}[lmap entry $ranked {lindex $entry 2}]]
     set previous ""
     foreach inst $order {
       set leaf [[$inst findITerm CLK] getNet]

@@ -105,15 +105,29 @@ set place_seed 1
 set repair_slew_margin 10
 set repair_cap_margin 10
 
-# Clock trees
+# Clock trees, of buffers sized by load at the low threshold voltage, whose
+# leakage is a tenth of the super-low one's
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set clock_buffers {BUFx12_ASAP7_75t_SL}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 20
 set clock_skew_limit 50
 set memory_clock_buffer BUFx12_ASAP7_75t_SL
-set memory_clock_lead 0
+
+# Early branches of core_clk, in ps at SS (the specification's clock
+# section), and the clock buffers that set them: the reach within which the
+# west tree's root looks for a tap, the wire delay per micron assumed when a
+# branch is hung higher, and the rounds of buffers put in front
+set memory_clock_lead 40
+set clock_lead_west 40
+set clock_lead_holding 25
+set clock_branch_buffer BUFx12_ASAP7_75t_L
+set clock_branch_reach 40
+set clock_pad_buffer BUFx2_ASAP7_75t_L
+set clock_tap_wire 0.3
+set clock_pad_rounds 4
+set clock_lead_tolerance 5
 
 # Hold repair
 # Keep 8 ps of hold in the block, since flat timing at the top reads hold
@@ -125,12 +139,18 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # area that one percent of the period is worth
 set crosstalk_area_per_period 20
 
+# Share of the paths with slack whose slack goes to power and area in the
+# routed ECO
+set recover_power_percent 100
+
 # ECO on the routed design, against the crosstalk estimate: setup and hold
-# margins, and the hold that the first register behind each input port keeps
-# for the top's flat-timing loss (4 to 6 ps) plus the hold margin
+# margins, the most rounds of repair, and the hold that the first register
+# behind each input port keeps for the top's flat-timing loss (4 to 6 ps)
+# plus the hold margin
 set eco_setup_margin 10
 set eco_hold_margin 2
 set eco_buffer_percent 5
+set eco_rounds 3
 set port_hold_limit 6
 set eco_port_hold_margin 8
 set eco_port_hold_rounds 3
