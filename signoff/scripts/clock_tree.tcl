@@ -64,6 +64,7 @@ proc clock_tree {clock} {
   set sinks {}
   set queue [get_property $clock sources]
   set seen [dict create]
+  set gated [dict create]
   while {[llength $queue] > 0} {
     set driver [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -71,11 +72,15 @@ proc clock_tree {clock} {
       continue
     }
     dict set seen [get_full_name $driver] 1
+    set behind [expr {[dict exists $gated [get_full_name $driver]] ? [dict get $gated [get_full_name $driver]] : ""}]
     foreach load [connected_loads $driver] {
       set instance [get_cells -of_objects $load]
       set gate [get_property $instance is_clock_gate]
       if {!$gate && [get_property $load is_register_clock]} {
         lappend sinks $load
+        if {$behind ne ""} {
+          dict set ::gate_of [get_full_name $load] $behind
+        }
         continue
       }
       if {[dict exists $::macro_names [get_full_name $instance]]} {
@@ -95,6 +100,11 @@ proc clock_tree {clock} {
       foreach output [get_pins -quiet -of_objects $instance -filter "direction==output"] {
         lappend tree $output
         lappend queue $output
+        if {$gate} {
+          dict set gated [get_full_name $output] [get_full_name $instance]
+        } elseif {$behind ne ""} {
+          dict set gated [get_full_name $output] $behind
+        }
       }
     }
   }
@@ -109,6 +119,60 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$check_name $corner: [dict size $macro_names] macros"
+
+# Sinks that the specification's clock section clocks early on purpose,
+# with each group's intended lead at the slow corner. Skew counts every sink
+# at its arrival plus its lead; insertion counts arrivals as they are.
+set leads {memories 40.0 pass_through_west 40.0 holding 25.0}
+set gate_of [dict create]
+set sink_group [dict create]
+foreach name [dict keys $macro_names] {
+  foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+    dict set sink_group [get_full_name $pin] memories
+  }
+}
+proc is_pass {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Registers that a port reaches through buffers and delay cells
+proc port_registers {pattern} {
+  set found {}
+  foreach bterm [$::block getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set queue [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} {
+          lappend found [string map {\\ {}} [$inst getName]]
+        } elseif {[is_pass $inst]} {
+          foreach other [$inst getITerms] {
+            if {$other ne $iterm && [$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+              lappend queue [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+foreach {pattern group} {pt_in* pass_through_west} {
+  foreach name [port_registers $pattern] {
+    dict set sink_group $name/CLK $group
+  }
+}
 
 set rows {}
 set slew_rows {}
@@ -129,29 +193,57 @@ foreach clock [all_clocks] {
     dict set reached [get_full_name $sink] 1
   }
 
-  # Insertion and skew over the register and macro clock pins
+  # Insertion over the register and macro clock pins, and skew over their
+  # arrivals plus their intended leads
   set latest -1e30
   set earliest 1e30
+  set latest_aim -1e30
+  set earliest_aim 1e30
+  set grouped [dict create]
   foreach sink $sinks {
     set arrival [get_property $sink arrival_max_rise]
+    set pin_name [get_full_name $sink]
+    set group ""
+    if {[dict exists $sink_group $pin_name]} {
+      set group [dict get $sink_group $pin_name]
+    } elseif {[dict exists $gate_of $pin_name] && [string match *u_hold_gate* [dict get $gate_of $pin_name]]} {
+      set group holding
+    }
+    set aimed $arrival
+    if {$group ne ""} {
+      set aimed [expr {$arrival + [dict get $leads $group]}]
+      dict lappend grouped $group $arrival
+    }
     if {$arrival > $latest} {
       set latest $arrival
       set latest_pin $sink
     }
     if {$arrival < $earliest} {
       set earliest $arrival
+    }
+    if {$aimed > $latest_aim} {
+      set latest_aim $aimed
+      set latest_aim_pin $sink
+    }
+    if {$aimed < $earliest_aim} {
+      set earliest_aim $aimed
       set earliest_pin $sink
     }
   }
-  set skew [expr {$latest - $earliest}]
-  lappend rows [format "  %-9s %6d %6d %9.1f %7.1f  %s" $name [llength $sinks] [llength $tree] $latest $skew [get_full_name $latest_pin]]
+  set skew [expr {$latest_aim - $earliest_aim}]
+  set spread [expr {$latest - $earliest}]
+  lappend rows [format "  %-9s %6d %6d %9.1f %7.1f %7.1f  %s" $name [llength $sinks] [llength $tree] $latest $skew $spread [get_full_name $latest_pin]]
+  dict for {group arrivals} $grouped {
+    lappend rows [format "    %s: %d sinks, intended lead %.0f ps, arrival %.1f to %.1f ps" $group [llength $arrivals] \
+      [dict get $leads $group] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
   if {$judged && $corner eq $judged_corner} {
     if {$latest > $insertion_limit} {
       miss [format "%s insertion %.1f ps at %s, over the %.0f ps limit" $name $latest [get_full_name $latest_pin] $insertion_limit]
     }
     if {$skew > $skew_limit} {
-      miss [format "%s skew %.1f ps, from %s to %s, over the %.0f ps limit" $name $skew \
-        [get_full_name $earliest_pin] [get_full_name $latest_pin] $skew_limit]
+      miss [format "%s skew %.1f ps with the intended leads, from %s to %s, over the %.0f ps limit" $name $skew \
+        [get_full_name $earliest_pin] [get_full_name $latest_aim_pin] $skew_limit]
     }
   }
 
@@ -195,10 +287,10 @@ foreach load $logic_loads {
 # Tables
 puts ""
 puts "$check_name $corner: insertion and skew at the register and macro clock pins"
-puts [format "  %-9s %6s %6s %9s %7s  %s" clock sinks tree insertion skew "latest pin"]
+puts [format "  %-9s %6s %6s %9s %7s %7s  %s" clock sinks tree insertion skew spread "latest pin"]
 puts [join $rows \n]
 if {$corner eq $judged_corner} {
-  puts "  limits for core_clk and each rx_clk: insertion $insertion_limit ps, skew $skew_limit ps"
+  puts "  limits for core_clk and each rx_clk: insertion $insertion_limit ps, skew $skew_limit ps with the intended leads"
 } else {
   puts "  insertion and skew are judged at $judged_corner, and shown here for information"
 }
