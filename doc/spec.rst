@@ -902,16 +902,74 @@ limit at every register and macro pin. Clock gates (an integrated clock gate
 whose test enable is scan_en) serve register banks of 32 bits or more that
 load rarely, such as the registers and the held crossing data.
 
+Early clock branches
+--------------------
+
+Three groups of core_clk sinks are clocked early on purpose, because the
+paths into them are short and would otherwise need delay cells for hold.
+The clock tree script finds each group by query, hangs the highest tree
+cell that serves only that group on a net higher up the tree (the west
+registers get a tree of their own for this), and then puts small clock
+buffers in front of it while each brings the group nearer its aim.
+
+.. list-table:: Intended leads of core_clk branches, at the slow corner
+   :header-rows: 1
+   :widths: 24 32 10 34
+
+   * - Group
+     - Found as
+     - Lead
+     - Against
+   * - Memories (seven)
+     - the macros' clock pins
+     - 40 ps
+     - the registers of the leaf nearest to each memory
+   * - Pass-through west registers (544)
+     - the registers that the pt_in ports reach through buffers
+     - 40 ps
+     - the mean arrival of the other core_clk registers
+   * - Deskew holding registers (2,560)
+     - the registers that take their data straight from a lane align
+       register, through their 20 clock gates
+     - 25 ps
+     - the mean arrival of the lane align registers that launch their data
+
+Each memory input asks for 50 ps of hold. The pt_in ports have a minimum
+input delay of 0 from the mean arrival, and their path to the west registers
+is a port buffer and a short wire. The holding registers capture the lane
+align registers' outputs with no logic between, behind clock gates that
+branch off the tree early, so much of their clock path is not shared with
+the launch.
+
+Skew is counted at the intended arrivals. Each sink of a group counts at its
+arrival plus its group's lead, and the spread of these figures over every
+core_clk register and memory clock pin must stay under 80 ps. Insertion
+counts every arrival as it is. The project's clock tree script reports both
+figures and the raw spread.
+
+The pass-through west registers are port registers, so they must also stay
+within 50 ps of the mean arrival at every corner, the sign-off bar for port
+registers (5% of the period). The other port registers stay within 30 ps of
+it.
+
+The leads cost setup where the early sinks capture. From pt_in to the west
+registers about 400 ps is spare at SS, and the west-to-east stage gains
+setup and loses hold. The holding registers launch into the register files,
+which are early too. The memory inputs lose their lead from setup. The
+release record lists these paths in both modes at both corners.
+
 Port budgets
 ------------
 
 The budgets of the core_clk and mgmt_clk ports count from the mean clock
-arrival at the registers, so each port register must sit within 30 ps of that
-mean (the plan keeps them all on the tree's last level near their pins). A
-core_clk output then has T - 30 ps - output delay for clock-to-output and
-wire, 470 ps for pt_out and 520 ps for line_data and line_valid. An input has
-T - 30 ps - input delay for wire, logic and setup, 470 ps for pt_in and
-line_ready and 420 ps for tod_in. line_ready enables the 258 line port
+arrival at the registers, so each port register must sit near that mean:
+within 30 ps for most of them (the plan keeps them on the tree's last level
+near their pins), and within 50 ps for the pass-through west registers,
+which are clocked early on purpose. A core_clk output then has T - 30 ps -
+output delay for clock-to-output and wire, 470 ps for pt_out and 520 ps for
+line_data and line_valid. An input has T - 30 ps - input delay for wire,
+logic and setup, 470 ps for line_ready and 420 ps for tod_in, and T - 50 ps -
+input delay, 450 ps, for pt_in. line_ready enables the 258 line port
 registers in the same cycle, so its buffer tree stays within the line output
 region.
 
@@ -958,6 +1016,10 @@ clock runs during shift. In shift mode the tester drives every clock port at
      - west edge, after the register port pins
 
 The pass-through stages are scan flops in the westmost and eastmost strips,
-so chains 0 and 15 are about 544 flops longer than the others. During shift
+so chains 0 and 15 are about 544 flops longer than the others. Once the clock
+tree stands, each chain is ordered by clock leaf in the order of the tree, so
+that a shift between two leaves joins leaves of one branch, and among the
+leaves of one buffer the latest comes first. A shift then launches no earlier
+than it captures, save for the parted ends of the branches. During shift
 pt_out carries chain 15's data. The project's scan script shifts a pattern
 through every chain.
