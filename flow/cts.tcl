@@ -168,7 +168,7 @@ proc clock_pad {input location} {
   global clock_pad_buffer
   set block [ord::get_db_block]
   set pad [odb::dbInst_create $block [find_master $clock_pad_buffer] clkbuf_lead_[incr ::clock_lead_count]]
-  set pad_net [odb::dbNet_create $block [$pad getName]]
+  set pad_net [odb::dbNet_create $block clknet_lead_$::clock_lead_count]
   $pad_net setSigType CLOCK
   [$pad findITerm A] connect [$input getNet]
   $input disconnect
