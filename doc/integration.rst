@@ -144,9 +144,9 @@ late edges and hastens early ones by each net's coupled share and by the
 switching windows of its neighbours, gives the block's margin against
 crosstalk. ``make crosstalk`` reads it on sign-off's SPEF, one corner a
 session, and fails on setup under zero at SS, on hold under zero, and on hold
-under 6 ps at the first register behind any input port at FF. Release 1.2
-repairs setup and hold against the estimate in the flow, so the block meets
-1.0 GHz with it:
+under 6 ps at the first register behind any input port at FF. The flow
+repairs setup and hold against the estimate, so the block meets 1.0 GHz
+with it:
 
 .. list-table::
    :header-rows: 1
@@ -158,45 +158,45 @@ repairs setup and hold against the estimate in the flow, so the block meets
      - With the estimate (ps)
    * - func, SS
      - setup
-     - +85.2
-     - +30.0
+     - +58.8
+     - +19.8
    * - func, FF
      - hold
-     - +16.3
-     - +2.6
+     - +14.1
+     - +6.6
    * - func, FF
      - hold from the input ports
      -
-     - +10.3
+     - +7.0
    * - func, FF
      - setup
-     - +276.9
-     - +249.1
+     - +260.1
+     - +232.2
    * - shift, SS
      - setup
-     - +490.4
-     - +396.3
+     - +456.9
+     - +308.5
    * - shift, FF
      - hold
-     - +16.3
-     - +2.6
+     - +14.1
+     - +6.6
    * - shift, FF
      - hold from the input ports
      -
-     - +8.6
+     - +7.0
 
-The figures come from the sign-off run rel13r on the layout of release 1.2;
-the column with the estimate is the router's timer on sign-off's SPEF, which
-reads func SS setup without the estimate at +85.2 ps as sign-off does. The
-least setup margin with the estimate is +30.0 ps on the pass-through bus and
-+39.7 ps from the FCS regenerator's CRC register into the transcoder. Hold at
-the first register behind each input port is at least +8.6 ps with the
-estimate, so a top that times crosstalk and loses 4 to 6 ps of hold in flat
-timing keeps at least 2.6 ps there. The least hold with the estimate inside
-the block is +2.6 ps, at the payload memories' write data, which no top path
-reaches. The estimate is not a sign-off crosstalk analysis: if your chip's
-analysis is harsher than it by more than 30 ps on the pass-through bus, expect
-misses there first.
+The figures come from the sign-off run rel14r on the layout of release 1.3;
+the column with the estimate is the router's timer on sign-off's SPEF. The
+least setup margin with the estimate is +19.8 ps, from the register port's
+address to the register block's read data, and +20.6 ps from the deskew
+holding registers into ``best_time``. Hold at the first register behind each
+input port is at least +7.0 ps with the estimate, so a top that times
+crosstalk and loses 4 to 6 ps of hold in flat timing keeps at least 1 ps
+there. The least hold with the estimate inside the block is +6.6 ps, on a
+scan shift input among the pass-through west registers. The estimate is not
+a sign-off crosstalk analysis: if your chip's analysis is harsher than it by
+more than 20 ps, expect misses first inside the block, which no top path
+reaches.
 
 Clocks
 ======
@@ -226,10 +226,11 @@ Clocks
      - a free-running clock while the register port is used
 
 The block's insertion delay is under 350 ps for core_clk and for each
-rx_clkN, with skew under 80 ps, at the slow corner. The sign-off run rel13r
-(the layout of release 1.2) measured the figures below. The clock trees are
-built before the new repairs of release 1.2, and the mean arrivals moved by
-at most 0.3 ps from release 1.1.
+rx_clkN, with skew under 80 ps, at the slow corner. The memories, the
+pass-through west registers and the deskew holding registers are clocked
+early on purpose (specification, clock section), and core_clk skew counts
+them at their intended arrivals. The sign-off run rel14r (the layout of
+release 1.3) measured the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -240,28 +241,31 @@ at most 0.3 ps from release 1.1.
      - TT
      - FF
    * - core_clk mean arrival (ps)
-     - 235.5
-     - 181.1
-     - 152.4
+     - 269.6
+     - 198.6
+     - 159.3
    * - rx_clk0 to rx_clk2 mean arrival (ps)
-     - 106.7 to 111.2
-     - 79.0 to 82.7
-     - 64.1 to 67.3
+     - 111.6 to 130.2
+     - 81.1 to 94.3
+     - 64.9 to 75.4
    * - rx_clk3 mean arrival (ps)
-     - 142.5
-     - 105.2
-     - 85.5
+     - 157.8
+     - 114.1
+     - 91.1
    * - mgmt_clk mean arrival (ps)
-     - 52.6
-     - 39.6
-     - 32.9
+     - 51.0
+     - 37.7
+     - 30.8
    * - Worst port register off the mean (ps)
-     - 14.1
-     - 12.6
-     - 13.6
+     - 42.6
+     - 27.4
+     - 19.8
 
-At SS rx_clk3 reaches its registers about 33 ps later than the other lane
-clocks. Each rx_clkN has its own budget against its own pin, and the
+At SS and TT the worst port register is a pass-through west register,
+which sits early by design, and sign-off holds every port register within
+50 ps of the mean at each corner.
+At SS rx_clk3 reaches its registers about 28 to 46 ps later than the other
+lane clocks. Each rx_clkN has its own budget against its own pin, and the
 timestamp budget in the specification takes the lane spread into account.
 
 Balance your tree to the block's mean arrival at each corner. The core_clk port
@@ -283,17 +287,17 @@ with each single-port SRAM taken at 3 mW and each two-port SRAM at 2 mW:
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure (rel13r)
+   * - Figure (rel14r)
      - Value
      - Limit
    * - Static IR drop at SS, VDD
-     - 12.4 mV (1.97%)
+     - 12.3 mV (1.95%)
      - 18.9 mV (3%)
    * - Static IR drop at SS, VSS
-     - 7.8 mV (1.23%)
+     - 9.2 mV (1.46%)
      - 18.9 mV (3%)
    * - Total power at the sustained workload
-     - 84.8 mW
+     - 79.5 mW
      -
    * - Memories' share of the power
      - 47.7 mW

@@ -57,21 +57,26 @@ its own extraction and timer
 (`runs/timer_correlation.rst <../runs/timer_correlation.rst>`__). This costs
 repair cells, not margin.
 
-Buffers from the crosstalk setup repair
-=======================================
+Hold cells
+==========
 
-The setup repair with the estimate also repairs hold against it in the same
-call, with 3,598 plain buffers where delay cells would be smaller. It was left
-so, since hold and area targets hold.
+Release 1.3 set out to halve the cells whose only job is hold, to 4,582 or
+fewer, and reached 6,537 (release 1.2: 9,165), after the runs and causes
+recorded in `runs/recovery_1_3.rst <../runs/recovery_1_3.rst>`__. The
+setup repair against the crosstalk estimate now pads with delay cells (6
+plain hold buffers are left, from 3,324), the deskew holding registers need
+none (from 1,777), and the scan shift inputs take 338 (from 1,413). Three
+groups hold the rest:
 
-Hold cells on late-clocked registers
-====================================
-
-The pass-through west registers and the deskew holding registers take many
-hold cells, because their clocks arrive after the mean arrival that the port
-budgets count from. They took 1,141 and 1,148 in release 1.0
-(`runs/added_cells.rst <../runs/added_cells.rst>`__), not counted again for
-1.2. An earlier clock branch for them was not built.
+* The pass-through west registers take 1,676. Their tree hangs 40 ps early
+  at SS, which is near sign-off's port-skew bar of 50 ps, but its long wire
+  from the root keeps the lead at FF, where hold is judged, to some 11 to
+  20 ps.
+* The registers that capture from the early holding registers and memories
+  in the deskew (``best_time``, ``candidate0``, ``candidate1``) take 916,
+  from 82.
+* The memory inputs take 1,111, from 1,870, since a 40 ps lead at SS is
+  about 26 ps at FF against 50 ps of hold.
 
 Power and IR drop estimates
 ===========================
