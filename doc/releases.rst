@@ -7,6 +7,62 @@ through ``make signoff`` with ``SIGNOFF_FLAGS=--release`` to SIGNOFF PASS. The
 run's record in ``runs/`` holds its log lines and figures, and the README's
 targets table gives the figures of the newest release.
 
+Release 1.3 (5c05c2a)
+=======================
+
+Release 1.3 is commit 5c05c2a (run rel14). The run took it from a clean
+clone beside the locked limits through
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release``, then
+``make handoff THREADS=8 HANDOFF_RUN=rel14``. The sign-off command ended in
+SIGNOFF PASS with 29 checks and nothing open, the lock, both goals and the
+record comparison with ``runs/signoff.csv`` (18 of 18) among them. Its routed
+DEF equals rel14r's byte for byte. The project's own checks passed, the
+crosstalk check and its bad input included, and ``make handoff`` built and
+read back all 21 views, each stand-alone SDC equal to sign-off's worst setup
+and hold at the printed 0.1 ps. A dry run of ``.ci/run`` on a clean clone of
+ed10e1e with an empty HOME passed in about 10 minutes.
+
+Before it, the run rel14r (``make signoff`` with ``--record`` from a clean
+clone of a99ead2, the same layout) ended in SIGNOFF PASS with 28 checks and wrote the recorded
+figures (`runs/signoff_rel14.rst <../runs/signoff_rel14.rst>`__).
+
+Changes since release 1.2
+-------------------------
+
+These are the changes since release 1.2 (667cac1), all in the layout flow,
+the clock tree check and the specification; the RTL, the constraints, the
+floorplan and the bench are unchanged
+(`runs/recovery_1_3.rst <../runs/recovery_1_3.rst>`__):
+
+* The clock trees are built of BUFx4 to BUFx12 low-threshold buffers sized
+  by load, where release 1.2 used BUFx12 super-low-threshold buffers at every
+  level. The clock tree buffers' power fell from 10.86 to 6.21 mW and their
+  area from 470.4 to 319.2 um2, and core_clk insertion rose from 275.2 to
+  320.4 ps at SS.
+* The memories (40 ps), the pass-through west registers (40 ps, on a tree of
+  their own) and the deskew holding registers (25 ps, through their clock
+  gates) are clocked early on purpose. The clock tree script finds each
+  group by query and trims its arrival with small clock buffers. The
+  specification's clock section gives the leads and counts skew at the
+  intended arrivals, and ``clock_tree.tcl`` does so.
+* The setup repair against the crosstalk estimate on the global routes may
+  use the delay cells for the hold that it also mends, so it no longer pads
+  with plain buffers (17 left, from 3,324). The router's hooks set the
+  repair's area price back after that repair.
+* The scan chains are ordered in the order of the clock tree, so that a
+  shift between leaves joins leaves of one branch (scan input hold cells
+  423, from 1,413).
+* The routed ECO gives spare slack to power and area (7 cells changed on
+  this layout) and repairs in rounds while setup with the estimate misses;
+  the release layout took two rounds.
+* ``make census`` counts the cells that the layout adds by kind and the hold
+  cells by what they pad, and fails on a cell it cannot classify.
+
+Against release 1.2: hold-only cells 7,337 (9,165), standard-cell area
+15,674.7 um2 (16,065.7), power at the sustained workload 79.47 mW (84.77),
+leakage 1.61 mW (2.14). The hold-only target of 4,582 was not reached
+(`doc/open_items.rst <open_items.rst>`__).
+
 Release 1.2 (667cac1)
 =====================
 

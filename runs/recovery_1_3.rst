@@ -434,5 +434,5 @@ with trimming buffers) left the west registers and the captures behind the
 early groups padded, and the best valid layout (trial G) had 6,537.
 
 Not done: the TT corner was not timed with the estimate; DRC ran on rel14r's
-draw of 80 windows only; the path classes above were read by a scratch
+draw of 81 windows only; the path classes above were read by a scratch
 script.

@@ -12,44 +12,49 @@ single-port memories for staging.
 
 ![Placed design by unit](runs/layout.png)
 
-The picture is the placed design of release 1.2 (the layout of runs rel13r and rel13, from the flow of commit 0121842 on), drawn by `flow/image.tcl` (`make image`) with the wiring, the fill and the supply grid hidden, north up. Cells are coloured by unit, as the legend under the die shows. Synthesis keeps unit names on flops only, so every numbered logic cell takes the unit of the nearest named cell. Clock-tree, repair, scan and reset cells are grey. The four deskew register files stand along the south edge in lane order, and the tag memory and the two payload memories are in the southeast. The pass-through flops fill the strips at the west and east edges.
+The picture is the placed design of release 1.3 (the layout of runs rel14r and rel14, from the flow of commit a99ead2 on), drawn by `flow/image.tcl` (`make image`) with the wiring, the fill and the supply grid hidden, north up. Cells are coloured by unit, as the legend under the die shows. Synthesis keeps unit names on flops only, so every numbered logic cell takes the unit of the nearest named cell. Clock-tree, repair, scan and reset cells are grey. The four deskew register files stand along the south edge in lane order, and the tag memory and the two payload memories are in the southeast. The pass-through flops fill the strips at the west and east edges.
 
 ## Status
 
-Release 1.2 is commit 667cac1 (run rel13, [runs/signoff_rel13.rst](runs/signoff_rel13.rst)).
-The sign-off command ended in SIGNOFF PASS with 29 checks and nothing open, in
-both modes (func, shift) at SS, TT and FF. The project's own checks passed, the
-crosstalk check included, and `make handoff` built and read back all 21 views.
-The run rel13r, on the same layout, recorded the figures below. What changed in
-each release is in [doc/releases.rst](doc/releases.rst).
+Release 1.3 is commit 5c05c2a (run rel14, [runs/signoff_rel14.rst](runs/signoff_rel14.rst)).
+The run took it from a clean clone beside the locked limits through `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release` to SIGNOFF PASS with 29 checks and nothing open, in both modes (func, shift) at SS, TT and FF, the record comparison with `runs/signoff.csv` (18 of 18) included. The project's own checks passed, the crosstalk check
+included, and `make handoff` built and read back all 21 views, each stand-alone SDC equal to sign-off's worst setup and hold at the printed 0.1 ps. The run rel14r, on the same layout, recorded the
+figures below. Release 1.3 recovers area and power from release 1.2 at the
+same targets ([runs/recovery_1_3.rst](runs/recovery_1_3.rst)); what changed in
+each release is in [doc/releases.rst](doc/releases.rst). The commits after 5c05c2a change
+the records and the documents, and no input of the layout or of sign-off.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, func and shift, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks with --release and nothing open | rel13, 667cac1 (release 1.2); rel13r, ce45705 (28 checks, --record) |
-| Setup and hold, all modes and corners | >= 0 | 42 of 42 items; setup +85.2 ps (func, SS), hold +16.3 ps (FF) | rel13r |
-| Setup with the router's crosstalk estimate, SS, func and shift | >= 0 (own check) | +30.0 ps (func), +396.3 ps (shift) | `make crosstalk`, rel13r |
-| Hold with the crosstalk estimate, FF, first register behind each input port | >= 6 ps, the top's flat-timing loss (own check) | +8.6 ps (shift), +10.3 ps (func) | `make crosstalk`, rel13r |
-| Hold with the crosstalk estimate, FF, everywhere | >= 0 (own check) | +2.6 ps | `make crosstalk`, rel13r |
-| core_clk setup, SS, func (flow, extracted) | >= 0 ps | +78.5 ps, and +22.3 ps with the estimate | flow ECO report, x4 (0121842) |
-| Hold, FF (flow, extracted) | >= 0 ps | +17.1 ps, and +2.9 ps with the estimate | flow ECO report, x4 (0121842) |
-| Outline (goal at RTL freeze) | die <= 36,600 um2 | 36,578 um2 (302.40 x 120.96 um) | rel13r |
-| core_clk skew, SS, memories included | < 80 ps | 41.6 ps | `clock_tree.tcl`, rel13r |
-| core_clk insertion, SS | < 350 ps | 275.2 ps | `clock_tree.tcl`, rel13r |
-| Each rx_clk skew and insertion, SS | < 80 ps, < 350 ps | at most 27.5 ps (rx_clk0) and 156.3 ps (rx_clk3) | `clock_tree.tcl`, rel13r |
-| SLVT share | <= 28 % | 6.92 % | `vt_share.py`, rel13r |
-| Crossing delay, launch to capture | < 800 ps | 309.6 ps worst, SS | `crossings.tcl`, rel13r |
-| Gray pointer bit spread | < 200 ps | 27.8 ps worst, SS | `crossings.tcl`, rel13r |
-| Static IR drop per rail | < 3 % | VDD 1.97 %, VSS 1.23 % | sign-off ir, rel13r |
-| Stand-alone hand-off SDC against sign-off | within 1 ps | six files equal to sign-off at the printed 0.1 ps | `make handoff`, rel13 |
-| Ingress timestamp error, 180 ns skew, +/-100 ppm | +/-2 ns | -0.561 to +0.502 ns in the seven runs of `make timestamp`; budget with the routed spread -1.572 to +0.572 ns | `runs/timestamp_error.rst` |
-| Line drain rate after a mapper gap | >= 2.0 blocks/cycle | 2.0 | bench, rel13r |
-| Mutant draw | 26 of 30, 14 of 20 in control | 30 of 30 (one proved equivalent), 18 of 20 | rel13r |
+| Sign-off verdict, func and shift, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks with --release and nothing open | rel14, 5c05c2a (release 1.3); rel14r, a99ead2 (28 checks, --record) |
+| Setup and hold, all modes and corners | >= 0 | 42 of 42 items; setup +58.8 ps (func, SS), hold +14.1 ps (FF) | rel14r |
+| Setup with the router's crosstalk estimate, SS, func and shift | >= 0 (own check) | +19.8 ps (func), +308.5 ps (shift) | `make crosstalk`, rel14r |
+| Hold with the crosstalk estimate, FF, first register behind each input port | >= 6 ps, the top's flat-timing loss (own check) | +7.0 ps (func and shift) | `make crosstalk`, rel14r |
+| Hold with the crosstalk estimate, FF, everywhere | >= 0 (own check) | +6.6 ps | `make crosstalk`, rel14r |
+| core_clk setup, SS, func (flow, extracted) | >= 0 ps | +52.8 ps, and +10.5 ps with the estimate | flow ECO report, rel14r |
+| Hold, FF (flow, extracted) | >= 0 ps | +14.3 ps, and +6.7 ps with the estimate | flow ECO report, rel14r |
+| Hold-only cells (delay cells, hold buffers, delay-cell port buffers), against release 1.2's 9,165 | at most 4,582 (half) | 7,337, not met (`doc/open_items.rst`) | `make census`, rel14r |
+| Standard-cell area | at most 15,744 um2 (2% under release 1.2) | 15,674.7 um2 | sign-off placement, rel14r |
+| Power at the sustained workload | at most 82.0 mW | 79.5 mW | sign-off power, rel14r |
+| Leakage at SS | under 2.14 mW | 1.61 mW | sign-off power, rel14r |
+| Outline (goal at RTL freeze) | die <= 36,600 um2 | 36,578 um2 (302.40 x 120.96 um) | rel14r |
+| core_clk skew, SS, memories included, early groups at their intended arrivals | < 80 ps | 52.5 ps (raw spread 92.5 ps) | `clock_tree.tcl`, rel14r |
+| core_clk insertion, SS | < 350 ps | 320.4 ps | `clock_tree.tcl`, rel14r |
+| Each rx_clk skew and insertion, SS | < 80 ps, < 350 ps | at most 12.4 ps (rx_clk1) and 173.8 ps (rx_clk3) | `clock_tree.tcl`, rel14r |
+| Port registers off the mean clock arrival | <= 50 ps (sign-off) | 42.6 ps (SS, a pass-through west register) | sign-off clocks, rel14r |
+| SLVT share | <= 28 % | 6.26 % | `vt_share.py`, rel14r |
+| Crossing delay, launch to capture | < 800 ps | 343.1 ps worst, SS | `crossings.tcl`, rel14r |
+| Gray pointer bit spread | < 200 ps | 45.0 ps worst, SS | `crossings.tcl`, rel14r |
+| Static IR drop per rail | < 3 % | VDD 1.95 %, VSS 1.46 % | sign-off ir, rel14r |
+| Stand-alone hand-off SDC against sign-off | within 1 ps | six files equal to sign-off at the printed 0.1 ps | `make handoff`, rel14 |
+| Ingress timestamp error, 180 ns skew, +/-100 ppm | +/-2 ns | -0.561 to +0.502 ns in the seven runs of `make timestamp` on the unchanged RTL; budget with the routed spread -1.572 to +0.572 ns | `runs/timestamp_error.rst` |
+| Line drain rate after a mapper gap | >= 2.0 blocks/cycle | 2.0 | bench, rel14r |
+| Mutant draw | 26 of 30, 14 of 20 in control | 30 of 30 (one proved equivalent), 18 of 20 | rel14r |
 | Utilization at the start of placement | 54 % | 53.4 % (core 298.08 x 116.64 um, rounded to the row grid) | floorplan, 9756862 |
-| Standard cells after routing | about 50,000 planned | 102,791 (83,281 from synthesis) | rel13r |
-| Power | estimate | 84.8 mW | sign-off power, rel13r |
-| DRC beyond the stock rules | 0 | 0 in rel13r's draw and two more seeds on the 1.2 layout (179 of 403 windows), as in the draws on releases 1.0 and 1.1 (`runs/drc_seeds.rst`) | rel13r, drc13 seeds 1 and 2 |
+| Standard cells after routing | about 50,000 planned | 100,397 (83,281 from synthesis) | rel14r |
+| DRC beyond the stock rules | 0 | 0 in rel14r's draw (81 of 403 windows of the 1.3 layout); earlier layouts in `runs/drc_seeds.rst` | rel14r |
 
 The die is 302.40 x 120.96 um (aspect 2.5, long side east to west). The cell count is about twice the plan's estimate: the first synthesis counted 80,243 cells at the smallest elastic-buffer depth, so EB_DEPTH stays at 8 (`runs/synthesis_first.rst`).
 
@@ -58,13 +63,14 @@ The die is 302.40 x 120.96 um (aspect 2.5, long side east to west). The cell cou
 Each item is explained in [doc/open_items.rst](doc/open_items.rst).
 
 - [Mutants 90 and 106](doc/open_items.rst#surviving-control-mutants-90-and-106) of the control draw survive, 18 of 20 caught against a bar of 14 ([runs/mutants_90_106.rst](runs/mutants_90_106.rst)).
-- [Crosstalk](doc/open_items.rst#crosstalk-figures-from-an-estimate) rests on the router's estimate, with +30.0 ps least setup margin and +2.6 ps hold inside the block, and TT not timed with it.
-- [145 compare points](doc/open_items.rst#crc-fcs-and-scrambler-compare-points) of the CRC, FCS and scrambler registers are left on simulation by sign-off and proved by `make equiv-crc` instead, 475 of 475 next-state bits ([runs/equiv_crc.rst](runs/equiv_crc.rst)).
+- [Hold cells](doc/open_items.rst#hold-cells): 7,337 hold-only cells against a target of 4,582, mostly at the pass-through west registers (1,849), the deskew registers behind the early groups (952) and the memory inputs (1,263) ([runs/recovery_1_3.rst](runs/recovery_1_3.rst)).
+- [Skew](doc/open_items.rst#skew-counted-at-the-intended-arrivals) counts the early groups at their intended arrivals; the raw spread is 92.5 ps.
+- [Crosstalk](doc/open_items.rst#crosstalk-figures-from-an-estimate) rests on the router's estimate, with +19.8 ps least setup margin and +6.6 ps hold inside the block, and TT not timed with it.
+- [139 compare points](doc/open_items.rst#crc-fcs-and-scrambler-compare-points) of the CRC, FCS and scrambler registers are left on simulation by sign-off in release 1.3; `make equiv-crc` proved these registers on release 1.2's routed netlist, not on 1.3's ([runs/equiv_crc.rst](runs/equiv_crc.rst)).
 - [The flow's timer](doc/open_items.rst#flow-timing-against-sign-off) reads setup up to 20 ps worse than sign-off on the worst paths ([runs/timer_correlation.rst](runs/timer_correlation.rst)).
-- [The setup repair](doc/open_items.rst#buffers-from-the-crosstalk-setup-repair) against the estimate fixes hold with 3,598 plain buffers where delay cells would be smaller.
-- [Late-clocked registers](doc/open_items.rst#hold-cells-on-late-clocked-registers) (pass-through west and deskew holding) take many hold cells (1,141 and 1,148 in release 1.0, [runs/added_cells.rst](runs/added_cells.rst)).
-- [Power and IR drop](doc/open_items.rst#power-and-ir-drop-estimates) are estimates (84.8 mW, VDD 1.97 %).
-- [The hand-off's TT and shift SDC files](doc/open_items.rst#hand-off-sdc-comparison) were compared with sign-off by worst slack only (equal at the printed 0.1 ps), not endpoint by endpoint.
+- [Power and IR drop](doc/open_items.rst#power-and-ir-drop-estimates) are estimates (79.5 mW, VDD 1.95 %).
+- [DRC](doc/open_items.rst#drc-coverage) ran on 81 of 403 windows of the 1.3 layout.
+- [The hand-off's TT and shift SDC files](doc/open_items.rst#hand-off-sdc-comparison) were compared with sign-off by worst slack only, not endpoint by endpoint.
 
 ## Building
 
@@ -78,8 +84,9 @@ versions; the sign-off command is part of the project's tool set, and only its S
 | `make ci` | locked limits, design description, bench, mutants and coverage, the upstream proofs of `make mutant-proof`, synthesis, equivalence of the netlist with the RTL, floorplan and placement, the floorplan and scan check, early sign-off on the placed layout |
 | `make place` | synthesis, floorplan, scan swap, placement and scan stitching |
 | `make finish` | clock trees, routing with the setup repair against the crosstalk estimate, the ECO (`make eco`: setup, hold and input-port hold against the estimate), filler and the GDS |
-| `make signoff` | the whole rebuild, the sign-off command, and the project's own checks, the crosstalk check included (`THREADS=8 SIGNOFF_JOBS=6`, with `SIGNOFF_FLAGS=--record` as in rel13r or `--release` as in rel13) |
+| `make signoff` | the whole rebuild, the sign-off command, and the project's own checks, the crosstalk check included (`THREADS=8 SIGNOFF_JOBS=6`, with `SIGNOFF_FLAGS=--record` as in rel14r or `--release` as in rel14) |
 | `make crosstalk` | setup and hold with the router's crosstalk estimate at SS and FF, failing on setup at SS or hold below zero and on input-port hold below 6 ps; `make crosstalk-bad-release` rebuilds release 1.1 and must see it fail |
+| `make census` | the cells that the layout adds, by kind, and the hold cells by what they pad, from the routed DEF (`DEF=` another) |
 | `make mutant-proof` | the k-induction proofs of the upstream facts that the deskew mutant proofs assume |
 | `make timestamp` | the timestamp-error runs at 0, 180 and 280 ns of skew, and their report |
 | `make equiv-crc` | the register-by-register proof of the CRC, FCS and scrambler next-state logic |
