@@ -938,7 +938,7 @@ Each memory input asks for 50 ps of hold. The pt_in ports have a minimum
 input delay of 0 from the mean arrival, and their path to the west registers
 is a port buffer and a short wire. The holding registers capture the lane
 align registers' outputs with no logic between, behind clock gates that
-branch off the tree early, so much of their clock path is not shared with
+branch off the tree early, so much of their clock path is not common to
 the launch.
 
 Skew is counted at the intended arrivals. Each sink of a group counts at its

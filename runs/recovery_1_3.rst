@@ -44,7 +44,7 @@ FF against the 50 ps that each input asks for.
 
 Deskew holding registers (1,777). They capture the lane align registers'
 outputs with no logic between, behind 20 clock gates that branch off the
-tree early, so much of the capture clock path is not shared with the launch
+tree early, so much of the capture clock path is not common to the launch
 and the timer's derates split them. Each gate is now hung higher up the
 tree, 25 ps before the mean arrival of the registers that launch into it.
 The holding registers then need no hold cells, but the registers that
