@@ -2,7 +2,11 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set corner $::env(CORNER)
-set scene_name [dict get {SS slow FF fast} $corner]
+set scene_names {SS slow TT typical FF fast}
+if {![dict exists $scene_names $corner]} {
+  error "crosstalk: unknown corner $corner, expected one of [dict keys $scene_names]"
+}
+set scene_name [dict get $scene_names $corner]
 set database [flow_path ODB $pnr_dir/5_final.odb]
 set spef [flow_path SPEF $pnr_dir/5_final.spef]
 set out_dir [flow_path REPORT_DIR $report_dir/crosstalk]

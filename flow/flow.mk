@@ -69,12 +69,13 @@ image: finish
 
 # Setup and hold with the crosstalk estimate, one session per corner, on the
 # extraction of sign-off where a sign-off run left one and on the flow's own
-# otherwise; setup at SS and hold must not miss, and the first register behind
-# each input port must keep the top's flat-timing loss
+# otherwise; setup at SS and TT and hold at every corner must not miss, and the
+# first register behind each input port must keep the top's flat-timing loss
 CROSSTALK_DIR := $(BUILD)/crosstalk
 CROSSTALK_ODB ?= $(PNR_DIR)/5_final.odb
 SIGNOFF_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
 CROSSTALK_SPEF_SS ?= $(firstword $(wildcard $(SIGNOFF_SPEF_DIR)/SS.spef) $(PNR_DIR)/5_final.spef)
+CROSSTALK_SPEF_TT ?= $(firstword $(wildcard $(SIGNOFF_SPEF_DIR)/TT.spef) $(PNR_DIR)/5_final.spef)
 CROSSTALK_SPEF_FF ?= $(firstword $(wildcard $(SIGNOFF_SPEF_DIR)/FF.spef) $(PNR_DIR)/5_final.spef)
 
 crosstalk: finish
@@ -82,15 +83,19 @@ crosstalk: finish
 	mkdir -p $(CROSSTALK_DIR)
 	CORNER=SS ODB=$(CROSSTALK_ODB) SPEF=$(CROSSTALK_SPEF_SS) REPORT_DIR=$(CROSSTALK_DIR) $(FLOW_ENV) \
 	  $(PNR) flow/crosstalk.tcl > $(CROSSTALK_DIR)/SS.log 2>&1 || { tail -n 20 $(CROSSTALK_DIR)/SS.log; exit 1; }
+	CORNER=TT ODB=$(CROSSTALK_ODB) SPEF=$(CROSSTALK_SPEF_TT) REPORT_DIR=$(CROSSTALK_DIR) $(FLOW_ENV) \
+	  $(PNR) flow/crosstalk.tcl > $(CROSSTALK_DIR)/TT.log 2>&1 || { tail -n 20 $(CROSSTALK_DIR)/TT.log; exit 1; }
 	CORNER=FF ODB=$(CROSSTALK_ODB) SPEF=$(CROSSTALK_SPEF_FF) REPORT_DIR=$(CROSSTALK_DIR) $(FLOW_ENV) \
 	  $(PNR) flow/crosstalk.tcl > $(CROSSTALK_DIR)/FF.log 2>&1 || { tail -n 20 $(CROSSTALK_DIR)/FF.log; exit 1; }
-	python3 scripts/crosstalk_report.py $(CROSSTALK_DIR) --spef-SS $(CROSSTALK_SPEF_SS) --spef-FF $(CROSSTALK_SPEF_FF)
+	python3 scripts/crosstalk_report.py $(CROSSTALK_DIR) --spef-SS $(CROSSTALK_SPEF_SS) --spef-TT $(CROSSTALK_SPEF_TT) \
+	  --spef-FF $(CROSSTALK_SPEF_FF)
 
 # The same check on the routed design before the hold ECO must fail
 crosstalk-bad: finish
 	@echo "crosstalk check on $(PNR_DIR)/4_routed.odb, before the hold ECO, which must fail"
 	@if $(MAKE) --no-print-directory crosstalk CROSSTALK_DIR=$(BUILD)/crosstalk_bad CROSSTALK_ODB=$(PNR_DIR)/4_routed.odb \
-	  CROSSTALK_SPEF_SS=$(PNR_DIR)/reports/eco/before.spef CROSSTALK_SPEF_FF=$(PNR_DIR)/reports/eco/before.spef \
+	  CROSSTALK_SPEF_SS=$(PNR_DIR)/reports/eco/before.spef CROSSTALK_SPEF_TT=$(PNR_DIR)/reports/eco/before.spef \
+	  CROSSTALK_SPEF_FF=$(PNR_DIR)/reports/eco/before.spef \
 	  > $(BUILD)/crosstalk_bad.log 2>&1; then \
 	  tail -n 5 $(BUILD)/crosstalk_bad.log; echo "the crosstalk check passed the design before the ECO"; exit 1; fi
 	@grep "^crosstalk: FAIL worst hold" $(BUILD)/crosstalk_bad.log
@@ -110,7 +115,8 @@ crosstalk-bad-release:
 	@echo "crosstalk check on release 1.1's routed design, which must fail on setup"
 	@if $(MAKE) --no-print-directory crosstalk CROSSTALK_DIR=$(BUILD)/crosstalk_release_1_1 \
 	  CROSSTALK_ODB=$(RELEASE_1_1_PNR)/4_eco.odb CROSSTALK_SPEF_SS=$(RELEASE_1_1_PNR)/reports/eco/after.spef \
-	  CROSSTALK_SPEF_FF=$(RELEASE_1_1_PNR)/reports/eco/after.spef > $(BUILD)/crosstalk_release_1_1.log 2>&1; then \
+	  CROSSTALK_SPEF_TT=$(RELEASE_1_1_PNR)/reports/eco/after.spef CROSSTALK_SPEF_FF=$(RELEASE_1_1_PNR)/reports/eco/after.spef \
+	  > $(BUILD)/crosstalk_release_1_1.log 2>&1; then \
 	  tail -n 5 $(BUILD)/crosstalk_release_1_1.log; echo "the crosstalk check passed release 1.1"; exit 1; fi
 	@grep "^crosstalk: FAIL worst setup at SS" $(BUILD)/crosstalk_release_1_1.log
 	@echo "crosstalk check failed on release 1.1 as expected"

@@ -7,7 +7,8 @@ import re
 import sys
 from pathlib import Path
 
-CORNERS = ("SS", "FF")
+CORNERS = ("SS", "TT", "FF")
+SETUP_CORNERS = ("SS", "TT")
 MODES = ("func", "shift")
 
 
@@ -124,24 +125,32 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report_dir", type=Path)
     parser.add_argument("--spef-SS", required=True)
+    parser.add_argument("--spef-TT", required=True)
     parser.add_argument("--spef-FF", required=True)
     parser.add_argument("--hold-min", type=float, default=0.0)
     parser.add_argument("--setup-min", type=float, default=0.0)
     args = parser.parse_args()
     port_hold_min = settings_value("port_hold_limit")
     class_limit = settings_value("crosstalk_class_limit")
-    spefs = {"SS": args.spef_SS, "FF": args.spef_FF}
+    spefs = {"SS": args.spef_SS, "TT": args.spef_TT, "FF": args.spef_FF}
 
     tables = {corner: read_table(args.report_dir / f"crosstalk_{corner}.tsv") for corner in CORNERS}
 
-    # Coupling shares of the listed paths' nets, from the SPEF of each corner
+    # Read each SPEF once, for every corner that times on it
+    wanted = {}
+    for corner in CORNERS:
+        nets = wanted.setdefault(spefs[corner], set())
+        for row in tables[corner]:
+            nets.update(row["nets"].split())
+    caps_of = {}
+    for spef, nets in wanted.items():
+        print(f"crosstalk: reading {len(nets)} nets from {spef}")
+        caps_of[spef] = coupling_caps(spef, nets)
+
+    # Coupling shares of the listed paths' nets
     shares = {}
     for corner in CORNERS:
-        wanted = set()
-        for row in tables[corner]:
-            wanted.update(row["nets"].split())
-        print(f"crosstalk: reading {len(wanted)} nets from {spefs[corner]}")
-        caps = coupling_caps(spefs[corner], wanted)
+        caps = caps_of[spefs[corner]]
         for row in tables[corner]:
             if row["nets"]:
                 nets = row["nets"].split()
@@ -153,11 +162,11 @@ def main():
 
     lines = []
     lines.append("Timing with the router's crosstalk estimate (coupling on, no extra late factor)")
-    lines.append("SPEF: SS " + spefs["SS"] + ", FF " + spefs["FF"])
+    lines.append("SPEF: " + ", ".join(f"{corner} {spefs[corner]}" for corner in CORNERS))
     lines.append("")
     lines.append(f"{'mode':6} {'corner':6} {'check':6} {'no crosstalk':>13} {'crosstalk':>10} {'misses':>7}  worst endpoint")
     worst_hold = None
-    worst_setup = None
+    worst_setup = {corner: None for corner in SETUP_CORNERS}
     for mode in MODES:
         for corner in CORNERS:
             for check in ("setup", "hold"):
@@ -168,12 +177,13 @@ def main():
                 slack = float(rows["crosstalk"]["slack"])
                 if check == "hold":
                     worst_hold = slack if worst_hold is None else min(worst_hold, slack)
-                if check == "setup" and corner == "SS":
-                    worst_setup = slack if worst_setup is None else min(worst_setup, slack)
+                if check == "setup" and corner in worst_setup:
+                    previous = worst_setup[corner]
+                    worst_setup[corner] = slack if previous is None else min(previous, slack)
                 lines.append(f"{mode:6} {corner:6} {check:6} {float(rows['no_crosstalk']['slack']):13.1f} "
                              f"{slack:10.1f} {int(rows['crosstalk']['count']):7d}  {rows['crosstalk']['endpoint']}")
 
-    for check, corner in (("hold", "FF"), ("setup", "SS")):
+    for check, corner in (("hold", "FF"), ("hold", "TT"), ("setup", "SS"), ("setup", "TT")):
         for mode in MODES:
             rows = [row for row in tables[corner] if row["kind"] == check and row["mode"] == mode]
             if not rows:
@@ -208,7 +218,8 @@ def main():
 
     lines.append("")
     verdicts = []
-    for name, worst, limit in (("setup at SS", worst_setup, args.setup_min),
+    for name, worst, limit in (("setup at SS", worst_setup["SS"], args.setup_min),
+                               ("setup at TT", worst_setup["TT"], args.setup_min),
                                ("hold", worst_hold, args.hold_min),
                                ("hold from the input ports at FF", worst_port_hold, port_hold_min)):
         verdict = "PASS" if worst >= limit else "FAIL"
