@@ -121,6 +121,20 @@ crosstalk-bad-release:
 	@grep "^crosstalk: FAIL worst setup at SS" $(BUILD)/crosstalk_release_1_1.log
 	@echo "crosstalk check failed on release 1.1 as expected"
 
+# Release 1.3's routed layout, built again from its commit, is the clock tree
+# check's bad input in tests/run_own_checks_fail.sh. The layout repeats exactly
+# only at a fixed thread count, so THREADS stays at 8 here.
+RELEASE_1_3 := 5c05c2a
+RELEASE_1_3_DIR := $(BUILD)/release_1_3
+
+.PHONY: release-1-3
+release-1-3:
+	rm -rf $(RELEASE_1_3_DIR)
+	mkdir -p $(RELEASE_1_3_DIR)
+	git archive $(RELEASE_1_3) | tar -x -C $(RELEASE_1_3_DIR)
+	$(MAKE) -C $(RELEASE_1_3_DIR) finish THREADS=8 > $(BUILD)/release_1_3.log 2>&1 || { tail -n 20 $(BUILD)/release_1_3.log; exit 1; }
+	@echo "release 1.3 rebuilt in $(RELEASE_1_3_DIR)/build/$(TOP)/pnr"
+
 # Floorplan and scan targets on the placed design
 floorplan-check: place
 	PNR_DIR=$(PNR_DIR) $(OPENROAD) scripts/check_floorplan.tcl

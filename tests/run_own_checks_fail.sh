@@ -52,6 +52,19 @@ expect_failure clock_tree \
   env DEF=$cases/timing.def SDC=$cases/timing.sdc CLOCK_SLEW_LIMIT_PS=60 \
   openroad -exit signoff/scripts/clock_tree.tcl
 
+# Release 1.3's routed layout, built again by make release-1-3
+release_pnr=${RELEASE_1_3_PNR:-build/ctx_top/release_1_3/build/ctx_top/pnr}
+if [ -r "$release_pnr/final.def" ] && [ -r "$release_pnr/5_final.spef" ]; then
+  expect_failure clock_tree_release_1_3 \
+    "MISS core_clk skew" "not under the 80 ps limit" "clock_tree: FAIL at SS" -- \
+    env DEF=$release_pnr/final.def SPEF_SS=$release_pnr/5_final.spef SPEF_FF=$release_pnr/5_final.spef \
+    openroad -exit signoff/scripts/clock_tree.tcl
+  grep -h "MISS core_clk skew" "$work/clock_tree_release_1_3.log"
+else
+  echo "own checks: clock_tree_release_1_3 cannot run without $release_pnr/final.def and 5_final.spef (make release-1-3)"
+  failures=$((failures + 1))
+fi
+
 expect_failure vt_share \
   "MISS SLVT share" "over the 28 % limit" -- \
   python3 signoff/scripts/vt_share.py $cases/timing.def

@@ -120,10 +120,7 @@ foreach inst [$block getInsts] {
 }
 puts "$check_name $corner: [dict size $macro_names] macros"
 
-# Sinks that the specification's clock section clocks early on purpose,
-# with each group's intended lead at the slow corner. Skew counts every sink
-# at its arrival plus its lead; insertion counts arrivals as they are.
-set leads {memories 40.0 pass_through_west 40.0 holding 25.0}
+# Early groups of core_clk, reported beside the spread
 set gate_of [dict create]
 set sink_group [dict create]
 foreach name [dict keys $macro_names] {
@@ -175,6 +172,7 @@ foreach {pattern group} {pt_in* pass_through_west} {
 }
 
 set rows {}
+set group_rows {}
 set slew_rows {}
 set logic_loads {}
 set reached [dict create]
@@ -193,57 +191,65 @@ foreach clock [all_clocks] {
     dict set reached [get_full_name $sink] 1
   }
 
-  # Insertion over the register and macro clock pins, and skew over their
-  # arrivals plus their intended leads
+  # Insertion and skew over the real arrivals at every sink
   set latest -1e30
   set earliest 1e30
-  set latest_aim -1e30
-  set earliest_aim 1e30
   set grouped [dict create]
   foreach sink $sinks {
     set arrival [get_property $sink arrival_max_rise]
     set pin_name [get_full_name $sink]
-    set group ""
+    set group other_registers
     if {[dict exists $sink_group $pin_name]} {
       set group [dict get $sink_group $pin_name]
     } elseif {[dict exists $gate_of $pin_name] && [string match *u_hold_gate* [dict get $gate_of $pin_name]]} {
       set group holding
     }
-    set aimed $arrival
-    if {$group ne ""} {
-      set aimed [expr {$arrival + [dict get $leads $group]}]
-      dict lappend grouped $group $arrival
-    }
+    dict lappend grouped $group $arrival
     if {$arrival > $latest} {
       set latest $arrival
       set latest_pin $sink
     }
     if {$arrival < $earliest} {
       set earliest $arrival
-    }
-    if {$aimed > $latest_aim} {
-      set latest_aim $aimed
-      set latest_aim_pin $sink
-    }
-    if {$aimed < $earliest_aim} {
-      set earliest_aim $aimed
       set earliest_pin $sink
     }
   }
-  set skew [expr {$latest_aim - $earliest_aim}]
-  set spread [expr {$latest - $earliest}]
-  lappend rows [format "  %-9s %6d %6d %9.1f %7.1f %7.1f  %s" $name [llength $sinks] [llength $tree] $latest $skew $spread [get_full_name $latest_pin]]
-  dict for {group arrivals} $grouped {
-    lappend rows [format "    %s: %d sinks, intended lead %.0f ps, arrival %.1f to %.1f ps" $group [llength $arrivals] \
-      [dict get $leads $group] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+  # Judge the skew as printed, to 0.1 ps, so that a reported 80.0 fails
+  set skew [expr {round(($latest - $earliest) * 10.0) / 10.0}]
+  lappend rows [format "  %-9s %6d %6d %9.1f %7.1f  %s" $name [llength $sinks] [llength $tree] $latest $skew [get_full_name $latest_pin]]
+  lappend rows [format "  %-9s earliest %.1f ps at %s" "" $earliest [get_full_name $earliest_pin]]
+  lappend rows [format "  %-9s latest %.1f ps at %s" "" $latest [get_full_name $latest_pin]]
+
+  # Groups and their leads on the other registers' mean
+  if {[dict size $grouped] > 1 || ![dict exists $grouped other_registers]} {
+    set reference ""
+    if {[dict exists $grouped other_registers]} {
+      set arrivals [dict get $grouped other_registers]
+      set reference [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    foreach group {other_registers memories pass_through_west holding} {
+      if {![dict exists $grouped $group]} {
+        continue
+      }
+      set arrivals [dict get $grouped $group]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set lead ""
+      if {$reference ne "" && $group ne "other_registers"} {
+        set lead [format %.1f [expr {$reference - $mean}]]
+      }
+      lappend group_rows [string trimright [format "  %-9s %-17s %6d %7.1f %7.1f %7.1f %7s" $name $group [llength $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] $lead]]
+    }
   }
+
   if {$judged && $corner eq $judged_corner} {
     if {$latest > $insertion_limit} {
       miss [format "%s insertion %.1f ps at %s, over the %.0f ps limit" $name $latest [get_full_name $latest_pin] $insertion_limit]
     }
-    if {$skew > $skew_limit} {
-      miss [format "%s skew %.1f ps with the intended leads, from %s to %s, over the %.0f ps limit" $name $skew \
-        [get_full_name $earliest_pin] [get_full_name $latest_aim_pin] $skew_limit]
+    if {$skew >= $skew_limit} {
+      miss [format "%s skew %.1f ps, from %s to %s, not under the %.0f ps limit" $name $skew \
+        [get_full_name $earliest_pin] [get_full_name $latest_pin] $skew_limit]
     }
   }
 
@@ -287,12 +293,18 @@ foreach load $logic_loads {
 # Tables
 puts ""
 puts "$check_name $corner: insertion and skew at the register and macro clock pins"
-puts [format "  %-9s %6s %6s %9s %7s %7s  %s" clock sinks tree insertion skew spread "latest pin"]
+puts [format "  %-9s %6s %6s %9s %7s  %s" clock sinks tree insertion skew "latest pin"]
 puts [join $rows \n]
 if {$corner eq $judged_corner} {
-  puts "  limits for core_clk and each rx_clk: insertion $insertion_limit ps, skew $skew_limit ps with the intended leads"
+  puts "  limits for core_clk and each rx_clk: insertion at most $insertion_limit ps, skew under $skew_limit ps"
 } else {
   puts "  insertion and skew are judged at $judged_corner, and shown here for information"
+}
+if {[llength $group_rows] > 0} {
+  puts ""
+  puts "$check_name $corner: early groups, each lead taken from the mean arrival of the other registers"
+  puts [format "  %-9s %-17s %6s %7s %7s %7s %7s" clock group sinks min mean max lead]
+  puts [join $group_rows \n]
 }
 puts ""
 puts "$check_name $corner: slew at every pin of each tree"
