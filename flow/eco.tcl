@@ -154,6 +154,14 @@ proc eco_round {round recover} {
   }
   check_placement
 
+  # Check that the spares kept their locks. The loop above frees only the
+  # cells that it locked, and a freed spare would move in the next round.
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
+      error "eco: spare [$inst getName] is [$inst getPlacementStatus], not LOCKED"
+    }
+  }
+
   # Take off the wires of every net whose pins were added, moved or resized
   set touched {}
   foreach inst [$block getInsts] {

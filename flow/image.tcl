@@ -110,14 +110,37 @@ foreach {name label line} $macro_names {
   add_label -position [list $x $y] -anchor "top center" -color white -size $label_size $label
 }
 
-# Legend in the viewer's highlight colours
-set legend_colors {#00ff00 #ffff00 #00ffff #ff00ff #ff0000 #008000 #800080 #0000ff #606060}
+# Mark each spare cluster at the centre of its cells. Every highlight group
+# already shows a unit, so the spares are drawn as labels in a colour of their own.
+set spare_color #ff8000
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^spare_tie_(.*)$} $name -> cluster] || [regexp {^spare_(.*)_[0-9]+$} $name -> cluster]} {
+    lassign [$inst getLocation] x y
+    dict lappend clusters $cluster [list $x $y]
+  }
+}
+dict for {cluster places} $clusters {
+  set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / 1000.0 / [llength $places]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / 1000.0 / [llength $places]}]
+  add_label -position [list $x $y] -anchor center -color $spare_color -size $label_size "\u25a0"
+}
+puts "image: [dict size $clusters] spare clusters marked"
+
+# Legend in the viewer's highlight colours, wrapped to a second line at the die edge
+set legend_colors [list #00ff00 #ffff00 #00ffff #ff00ff #ff0000 #008000 #800080 #0000ff #606060 $spare_color]
 set legend_y [expr {-1.0 - 2 * $line_height - 1.0}]
 set x 1.0
-foreach {unit group legend pattern} [concat $units {other 8 {other cells} {}}] {
+foreach {unit group legend pattern} [concat $units {other 8 {other cells} {} spare 9 {spare cells} {}}] {
+  set width [expr {2.5 * [string length $legend] + 10.0}]
+  if {$x + $width > $die_width} {
+    set x 1.0
+    set legend_y [expr {$legend_y - $line_height}]
+  }
   add_label -position [list $x $legend_y] -anchor "top left" -color [lindex $legend_colors $group] -size $label_size "\u25a0"
   add_label -position [list [expr {$x + 4.6}] $legend_y] -anchor "top left" -color #d0d0d0 -size $label_size $legend
-  set x [expr {$x + 2.5 * [string length $legend] + 10.0}]
+  set x [expr {$x + $width}]
 }
 set image_bottom [expr {$legend_y - $line_height - 2.0}]
 

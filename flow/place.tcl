@@ -57,13 +57,27 @@ save_stage 2_2_chains
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 save_stage 2_3_timed
 
+# Add the spare cells, after the chains so that no chain takes their flip-flops
+source $flow_dir/spares.tcl
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 save_stage 2_4_repaired
 
-# Legalize, then repair setup against the constraints on the legal places
+# Legalize, then lock the spares where they land. No later placement may
+# move them, so that a metal-only fix finds each one where this stage left it.
 detailed_placement
+set locked 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
+puts "place: $locked spare cells locked"
+
+# Repair setup against the constraints on the legal places
 repair_timing -setup
 save_stage 2_5_setup
 
