@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import gzip
 import hashlib
 import os
 import re
@@ -16,6 +17,8 @@ CELL_LEFS = (
     "asap7sc7p5t_28_SL_1x_220121a.lef",
 )
 MACRO_LEFS = ("fakeram_256x128.lef", "fakeram7_256x32.lef", "fakeregfile_128x64.lef")
+LIBERTY_GROUPS = ("SEQ", "INVBUF", "AO", "OA", "SIMPLE")
+FLAVORS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 # Kinds in report order, with whether the layout added them
 KINDS = (
@@ -36,6 +39,7 @@ KINDS = (
     ("scan_port", "scan port buffers", True),
     ("scan_enable", "scan enable tree", True),
     ("design_repair", "design repair buffers", True),
+    ("spare", "spare cells and their ties", True),
     ("fill", "fill cells", True),
     ("decap", "decap cells", True),
     ("tap", "tap cells", True),
@@ -58,6 +62,15 @@ NAMED_KINDS = (
     (re.compile(r"(wire|max_cap|max_length|fanout|load_slew)\d+$"), "design_repair"),
 )
 NUMBERED = re.compile(r"_\d+_$")
+SPARE = re.compile(r"spare_(?P<tie>tie_)?(?P<region>[a-z_]+?)_(?P<cluster>\d+)(_\d+)?$")
+SPARE_REGIONS = {
+    "grid": "core grid",
+    "ptp_parse": "dense over u_parse.u_ptp_parse",
+    "ptp_edit": "dense over u_parse.u_ptp_edit",
+    "mgmt_port": "dense over u_mgmt_port",
+    "regs": "dense over u_regs",
+    "deskew_control": "dense over u_deskew.u_control",
+}
 
 FIXED_GROUPS = (
     "pass-through west registers",
@@ -154,7 +167,7 @@ def statements(handle, end):
     fail(f"DEF ends inside its section, no {end}")
 
 
-def read_components(handle, declared, macros):
+def read_components(handle, declared, macros, places):
     components = {}
     order = []
     unplaced = []
@@ -165,8 +178,13 @@ def read_components(handle, declared, macros):
         master = fields[2]
         if master not in macros:
             fail(f"master {master} of {name} is in none of the LEFs")
-        if not ({"PLACED", "FIXED", "COVER"} & set(fields)):
+        status = {"PLACED", "FIXED", "COVER"} & set(fields)
+        if not status:
             unplaced.append(name)
+        else:
+            status = status.pop()
+            at = fields.index(status)
+            places[name] = (status, " ".join(fields[at + 2:at + 4] + fields[at + 5:at + 6]))
         components[name] = master
         order.append(name)
     if len(order) != declared:
@@ -256,7 +274,9 @@ def read_nets(handle, components, macros, ports):
     fail("DEF ends inside NETS, no END NETS")
 
 
-def read_def(path, macros):
+def read_def(path, macros, places=None):
+    if places is None:
+        places = {}
     try:
         handle = path.open()
     except OSError as error:
@@ -272,7 +292,7 @@ def read_def(path, macros):
                     continue
                 if fields[0] == "COMPONENTS":
                     print(f"census: reading {fields[1]} components")
-                    components, order = read_components(handle, int(fields[1]), macros)
+                    components, order = read_components(handle, int(fields[1]), macros, places)
                 elif fields[0] == "PINS":
                     print(f"census: reading {fields[1]} pins")
                     ports = read_pins(handle)
@@ -305,6 +325,8 @@ def classify(name, master, macros):
         return "decap"
     if master.startswith("TAPCELL"):
         return "endcap" if name.startswith("PHY_EDGE_ROW") else "tap"
+    if name.startswith("spare_"):
+        return "spare" if SPARE.match(name) else None
     if master.startswith("TIE"):
         return "synthesis_tie" if NUMBERED.match(name) else "tie_copy"
     if re.match(r"hold\d+$", name):
@@ -408,6 +430,80 @@ def read_power(path):
     return power
 
 
+def read_leakage(lib_dir, masters, macros):
+    states = defaultdict(lambda: defaultdict(float))
+    wanted = defaultdict(set)
+    for master in masters:
+        flavor = master.rsplit("_", 1)[-1]
+        if flavor not in FLAVORS:
+            fail(f"spare master {master} has no threshold voltage suffix")
+        wanted[FLAVORS[flavor]].add(master)
+    for flavor, names in sorted(wanted.items()):
+        for group in LIBERTY_GROUPS:
+            paths = sorted(lib_dir.glob(f"asap7sc7p5t_{group}_{flavor}_SS_nldm_*.lib*"))
+            if not paths:
+                fail(f"no SS Liberty of {group} {flavor} in {lib_dir}")
+            opener = gzip.open if paths[0].suffix == ".gz" else open
+            print(f"census: reading {paths[0]}")
+            cell = None
+            value = None
+            with opener(paths[0], "rt") as handle:
+                for line in handle:
+                    found = re.match(r"\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", line)
+                    if found:
+                        cell = found.group(1)
+                        continue
+                    if cell not in names:
+                        continue
+                    found = re.match(r"\s*value\s*:\s*([-0-9.eE+]+)", line)
+                    if found:
+                        value = float(found.group(1))
+                        continue
+                    found = re.match(r'\s*when\s*:\s*"([^"]*)"', line)
+                    if found and value is not None:
+                        states[cell][found.group(1)] += value
+                        value = None
+
+    # Average the states in which every input is low, as the tie holds it.
+    # A spare flip-flop's output may rest in either state.
+    leakage = {}
+    for master in masters:
+        inputs = {pin for pin, direction in macros[master]["pins"].items() if direction == "INPUT"}
+        tied = []
+        for when, total in states[master].items():
+            literals = re.findall(r"(!?)([A-Za-z0-9_]+)", when)
+            if all(negated for negated, pin in literals if pin in inputs):
+                tied.append(total)
+        if not tied:
+            fail(f"no SS leakage state of {master} with its inputs low")
+        leakage[master] = sum(tied) / len(tied) * 1e-12
+    return leakage
+
+
+def compare_spares(placed_path, macros, spares, components, places):
+    placed_places = {}
+    placed_components = read_def(placed_path, macros, placed_places)[0]
+    before = sorted(name for name in placed_components if SPARE.match(name))
+    if not before:
+        fail(f"no spare cells in {placed_path}")
+    changed = []
+    for name in before:
+        if name not in components:
+            changed.append(f"{name} removed")
+        elif components[name] != placed_components[name]:
+            changed.append(f"{name} {placed_components[name]} became {components[name]}")
+        elif places[name][1] != placed_places[name][1]:
+            changed.append(f"{name} moved from {placed_places[name][1]} to {places[name][1]}")
+        elif places[name][0] != "FIXED":
+            changed.append(f"{name} is {places[name][0]}, not fixed")
+    added = sorted(set(spares) - set(before))
+    changed += [f"{name} added" for name in added]
+    if changed:
+        fail(f"{len(changed)} spare cells changed since {placed_path}: {', '.join(changed[:5])}")
+    print(f"census: {len(before)} spare cells kept their cell and place since {placed_path}")
+    return len(before)
+
+
 def md5(path):
     digest = hashlib.md5()
     with path.open("rb") as handle:
@@ -422,6 +518,8 @@ def main():
     parser.add_argument("--lef-dir", default=None)
     parser.add_argument("--out", default="build/ctx_top/census")
     parser.add_argument("--power", default=None, help="instance power table (TSV) to sum by kind")
+    parser.add_argument("--placed", default=None, help="placed DEF whose spare cells the DEF must keep unchanged")
+    parser.add_argument("--lib-dir", default=None)
     args = parser.parse_args()
 
     # Find the LEFs
@@ -441,7 +539,8 @@ def main():
     if not def_path.is_file():
         fail(f"no DEF at {def_path}")
     print(f"census: reading {def_path}")
-    components, order, ports, net_names, loads, driven = read_def(def_path, macros)
+    places = {}
+    components, order, ports, net_names, loads, driven = read_def(def_path, macros, places)
     checksum = md5(def_path)
 
     # Classify every cell
@@ -460,6 +559,48 @@ def main():
         cell = macros[components[name]]
         count[kinds[name]] += 1
         area[kinds[name]] += cell["width"] * cell["height"]
+
+    # Count the spares by cell and by region, with their leakage at SS
+    spares = [name for name in order if kinds[name] == "spare"]
+    spare_masters = Counter()
+    spare_master_area = Counter()
+    spare_regions = Counter()
+    spare_region_area = Counter()
+    spare_region_leakage = Counter()
+    spare_clusters = defaultdict(set)
+    leakage = {}
+    if spares:
+        if args.lib_dir:
+            lib_dir = Path(args.lib_dir)
+        else:
+            lib_dir = lef_dir.parent / "lib" / "NLDM"
+        leakage = read_leakage(lib_dir, sorted({components[name] for name in spares}), macros)
+    for name in spares:
+        master = components[name]
+        region = SPARE.match(name).group("region")
+        cell_area = macros[master]["width"] * macros[master]["height"]
+        spare_masters[master] += 1
+        spare_master_area[master] += cell_area
+        spare_regions[region] += 1
+        spare_region_area[region] += cell_area
+        spare_region_leakage[region] += leakage[master]
+        spare_clusters[region].add(SPARE.match(name).group("cluster"))
+    # Every input of a spare must hang on a tie cell
+    tie_nets = set()
+    for instance, nets in driven.items():
+        if components[instance].startswith("TIE"):
+            tie_nets.update(nets)
+    tied = {load for net in tie_nets for load in loads[net]}
+    untied = []
+    for name in spares:
+        for pin, direction in sorted(macros[components[name]]["pins"].items()):
+            if direction == "INPUT" and (name, pin) not in tied:
+                untied.append(f"{name}.{pin}")
+    if untied:
+        fail(f"{len(untied)} spare inputs are not tied: {', '.join(untied[:5])}")
+    unchanged = None
+    if args.placed:
+        unchanged = compare_spares(Path(args.placed), macros, spares, components, places)
 
     # Trace each hold-only cell to what it pads
     hold_cells = [name for name in order if kinds[name] in HOLD_ONLY]
@@ -532,6 +673,25 @@ def main():
         lines.append("logic gates padded, by kind of gate")
         for key, number in gate_kinds.most_common():
             lines.append(f"  {labels[key]:<42} {number:>9}")
+    lines += [
+        "",
+        f"spare cells {len(spares)} ({sum(spare_master_area.values()):.3f} um2,"
+        f" {sum(spare_region_leakage.values()) * 1e3:.6f} mW leakage at SS)",
+    ]
+    if unchanged is not None:
+        lines.append(f"spare cells unchanged since {args.placed} {unchanged}")
+    else:
+        lines.append("spare cells not compared with a placed DEF (no --placed)")
+    if spares:
+        lines += ["", f"{'spare cell':<28} {'count':>8} {'area_um2':>10} {'leakage_mw':>12}"]
+        for master in sorted(spare_masters):
+            lines.append(f"{master:<28} {spare_masters[master]:>8} {spare_master_area[master]:>10.3f}"
+                         f" {spare_masters[master] * leakage[master] * 1e3:>12.6f}")
+        lines += ["", f"{'spare region':<36} {'clusters':>8} {'cells':>8} {'area_um2':>10} {'leakage_mw':>12}"]
+        for region in sorted(spare_regions, key=lambda key: (key != "grid", key)):
+            label = SPARE_REGIONS.get(region, region)
+            lines.append(f"{label:<36} {len(spare_clusters[region]):>8} {spare_regions[region]:>8}"
+                         f" {spare_region_area[region]:>10.3f} {spare_region_leakage[region] * 1e3:>12.6f}")
     report = "\n".join(lines) + "\n"
 
     # Write the outputs
@@ -549,7 +709,19 @@ def main():
         for group in group_order:
             writer.writerow([group, groups[group]])
     print(report, end="")
-    print(f"census: wrote {out / 'census.rpt'}, {out / 'census_kinds.csv'}, {out / 'census_endpoints.csv'}")
+    with (out / "census_spares.csv").open("w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["region", "cell", "count", "area_um2", "leakage_mw"])
+        rows = Counter()
+        for name in spares:
+            rows[(SPARE.match(name).group("region"), components[name])] += 1
+        for (region, master), number in sorted(rows.items()):
+            cell_area = macros[master]["width"] * macros[master]["height"]
+            writer.writerow([region, master, number, f"{number * cell_area:.3f}",
+                             f"{number * leakage[master] * 1e3:.6f}"])
+    print(report, end="")
+    print(f"census: wrote {out / 'census.rpt'}, {out / 'census_kinds.csv'}, {out / 'census_endpoints.csv'},"
+          f" {out / 'census_spares.csv'}")
 
 
 if __name__ == "__main__":
