@@ -22,8 +22,13 @@ read_modes
 foreach mode {func shift} {
   define_scene ${mode}_$scene_name -mode $mode -liberty [liberty_files $corner]
 }
-run_hook constraints
 read_spef $spef
+
+# Read the constraints again on the extracted wires. Port budgets count from
+# the mean clock arrival, and read before the scenes and the SPEF they took
+# another reference register than sign-off at every corner.
+read_modes
+run_hook constraints
 puts "crosstalk: $database at $corner with $spef"
 
 foreach hook {crosstalk no_crosstalk} {
