@@ -23,6 +23,7 @@ help:
 	@echo "make place     floorplan, scan, placement"
 	@echo "make finish    clock tree, routing, GDS"
 	@echo "make signoff   the whole sign-off and the project's own checks"
+	@echo "make release-1-3  release 1.3's layout again, the clock tree check's bad input"
 
 # Sign-off of the sources
 lock:
@@ -89,6 +90,7 @@ own-checks:
 	$(OWN_ENV) python3 signoff/scripts/vt_share.py
 	$(OWN_ENV) python3 signoff/scripts/scan_shift.py
 	python3 signoff/scripts/xprop.py
+	test -r $(BUILD)/release_1_3/build/$(TOP)/pnr/final.def || $(MAKE) release-1-3
 	tests/run_own_checks_fail.sh
 	tests/timestamp_bad.sh
 	$(MAKE) crosstalk crosstalk-bad

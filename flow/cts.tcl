@@ -179,18 +179,38 @@ proc clock_pad {input location} {
   return $pad
 }
 
-proc lead_cells {aims} {
-  global clock_tap_wire clock_pad_rounds clock_lead_tolerance
+# Put a clock buffer on a tree net beside one of its sinks, to drive the
+# wire to a cell hung there, so that the net itself gains no long wire
+proc clock_tap {net beside} {
+  global clock_tap_buffer
+  set block [ord::get_db_block]
+  set name [incr ::clock_lead_count]
+  set buffer [odb::dbInst_create $block [find_master $clock_tap_buffer] clkbuf_lead_$name]
+  set output [odb::dbNet_create $block clknet_lead_$name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[$beside getLocation]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc lead_cells {aims {climb 1}} {
+  global clock_tap_wire clock_tap_delay clock_pad_rounds clock_lead_tolerance
   set state [dict create]
   dict for {name aim} $aims {
     lassign $aim cell target
     set input [clock_input $cell]
-    set now [mean_arrival [clock_sinks [clock_output $cell]]]
+    set sinks [clock_sinks [clock_output $cell]]
+    set now [mean_arrival $sinks]
+    set earliest [tcl::mathfunc::min {*}[lmap iterm $sinks {pin_arrival $iterm}]]
+    set target [expr {max($target, $::clock_floor + $now - $earliest)}]
     set wanted [expr {[pin_arrival $input] - $now + $target}]
     set tap [$input getNet]
     set net $tap
     set branch ""
-    while {[pin_arrival $input] > $wanted} {
+    set beside ""
+    while {$climb && [pin_arrival $input] > $wanted} {
       set upper [tree_input $net]
       if {$upper eq ""} {
         break
@@ -201,25 +221,29 @@ proc lead_cells {aims} {
         continue
       }
       set tap $net
-      if {[pin_arrival $upper] + $clock_tap_wire * [distance $branch $cell] <= $wanted} {
+      set beside $branch
+      if {[pin_arrival $upper] + $clock_tap_delay + $clock_tap_wire * [distance $branch $cell] <= $wanted} {
         break
       }
     }
 
+    # Hang the cell on the tap through a buffer beside the tap's sink
+    set head $cell
     if {$tap ne [$input getNet]} {
+      set head [clock_tap $tap $beside]
       $input disconnect
-      $input connect $tap
+      $input connect [clock_output $head]
     }
-    dict set state $name [list $cell $target $now 0 $cell]
+    dict set state $name [list $cell $target $now 0 $head]
   }
   estimate_parasitics -placement
 
-  # Climb again where a cell is still late
-  for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
+  # Climb again where a cell is still late, moving its tap buffer up a level
+  for {set round 1} {$climb && $round <= $clock_pad_rounds} {incr round} {
     set climbed 0
     dict for {name entry} $state {
       lassign $entry cell target before pads head
-      if {[mean_arrival [clock_sinks [clock_output $cell]]] <= $target + $clock_lead_tolerance} {
+      if {$head eq $cell || [mean_arrival [clock_sinks [clock_output $cell]]] <= $target + $clock_lead_tolerance} {
         continue
       }
       set input [clock_input $head]
@@ -227,8 +251,10 @@ proc lead_cells {aims} {
       if {$upper eq ""} {
         continue
       }
+      set beside [[net_driver [$input getNet]] getInst]
       $input disconnect
       $input connect [$upper getNet]
+      $head setLocation {*}[$beside getLocation]
       incr climbed
     }
     if {$climbed == 0} {
@@ -339,6 +365,13 @@ proc launch_arrival {sinks} {
   return [mean_arrival [lsort -unique $sources]]
 }
 
+# Keep every early sink within the spread budget of the latest register,
+# because the skew limit counts the real arrivals
+estimate_parasitics -placement
+set latest_arrival [tcl::mathfunc::max {*}[lmap iterm [core_registers] {pin_arrival $iterm}]]
+set clock_floor [expr {$latest_arrival - $clock_spread_budget}]
+puts [format "clock tree: latest register at %.1f ps, early sinks kept after %.1f ps" $latest_arrival $clock_floor]
+
 # Feed each memory from a clock buffer of its own at its clock pins, first on
 # the leaf nearest to it, then hung earlier by the lead. On a leaf of its
 # own, the memory's 25 fF clock pin and its wire made it late by some 40 ps,
@@ -446,13 +479,30 @@ while {[llength $queue] > 0} {
     }
   }
 }
+puts [format "clock tree: west tree root on %s, its own delay %.1f ps" [$tap getName] $west_delay]
+
+# Move the west tree's root beside the tap's driver, so that it drives the
+# long wire to the west edge. Hung on the tap net itself, that wire slowed the
+# root net and made every other sink late.
 $west_input disconnect
 $west_input connect $tap
-puts [format "clock tree: west tree root on %s, its own delay %.1f ps" [$tap getName] $west_delay]
-lead_cells [dict create [$west_root getName] [list $west_root [expr {$core_mean - $clock_lead_west}]]]
+$west_root setLocation {*}[[[net_driver $tap] getInst] getLocation]
+estimate_parasitics -placement
+dict set aims [$west_root getName] [list $west_root [expr {$core_mean - $clock_lead_west}]]
+lead_cells [dict create [$west_root getName] [dict get $aims [$west_root getName]]]
+
+# Pad again every group that the leads left too early, against the latest
+# register as it now stands
+estimate_parasitics -placement
+set latest_arrival [tcl::mathfunc::max {*}[lmap iterm [core_registers] {pin_arrival $iterm}]]
+set clock_floor [expr {$latest_arrival - $clock_spread_budget}]
+puts [format "clock tree: latest register now at %.1f ps, early sinks kept after %.1f ps" $latest_arrival $clock_floor]
+lead_cells $aims 0
 
 # Report the groups and the memories on the new tree
-puts [format "clock tree: core_clk registers mean %.1f ps" [mean_arrival [core_registers]]]
+set arrivals [lmap iterm [core_registers] {pin_arrival $iterm}]
+puts [format "clock tree: core_clk registers mean %.1f ps, %.1f to %.1f ps" [mean_arrival [core_registers]] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 foreach {group registers} [list pass_through_west $west holding $holding] {
   set arrivals [lmap inst $registers {pin_arrival [$inst findITerm CLK]}]
   puts [format "clock tree: %s, %d registers, mean %.1f ps, %.1f to %.1f ps" $group [llength $registers] \

@@ -116,15 +116,20 @@ set clock_skew_limit 50
 set memory_clock_buffer BUFx12_ASAP7_75t_SL
 
 # Early branches of core_clk, in ps at SS (the specification's clock
-# section), and the clock buffers that set them: the reach within which the
-# west tree's root looks for a tap, the wire delay per micron assumed when a
-# branch is hung higher, and the rounds of buffers put in front
-set memory_clock_lead 40
+# section), the spread from the latest register within which every early
+# sink must stay, and the clock buffers that set them: the reach within which
+# the west tree's root looks for a tap, the buffer that drives a branch hung
+# higher with its delay, the wire delay per micron assumed for that branch,
+# and the rounds of buffers put in front
+set clock_spread_budget 65
+set memory_clock_lead 20
 set clock_lead_west 40
 set clock_lead_holding 25
 set clock_branch_buffer BUFx12_ASAP7_75t_L
 set clock_branch_reach 40
 set clock_pad_buffer BUFx2_ASAP7_75t_L
+set clock_tap_buffer BUFx4_ASAP7_75t_L
+set clock_tap_delay 15
 set clock_tap_wire 0.3
 set clock_pad_rounds 4
 set clock_lead_tolerance 5
