@@ -117,6 +117,10 @@ def cut(match):
     register = re.sub(r"\$_\w+$", "", match.group(2).lstrip("\\"))
     pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3))}
     base, index = re.match(r"^(.*?)((?:\[\d+\])?)$", register).groups()
+
+    # Drop a flip-flop whose output drives nothing, such as a spare
+    if not pins.get("QN") and base not in found:
+        return ""
     state = "\\" + aliases.get(base, base) + ".q" + index + " "
     if state not in ports:
         ports.append(state)
