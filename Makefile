@@ -34,10 +34,12 @@ bench:
 
 test: bench
 
-# Cells that the layout adds, by kind and by the endpoint that each hold cell pads
+# Cells that the layout adds, by kind and by the endpoint that each hold cell
+# pads, and the spare cells against the placed layout
 census: DEF ?= $(BUILD)/pnr/final.def
+census: PLACED ?= $(BUILD)/pnr/2_placed.def
 census:
-	python3 scripts/cell_census.py --def $(DEF) --out $(BUILD)/census
+	python3 scripts/cell_census.py --def $(DEF) --placed $(PLACED) --out $(BUILD)/census
 
 # Register-by-register proof of the CRC, FCS and scrambler registers
 equiv-crc: synth

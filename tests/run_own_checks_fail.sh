@@ -85,6 +85,15 @@ expect_failure census_unknown \
   "census: FAIL 1 cells fit no kind: mystery1" -- \
   python3 scripts/cell_census.py --def tests/cases/census_bad/unknown_cell.def --out "$work/census"
 
+expect_failure census_spare_moved \
+  "census: FAIL 3 spare cells changed since tests/cases/census_bad/spare_placed.def" -- \
+  python3 scripts/cell_census.py --def tests/cases/census_bad/spare_moved.def \
+  --placed tests/cases/census_bad/spare_placed.def --out "$work/census"
+
+expect_failure census_spare_untied \
+  "census: FAIL 1 spare inputs are not tied: spare_grid_1_2.CLK" -- \
+  python3 scripts/cell_census.py --def tests/cases/census_bad/spare_untied.def --out "$work/census"
+
 if [ $failures -gt 0 ]; then
   echo "own checks: FAIL, $failures checks did not fail as expected"
   exit 1
