@@ -871,6 +871,157 @@ the cells and for their pins. Clock nets route on M4 to M7. M1 and M2 also
 carry the rails, M3 to M8 carry the via stacks, and M5 over the macros
 carries their straps.
 
+Spare cells
+-----------
+
+Spare cells stand in the base layers from release 1.4 on, so that a later
+functional fix can be made by changing metal and vias only. They are sized
+for a fix of up to 30 gates and 4 registers inside one unit, with every
+spare that the fix takes within about 20 um of the logic that it joins.
+
+The spares come in clusters. Each cluster contains 15 gates, two flip-flops
+and one tie cell, all from the kit's RVT cells. The kit has no two-input
+multiplexer, so an AO22 together with one of the inverters serves as one.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - INVx1_ASAP7_75t_R
+     - 3
+     - inversion, and the select of the multiplexer
+   * - BUFx2_ASAP7_75t_R
+     - 1
+     - a buffer on a new or longer net
+   * - NAND2x1_ASAP7_75t_R
+     - 2
+     - plain logic
+   * - NOR2x1_ASAP7_75t_R
+     - 2
+     - plain logic
+   * - AOI21x1_ASAP7_75t_R, OAI21x1_ASAP7_75t_R
+     - 1 each
+     - a gated term or a changed enable
+   * - AOI22x1_ASAP7_75t_R, OAI22x1_ASAP7_75t_R
+     - 1 each
+     - two terms at once
+   * - XOR2x1_ASAP7_75t_R, XNOR2x1_ASAP7_75t_R
+     - 1 each
+     - compares, parity and CRC terms
+   * - AO22x1_ASAP7_75t_R
+     - 1
+     - a 2:1 multiplexer with one of the inverters
+   * - DFFHQNx1_ASAP7_75t_R
+     - 2
+     - a new state bit or a pipeline stage
+   * - TIELOx1_ASAP7_75t_R
+     - 1
+     - holds every input of the cluster low
+
+One cluster takes 8.10 um of row, 2.19 um².
+
+The clusters stand on a square grid of pitch 20 um over the whole core. Every
+point of the core then lies within 10 um of a grid point in each axis, so a
+route of at most 20 um reaches a cluster. Five units are the most likely to
+change: the PTP parse and edit (u_parse.u_ptp_parse, u_parse.u_ptp_edit), the
+register port and registers (u_mgmt_port, u_regs), and the deskew control
+(u_deskew.u_control). Over each of these a second grid of the same pitch is
+laid, offset by 10 um in both axes. It covers the bounding box of the unit's
+placed cells grown by 10 um on every side. Every cell of such a unit then
+has one cluster of each grid within 20 um, two clusters in all, which
+together hold the 30 gates and 4 flip-flops of the fix. A unit's box is
+found from its cells after global placement and is never given as fixed
+coordinates.
+
+A grid point that falls on a memory, a placement blockage or a pass-through
+strip, or less than 2.5 um from one of these or from the core edge, is moved
+to the nearest free point within 10 um. If no point is free, that cluster is
+left out. The cells of a cluster are then placed in rows of 3 um around the
+point.
+
+In the release layout (run rel15r), 33 of the 99,544 logic cells lie
+farther than 20 um from the centre of a cluster, the farthest 21.5 um, and
+every cell of the five units has at least two clusters within 20 um. These
+figures come from a scratch script on the routed DEF, not from a project
+check.
+
+.. list-table:: Spare cells of the release layout (run rel15r, ``make census``)
+   :header-rows: 1
+   :widths: 40 12 12 18 18
+
+   * - Region
+     - Clusters
+     - Cells
+     - Area (um²)
+     - Leakage at SS (mW)
+   * - core grid
+     - 82
+     - 1,476
+     - 179.4
+     - 0.00161
+   * - over u_parse.u_ptp_parse
+     - 9
+     - 162
+     - 19.7
+     - 0.00018
+   * - over u_parse.u_ptp_edit
+     - 19
+     - 342
+     - 41.6
+     - 0.00037
+   * - over u_mgmt_port
+     - 6
+     - 108
+     - 13.1
+     - 0.00012
+   * - over u_regs
+     - 4
+     - 72
+     - 8.7
+     - 0.00008
+   * - over u_deskew.u_control
+     - 5
+     - 90
+     - 10.9
+     - 0.00010
+   * - all
+     - 125
+     - 2,250
+     - 273.4
+     - 0.00245
+
+Leakage is the SS Liberty's leakage in the state that the tie cell holds,
+averaged over the two output states of a flip-flop.
+
+The spares must obey these rules, which the flow and the cell census check:
+
+* Spare cells are named spare_REGION_N_I, the cluster's tie cell
+  spare_tie_REGION_N and its tie net spare_net_REGION_N, where REGION is
+  grid or the unit (ptp_parse, ptp_edit, mgmt_port, regs, deskew_control).
+* Every input, clock pins included, is tied low by the cluster's tie cell,
+  and every output is left open.
+* The gates, the tie cells and the tie nets are dont_touch, so no repair
+  buffers, resizes or removes them.
+* The flip-flops are not dont_touch, because the tree builder stops on a
+  dont_touch flip-flop. Their clock and data are tied low, so no clock tree
+  reaches them. They are created after the scan chains are stitched, so they
+  stay off every chain.
+* The spares are created after the timing-driven global placement, and are
+  locked where the first legalization puts them. Every later stage (clock
+  tree, routing, the ECO and fill) must leave each spare's cell and place as
+  they are in 2_placed. The cell census compares the two layouts, and fails
+  on any spare that was moved, changed, removed or added, that is not fixed
+  in the final layout, or that has an input on no tie cell.
+
+Sign-off needs no exception for the spares.
+
+A metal-only fix takes a spare by disconnecting its inputs from the tie net
+and joining them, and its output, to the changed logic. A spare flip-flop
+must then be joined to its clock by metal too, and it stays without scan.
+
 Clocking
 ========
 
@@ -906,23 +1057,26 @@ Early clock branches
 --------------------
 
 Three groups of core_clk sinks are clocked early on purpose, because the
-paths into them are short and would otherwise need delay cells for hold.
-The clock tree script finds each group by query, hangs the highest tree
-cell that serves only that group on a net higher up the tree (the west
-registers get a tree of their own for this), and then puts small clock
-buffers in front of it while each brings the group nearer its aim.
+paths into them are short and would otherwise need delay cells for hold. The
+clock tree script finds each group by query and hangs the highest tree cell
+that serves only that group on a net higher up the tree. It does so through a
+small clock buffer placed beside a sink of that net, so that the net itself
+gains no long wire. The west registers get a tree of their own, whose root
+sits beside the root buffer and drives the wire to the west edge. Small clock
+buffers are then put in front of each group while they bring it nearer its
+aim.
 
-.. list-table:: Intended leads of core_clk branches, at the slow corner
+.. list-table:: Leads of core_clk branches at the slow corner
    :header-rows: 1
-   :widths: 24 32 10 34
+   :widths: 22 30 10 38
 
    * - Group
      - Found as
-     - Lead
+     - Aim
      - Against
    * - Memories (seven)
      - the macros' clock pins
-     - 40 ps
+     - 20 ps
      - the registers of the leaf nearest to each memory
    * - Pass-through west registers (544)
      - the registers that the pt_in ports reach through buffers
@@ -941,11 +1095,56 @@ align registers' outputs with no logic between, behind clock gates that
 branch off the tree early, so much of their clock path is not common to
 the launch.
 
-Skew is counted at the intended arrivals. Each sink of a group counts at its
-arrival plus its group's lead, and the spread of these figures over every
-core_clk register and memory clock pin must stay under 80 ps. Insertion
-counts every arrival as it is. The project's clock tree script reports both
-figures and the raw spread.
+Skew is the spread of the real arrival times at SS over every core_clk
+register clock pin and memory clock pin, gated registers included, and it
+must stay under 80 ps. The leads sit inside that spread. The register tree
+alone spreads by about 25 ps at placement, and routing widens it by about as
+much again. So the script keeps every early sink within 65 ps of the latest
+register, as the tree stands after the leads, and pads any group that would
+come earlier whatever its aim. Hanging a branch straight on a higher net
+added its wire to that net, and in release 1.3 that made the latest
+registers some 20 ps later. The project's clock tree script reports the
+spread with its earliest and latest pins, and beside it each group with its
+arrivals and its lead on the mean of the other registers.
+
+.. list-table:: core_clk arrivals as built (release 1.4, run rel15r, sign-off's extraction)
+   :header-rows: 1
+   :widths: 30 10 15 15 15 15
+
+   * - Sinks
+     - Count
+     - SS (ps)
+     - Lead at SS (ps)
+     - FF (ps)
+     - Lead at FF (ps)
+   * - Registers outside the groups
+     - 17,992
+     - 257.2 to 288.9
+     -
+     - 161.1 to 187.1
+     -
+   * - Memories
+     - 11
+     - 234.6 to 257.1
+     - 31.0
+     - 150.0 to 168.3
+     - 16.3
+   * - Pass-through west registers
+     - 544
+     - 233.6 to 238.2
+     - 37.6
+     - 144.6 to 149.2
+     - 25.9
+   * - Deskew holding registers
+     - 2,560
+     - 235.1 to 267.0
+     - 22.0
+     - 142.9 to 165.2
+     - 19.0
+
+Each lead is taken from the mean arrival of the registers outside the
+groups. The spread is 55.3 ps at SS, from a west register to a deskew head
+register, with insertion 288.9 ps, and 44.2 ps at FF.
 
 The pass-through west registers are port registers, so they must also stay
 within 50 ps of the mean arrival at every corner, the sign-off bar for port

@@ -85,8 +85,9 @@ versions; the sign-off command is part of the project's tool set, and only its S
 | `make place` | synthesis, floorplan, scan swap, placement and scan stitching |
 | `make finish` | clock trees, routing with the setup repair against the crosstalk estimate, the ECO (`make eco`: setup, hold and input-port hold against the estimate), filler and the GDS |
 | `make signoff` | the whole rebuild, the sign-off command, and the project's own checks, the crosstalk check included (`THREADS=8 SIGNOFF_JOBS=6`, with `SIGNOFF_FLAGS=--record` as in rel14r or `--release` as in rel14) |
-| `make crosstalk` | setup and hold with the router's crosstalk estimate at SS and FF, failing on setup at SS or hold below zero and on input-port hold below 6 ps; `make crosstalk-bad-release` rebuilds release 1.1 and must see it fail |
-| `make census` | the cells that the layout adds, by kind, and the hold cells by what they pad, from the routed DEF (`DEF=` another) |
+| `make crosstalk` | setup and hold with the router's crosstalk estimate at SS, TT and FF, failing on setup at SS or TT or hold below zero and on input-port hold below 6 ps; `make crosstalk-bad-release` rebuilds release 1.1 and must see it fail |
+| `make census` | the cells that the layout adds, by kind, the hold cells by what they pad, and the spare cells by cell and region, from the routed DEF (`DEF=` another), failing on a spare that moved or changed since the placed layout |
+| `make release-1-3` | release 1.3's layout again from its commit, the clock tree check's bad input in the own checks |
 | `make mutant-proof` | the k-induction proofs of the upstream facts that the deskew mutant proofs assume |
 | `make timestamp` | the timestamp-error runs at 0, 180 and 280 ns of skew, and their report |
 | `make equiv-crc` | the register-by-register proof of the CRC, FCS and scrambler next-state logic |
