@@ -515,10 +515,26 @@ dict for {clock range} $chain_targets {
   }
 }
 
-# Every scan register on a chain, every plain register a synchronizer or one without a twin
+# A spare flip-flop stays off the chains with its clock on a tie cell
+proc tied_clock {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Every scan register on a chain, every plain register a synchronizer, a
+# tied spare or one without a twin
 set twin_names [lmap {plain twin} $scan_flop_twins {set twin}]
 set plain_names [lmap {plain twin} $scan_flop_twins {set plain}]
 set off_chain 0
+set spares 0
 set unscanned {}
 foreach inst [$block getInsts] {
   set base [lindex [cell_base [[$inst getMaster] getName]] 0]
@@ -526,11 +542,16 @@ foreach inst [$block getInsts] {
     incr off_chain
   }
   if {$base in $plain_names && ![dict exists $synchronizers $inst]} {
-    lappend unscanned [$inst getName]
+    if {[string match spare_* [$inst getName]] && [tied_clock $inst]} {
+      incr spares
+    } else {
+      lappend unscanned [$inst getName]
+    }
   }
 }
 verdict chains [expr {$off_chain == 0}] "$off_chain scan registers on no chain"
-verdict chains [expr {[llength $unscanned] == 0}] "[llength $unscanned] plain registers outside the synchronizers [lrange $unscanned 0 2]"
+verdict chains 1 "$spares spare flip-flops off the chains, each with its clock on a tie cell"
+verdict chains [expr {[llength $unscanned] == 0}] "[llength $unscanned] plain registers outside the synchronizers and spares [lrange $unscanned 0 2]"
 
 # Scan enable reaches every scan register through a buffer tree
 set enable [$block findBTerm $scan_enable_port]
