@@ -142,11 +142,11 @@ Sign-off times the block with the Liberty tables, 5% OCV and one extracted
 reading, and without crosstalk. The router's coupling estimate, which delays
 late edges and hastens early ones by each net's coupled share and by the
 switching windows of its neighbours, gives the block's margin against
-crosstalk. ``make crosstalk`` reads it on sign-off's SPEF, one corner a
-session, and fails on setup under zero at SS, on hold under zero, and on hold
-under 6 ps at the first register behind any input port at FF. The flow
-repairs setup and hold against the estimate, so the block meets 1.0 GHz
-with it:
+crosstalk. ``make crosstalk`` reads it on sign-off's SPEF, one corner a session, with
+the constraints read again on the extracted wires as sign-off reads them. It
+fails on setup under zero at SS or TT, on hold under zero, and on hold under
+6 ps at the first register behind any input port at FF. The flow repairs
+setup and hold against the estimate, so the block meets 1.0 GHz with it:
 
 .. list-table::
    :header-rows: 1
@@ -158,45 +158,48 @@ with it:
      - With the estimate (ps)
    * - func, SS
      - setup
-     - +58.8
-     - +19.8
+     - +50.0
+     - +14.7
+   * - func, TT
+     - setup
+     - +215.0
+     - +156.9
+   * - func, TT
+     - hold
+     - +28.3
+     - +19.2
    * - func, FF
      - hold
-     - +14.1
-     - +6.6
+     - +15.4
+     - +3.5
    * - func, FF
      - hold from the input ports
      -
-     - +7.0
+     - +10.5
    * - func, FF
      - setup
-     - +260.1
+     - +278.4
      - +232.2
    * - shift, SS
      - setup
-     - +456.9
-     - +308.5
+     - +479.7
+     - +370.8
    * - shift, FF
      - hold
-     - +14.1
-     - +6.6
-   * - shift, FF
-     - hold from the input ports
-     -
-     - +7.0
+     - +15.4
+     - +3.5
 
-The figures come from the sign-off run rel14r on the layout of release 1.3;
+The figures come from the sign-off run rel15r on the layout of release 1.4;
 the column with the estimate is the router's timer on sign-off's SPEF. The
-least setup margin with the estimate is +19.8 ps, from the register port's
-address to the register block's read data, and +20.6 ps from the deskew
-holding registers into ``best_time``. Hold at the first register behind each
-input port is at least +7.0 ps with the estimate, so a top that times
-crosstalk and loses 4 to 6 ps of hold in flat timing keeps at least 1 ps
-there. The least hold with the estimate inside the block is +6.6 ps, on a
-scan shift input among the pass-through west registers. The estimate is not
-a sign-off crosstalk analysis: if your chip's analysis is harsher than it by
-more than 20 ps, expect misses first inside the block, which no top path
-reaches.
+least setup margin with the estimate is +14.7 ps, into the line port's
+``line_valid`` register. Hold at the first register behind each input port
+is at least +10.5 ps with the estimate, so a top that times crosstalk and
+loses 4 to 6 ps of hold in flat timing keeps at least 4 ps there. The least
+hold with the estimate inside the block is +3.5 ps, at the payload memory's
+write enable, whose clock leads by less than in release 1.3. The estimate is
+not a sign-off crosstalk analysis: if your chip's analysis is harsher than
+it by more than a few ps, expect hold misses first at the memory inputs
+inside the block, which no top path reaches.
 
 Clocks
 ======
@@ -226,11 +229,11 @@ Clocks
      - a free-running clock while the register port is used
 
 The block's insertion delay is under 350 ps for core_clk and for each
-rx_clkN, with skew under 80 ps, at the slow corner. The memories, the
+rx_clkN, with skew under 80 ps, at the slow corner, counted at the real
+arrivals of every register and memory clock pin. The memories, the
 pass-through west registers and the deskew holding registers are clocked
-early on purpose (specification, clock section), and core_clk skew counts
-them at their intended arrivals. The sign-off run rel14r (the layout of
-release 1.3) measured the figures below.
+early on purpose inside that spread (specification, clock section). The
+sign-off run rel15r (the layout of release 1.4) measured the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -241,30 +244,30 @@ release 1.3) measured the figures below.
      - TT
      - FF
    * - core_clk mean arrival (ps)
-     - 269.6
-     - 198.6
-     - 159.3
+     - 248.3
+     - 189.3
+     - 157.1
    * - rx_clk0 to rx_clk2 mean arrival (ps)
-     - 111.6 to 130.2
-     - 81.1 to 94.3
-     - 64.9 to 75.4
+     - 111.2 to 127.6
+     - 80.8 to 92.4
+     - 64.5 to 73.8
    * - rx_clk3 mean arrival (ps)
-     - 157.8
-     - 114.1
-     - 91.1
+     - 140.1
+     - 101.4
+     - 81.0
    * - mgmt_clk mean arrival (ps)
-     - 51.0
-     - 37.7
-     - 30.8
+     - 51.8
+     - 38.1
+     - 31.1
    * - Worst port register off the mean (ps)
-     - 42.6
-     - 27.4
-     - 19.8
+     - 30.9
+     - 24.5
+     - 21.7
 
-At SS and TT the worst port register is a pass-through west register,
+At every corner the worst port register is a pass-through west register,
 which sits early by design, and sign-off holds every port register within
 50 ps of the mean at each corner.
-At SS rx_clk3 reaches its registers about 28 to 46 ps later than the other
+At SS rx_clk3 reaches its registers about 13 to 29 ps later than the other
 lane clocks. Each rx_clkN has its own budget against its own pin, and the
 timestamp budget in the specification takes the lane spread into account.
 
@@ -287,17 +290,17 @@ with each single-port SRAM taken at 3 mW and each two-port SRAM at 2 mW:
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure (rel14r)
+   * - Figure (rel15r)
      - Value
      - Limit
    * - Static IR drop at SS, VDD
-     - 12.3 mV (1.95%)
+     - 15.3 mV (2.42%)
      - 18.9 mV (3%)
    * - Static IR drop at SS, VSS
-     - 9.2 mV (1.46%)
+     - 10.7 mV (1.70%)
      - 18.9 mV (3%)
    * - Total power at the sustained workload
-     - 79.5 mW
+     - 78.9 mW
      -
    * - Memories' share of the power
      - 47.7 mW

@@ -2,7 +2,7 @@
 Crabapple-CTX open items
 ========================
 
-Release 1.3 of Crabapple-CTX (commit 5c05c2a, run rel14) is the current
+Release 1.4 of Crabapple-CTX (commit 13897f7, run rel15) is the current
 release. The points below stay open or weak in it, and each section says
 what was checked and what was not.
 
@@ -32,24 +32,25 @@ Crosstalk figures from an estimate
 ==================================
 
 The crosstalk figures rest on the router's estimate, not on a sign-off
-crosstalk analysis with timing windows and noise, and TT was not timed with
-it. On release 1.3 the least setup margin with it is +19.8 ps, from the
-register port's address to the register block's read data, and hold with it
-inside the block is +6.6 ps at a pass-through west register's shift input
-(run rel14r).
+crosstalk analysis with timing windows and noise. On release 1.4 (run
+rel15r, sign-off's extraction) the least setup margin with it is +14.7 ps at SS
+and +156.9 ps at TT, hold with it is +3.5 ps at FF (+19.2 ps at TT), and the first register behind each
+input port keeps +10.5 ps at FF against the 6 ps that the top's flat timing
+loses. Since release 1.4 the check reads the constraints again on the
+extracted wires, as sign-off does. Read that way, release 1.3's margin at SS
+was +8.3 ps, not the +19.8 ps that its records give.
 
 CRC, FCS and scrambler compare points
 =====================================
 
-The 145 compare points that sign-off's rtl check leaves on simulation (the
-CRC, FCS and scrambler registers of ``u_fcs_regen``, ``u_scrambler`` and
-``u_fcs_check``) are proved register by register on the synthesized netlist
-and on the routed netlists of full5, release 1.1 and release 1.2 (rel13r, 144
-points left there) by ``make equiv-crc``, 475 of 475 next-state bits
-(`runs/equiv_crc.rst <../runs/equiv_crc.rst>`__). That proof takes the
-registers feeding those cones as paired by name, which the whole-design
-equivalence step covers. It was not run on release 1.3's routed netlist,
-where sign-off leaves 139 points on simulation (run rel14).
+The compare points that sign-off's rtl check leaves on simulation (the CRC,
+FCS and scrambler registers of ``u_fcs_regen``, ``u_scrambler`` and
+``u_fcs_check``, 147 in release 1.4) are proved register by register by
+``make equiv-crc``, 475 of 475 next-state bits, on the synthesized netlist
+and on the routed netlists of full5, releases 1.1 and 1.2, and release 1.4
+(rel15r) (`runs/equiv_crc.rst <../runs/equiv_crc.rst>`__). That proof takes
+the registers feeding those cones as paired by name, which the whole-design
+equivalence step covers. It was not run on release 1.3's routed netlist.
 
 Flow timing against sign-off
 ============================
@@ -57,33 +58,25 @@ Flow timing against sign-off
 The flow reads setup up to 20 ps worse than sign-off on the worst paths, from
 its own extraction and timer
 (`runs/timer_correlation.rst <../runs/timer_correlation.rst>`__). This costs
-repair cells, not margin.
+repair cells, not margin. The routed ECO also reads the constraints before
+the extraction, so its port budgets count from another reference register
+than sign-off's. It closed release 1.4's crosstalk check all the same, but
+it may repair a port path against a budget a few ps off.
 
 Hold cells
 ==========
 
 Release 1.3 set out to halve the cells whose only job is hold, to 4,582 or
-fewer. It has 7,337 (release 1.2: 9,165; the best trial with every target
-met, G, had 6,537), after the runs and causes recorded in
-`runs/recovery_1_3.rst <../runs/recovery_1_3.rst>`__. The setup repair
-against the crosstalk estimate now pads with delay cells (17 plain hold
-buffers are left, from 3,324), the deskew holding registers need 3 (from
-1,777), and the scan shift inputs take 423 (from 1,413). These groups hold
-the rest:
-
-* The pass-through west registers take 1,849. Their tree hangs 42.6 ps early
-  at SS, near sign-off's port-skew bar of 50 ps, but the long wire from the
-  root to the west strip keeps the lead at FF, where hold is judged, to some
-  20 ps.
-* The registers that capture from the early holding registers and memories
-  in the deskew (``best_time``, ``candidate0``, ``candidate1``) take 952,
-  from 82.
-* The memory inputs take 1,263, from 1,870, since a 40 ps lead at SS is
-  about 26 ps at FF against 50 ps of hold.
-
-The routed ECO's power recovery resized only 7 cells on this layout, so
-the threshold voltages were not recovered by slack; the leakage target was
-met by the clock tree's low-threshold buffers.
+fewer, and reached 7,337 (release 1.2: 9,165)
+(`runs/recovery_1_3.rst <../runs/recovery_1_3.rst>`__). Release 1.4 has
+5,844, after the clock tree changes of
+`runs/clock_skew_1_4.rst <../runs/clock_skew_1_4.rst>`__, so the target is
+still not met. The largest groups are the pass-through west registers
+(1,209), the register file inputs (908), logic gates on hold paths (1,100)
+and the scan shift inputs (458). Trials with alike leads counted from 5,844
+to 7,845 hold-only cells, so the count follows the arrivals that the hold
+repair sees at the clock tree stage more than the leads, and that was not
+traced further.
 
 Power and IR drop estimates
 ===========================
@@ -98,18 +91,24 @@ Hand-off SDC comparison
 The hand-off's TT and shift SDC files were compared with sign-off through
 their worst slack only, not endpoint by endpoint.
 
-Skew counted at the intended arrivals
-=====================================
-
-The core_clk skew of release 1.3 is 52.5 ps with the early groups counted at
-their intended arrivals, as the specification's clock section defines it.
-The raw spread of the arrivals, early groups included, is 92.5 ps at SS
-(run rel14r), over the 80 ps that the skew limit would allow if it counted
-them as they are.
-
 DRC coverage
 ============
 
-Sign-off's deck ran on 81 of the 403 windows of release 1.3's layout, in
-run rel14r's draw, with no marker outside the rules that stock blocks break
-too. The other windows were not run on this layout.
+Sign-off's deck ran on 354 of the 403 windows of release 1.4's layout, in
+twelve draws: rel15r's own and the seeds 4, 27, 19, 11, 32, 15, 47, 26, 35,
+14 and 30, each with no marker outside the rules that stock blocks break too
+(`runs/drc_seeds.rst <../runs/drc_seeds.rst>`__). The other 49 windows,
+most of them over or beside the memories, were not run. A draw takes about
+16 minutes at ``-j 4``, the draw is weighted against windows over the
+memories, and on release 1.3's layout ten windows were drawn by none of the
+seeds 0 to 50, so a session cannot cover the die by draws.
+
+Spare cells
+===========
+
+The spare cells have not served a fix yet. Their reach was measured by a
+scratch script on the routed DEF, which found 33 of 99,544 logic cells
+farther than 20 um from a cluster (the farthest 21.5 um). The spare
+flip-flops have no scan and no reset, so a fix that uses one must join its
+clock by metal and accepts a register outside the chains. Their leakage is
+the SS Liberty figure in the tied state (0.0024 mW), not a power tool's.

@@ -7,6 +7,57 @@ through ``make signoff`` with ``SIGNOFF_FLAGS=--release`` to SIGNOFF PASS. The
 run's record in ``runs/`` holds its log lines and figures, and the README's
 targets table gives the figures of the newest release.
 
+Release 1.4 (13897f7)
+============================
+
+Release 1.4 is commit 13897f7 (run rel15). The run took it from a clean
+clone beside the locked limits through
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release``, then
+``make handoff THREADS=8 HANDOFF_RUN=rel15``. The sign-off command ended in
+SIGNOFF PASS with 29 checks and nothing open, the lock, both goals and the
+record comparison with ``runs/signoff.csv`` (18 of 18) among them. Its routed
+DEF equals rel15r's byte for byte. The project's own checks passed, the
+clock tree check on release 1.3's layout and the crosstalk check at SS, TT
+and FF included, and ``make handoff`` built and read back all 21 views, each
+stand-alone SDC equal to sign-off's worst setup and hold at the printed 0.1
+ps. The floorplan and scan check of ``make ci`` failed on the spare
+flip-flops at this commit, so 40cba2e, after it, counts them apart; CI runs
+on the commits after the release.
+
+Before it, the run rel15r (``make signoff`` with ``--record`` from a clean
+clone of 3c625eb, the same layout) ended in SIGNOFF PASS with 28 checks and
+wrote the recorded figures
+(`runs/signoff_rel15.rst <../runs/signoff_rel15.rst>`__).
+
+Changes since release 1.3
+-------------------------
+
+These are the changes since release 1.3 (5c05c2a), in the layout flow, the
+project's checks and the specification. The RTL, the constraints, the
+floorplan and the bench are unchanged
+(`runs/clock_skew_1_4.rst <../runs/clock_skew_1_4.rst>`__):
+
+* core_clk skew is limited at the real arrivals. The specification's clock
+  section and ``clock_tree.tcl`` count every register and memory clock pin
+  as it arrives, and the check fails at 80 ps or more. Release 1.3's layout,
+  built again by ``make release-1-3``, fails it at 95.2 ps.
+* The clock tree script hangs each early branch on a higher net through a
+  small clock buffer beside a sink of that net, places the west tree's root
+  beside the root buffer, leads the memories by 20 ps (from 40), and keeps
+  every early group within 65 ps of the latest register. Skew at SS fell
+  from 92.5 to 55.3 ps and insertion from 320.4 to 288.9 ps.
+* 125 clusters of spare cells (2,250 cells, 273.4 um2) stand in the base
+  layers on a 20 um grid, with a second grid over the PTP parse and edit,
+  the register port and registers, and the deskew control. The
+  specification's Spare cells section gives the mix and the rules, and
+  ``make census`` fails on a spare that moved or changed after placement.
+* The crosstalk check times TT as well, and reads the constraints again on
+  the extracted wires, so that its port budgets count from sign-off's mean
+  arrival.
+* The CRC register proof (``make equiv-crc``) skips flip-flops whose output
+  drives nothing, as the spare flip-flops do, and proved the release's
+  routed netlist.
+
 Release 1.3 (5c05c2a)
 =======================
 

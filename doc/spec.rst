@@ -1098,12 +1098,12 @@ the launch.
 Skew is the spread of the real arrival times at SS over every core_clk
 register clock pin and memory clock pin, gated registers included, and it
 must stay under 80 ps. The leads sit inside that spread. The register tree
-alone spreads by about 25 ps at placement, and routing widens it by about as
-much again. So the script keeps every early sink within 65 ps of the latest
-register, as the tree stands after the leads, and pads any group that would
-come earlier whatever its aim. Hanging a branch straight on a higher net
+alone spreads by about 25 ps at placement and by about 30 ps once routed.
+The script keeps every early sink within 65 ps of the latest register, as
+the tree stands after the leads, which leaves 15 ps for the routed wires,
+and pads any group that would come earlier whatever its aim. Hanging a branch straight on a higher net
 added its wire to that net, and in release 1.3 that made the latest
-registers some 20 ps later. The project's clock tree script reports the
+registers 17 to 29 ps later. The project's clock tree script reports the
 spread with its earliest and latest pins, and beside it each group with its
 arrivals and its lead on the mean of the other registers.
 

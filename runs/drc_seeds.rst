@@ -157,3 +157,134 @@ passed with no marker outside the stock rules:
 By the same window count, the three draws on the release 1.2 layout covered
 179 distinct windows of the 403. Every marker lies in a rule named above. The
 other windows of the release 1.2 layout were not run.
+
+Release 1.3 probes
+------------------
+
+On release 1.3's layout, the windows that a seed draws were read from the
+first minutes of a run, which writes every window file before the deck
+starts, and the run was then stopped. The same seed on the same layout draws
+the same windows at any ``-j``, and a draw with no seed is seed 0. The draw
+is not fixed by the seed and the die alone: on the layout before the ECO,
+seed 1 drew 80 of the same 81 windows. It is weighted, and windows mostly
+over a memory came up about a fifth as often as the rest. Seeds 0 to 50
+together reach 393 of the 403 windows. One full draw there (seed 1, ``-j 4``)
+passed with no marker outside the stock rules in 1,002 s.
+
+``scripts/drc_windows.py`` places each window file of a draw on the die's
+31 x 13 grid by the cell whose window leaves no shape beyond reach, where the
+older centre count put a window over a memory on its neighbour (so the 80
+windows counted for full5's draw above were 81). It fails on an unreadable or
+truncated window file, two files on one cell and an empty folder.
+
+Release 1.4
+-----------
+
+Eleven more draws ran on the release 1.4 layout, from the scratch clone of
+trial t5, whose routed DEF and GDS equal rel15r's and rel15's (DEF MD5
+6baf8446), with ``signoff run signoff/ctx_top.toml --only drc --seed N -j 4``
+and an ``--out`` of their own. The seeds were taken in the greedy order that
+the release 1.3 probes gave. Every draw passed with no marker outside the
+stock rules, and every marker lies in a rule named above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Verdict
+     - Markers outside the stock rules
+     - Markers in stock rules
+     - Time (s)
+     - New windows
+   * - rel15r
+     - default (0)
+     - PASS
+     - 0
+     - 38,523
+     - in the whole run
+     - 81
+   * - drc15_seed4
+     - 4
+     - PASS
+     - 0
+     - 40,391
+     - 949
+     - 67
+   * - drc15_seed27
+     - 27
+     - PASS
+     - 0
+     - 38,773
+     - 919
+     - 54
+   * - drc15_seed19
+     - 19
+     - PASS
+     - 0
+     - 35,043
+     - 980
+     - 41
+   * - drc15_seed11
+     - 11
+     - PASS
+     - 0
+     - 40,022
+     - 973
+     - 29
+   * - drc15_seed32
+     - 32
+     - PASS
+     - 0
+     - 37,978
+     - 994
+     - 23
+   * - drc15_seed15
+     - 15
+     - PASS
+     - 0
+     - 40,006
+     - 967
+     - 19
+   * - drc15_seed47
+     - 47
+     - PASS
+     - 0
+     - 39,816
+     - 940
+     - 14
+   * - drc15_seed26
+     - 26
+     - PASS
+     - 0
+     - 40,754
+     - 1,091
+     - 9
+   * - drc15_seed35
+     - 35
+     - PASS
+     - 0
+     - 39,098
+     - 914
+     - 7
+   * - drc15_seed14
+     - 14
+     - PASS
+     - 0
+     - 39,556
+     - 927
+     - 5
+   * - drc15_seed30
+     - 30
+     - PASS
+     - 0
+     - 37,681
+     - 1,050
+     - 5
+
+``scripts/drc_windows.py cover`` counts 354 of the 403 windows between the
+twelve draws (88%). The 49 windows that no draw reached are listed by that
+script; most lie over or beside the memories. They were not run. Each draw
+took 914 to 1,091 s at ``-j 4``, so the 25 more draws that release 1.3's
+probes call for would take about seven hours, and ten windows were drawn by
+no seed up to 50.

@@ -66,6 +66,18 @@ cones of logic, was proved the same way in 31 s: 475 of 475 next-state bits,
 1049 inputs free. Its rtl check left 144 points on simulation, in the same
 seven registers (line_data 3 bits where release 1.1 had 4).
 
+Release 1.3's routed netlist (run rel14r, ``layout/final.v``, sha256
+988896ff) was proved later the same way: 475 of 475 next-state bits, 1,050
+inputs free. Its rtl check had left 139 points on simulation.
+
+The routed netlist of release 1.4 (run rel15r, ``layout/final.v``, sha256
+62be6945) holds 250 spare flip-flops whose outputs drive nothing, and the
+proof first stopped on their open QN pins. It now drops such a flip-flop
+before the cut (commit 9da15ab, ``tools/equiv_crc.sh``), and
+``make equiv-crc THREADS=4 EQUIV_NETLIST=...`` proved 475 of 475 next-state
+bits with 1,052 inputs free; the checker took 2 s. The rtl check of rel15r
+left 147 points on simulation.
+
 .. list-table::
    :header-rows: 1
 

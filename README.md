@@ -12,49 +12,45 @@ single-port memories for staging.
 
 ![Placed design by unit](runs/layout.png)
 
-The picture is the placed design of release 1.3 (the layout of runs rel14r and rel14, from the flow of commit a99ead2 on), drawn by `flow/image.tcl` (`make image`) with the wiring, the fill and the supply grid hidden, north up. Cells are coloured by unit, as the legend under the die shows. Synthesis keeps unit names on flops only, so every numbered logic cell takes the unit of the nearest named cell. Clock-tree, repair, scan and reset cells are grey. The four deskew register files stand along the south edge in lane order, and the tag memory and the two payload memories are in the southeast. The pass-through flops fill the strips at the west and east edges.
+The picture is the placed design of release 1.4 (the layout of runs rel15r and rel15, from the flow of commit 3c625eb on), drawn by `flow/image.tcl` (`make image`) with the wiring, the fill and the supply grid hidden, north up. Cells are coloured by unit, as the legend under the die shows, and the orange squares are the spare-cell clusters. Synthesis keeps unit names on flops only, so every numbered logic cell takes the unit of the nearest named cell. Clock-tree, repair, scan and reset cells are grey. The four deskew register files stand along the south edge in lane order, and the tag memory and the two payload memories are in the southeast. The pass-through flops fill the strips at the west and east edges.
 
 ## Status
 
-Release 1.3 is commit 5c05c2a (run rel14, [runs/signoff_rel14.rst](runs/signoff_rel14.rst)).
-The run took it from a clean clone beside the locked limits through `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release` to SIGNOFF PASS with 29 checks and nothing open, in both modes (func, shift) at SS, TT and FF, the record comparison with `runs/signoff.csv` (18 of 18) included. The project's own checks passed, the crosstalk check
-included, and `make handoff` built and read back all 21 views, each stand-alone SDC equal to sign-off's worst setup and hold at the printed 0.1 ps. The run rel14r, on the same layout, recorded the
-figures below. Release 1.3 recovers area and power from release 1.2 at the
-same targets ([runs/recovery_1_3.rst](runs/recovery_1_3.rst)); what changed in
-each release is in [doc/releases.rst](doc/releases.rst). The commits after 5c05c2a change
-the records and the documents, and no input of the layout or of sign-off.
+Release 1.4 is commit 13897f7 (run rel15, [runs/signoff_rel15.rst](runs/signoff_rel15.rst)).
+The run took it from a clean clone beside the locked limits through `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release` to SIGNOFF PASS with 29 checks and nothing open, in both modes (func, shift) at SS, TT and FF, the record comparison with `runs/signoff.csv` (18 of 18) included. The project's own checks passed, the clock tree check with release 1.3's layout as its bad input and the crosstalk check at SS, TT and FF included, and `make handoff` built and read back all 21 views, each stand-alone SDC equal to sign-off's worst setup and hold at the printed 0.1 ps. The run rel15r, on the same layout, recorded the figures below.
+Release 1.4 limits core_clk skew at the real arrivals, which it meets at 55.3 ps, and adds spare cells for metal-only fixes ([runs/clock_skew_1_4.rst](runs/clock_skew_1_4.rst)); what changed in each release is in [doc/releases.rst](doc/releases.rst). The commits after 13897f7 change the records and the documents, and no input of the layout or of sign-off.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, func and shift, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks with --release and nothing open | rel14, 5c05c2a (release 1.3); rel14r, a99ead2 (28 checks, --record) |
-| Setup and hold, all modes and corners | >= 0 | 42 of 42 items; setup +58.8 ps (func, SS), hold +14.1 ps (FF) | rel14r |
-| Setup with the router's crosstalk estimate, SS, func and shift | >= 0 (own check) | +19.8 ps (func), +308.5 ps (shift) | `make crosstalk`, rel14r |
-| Hold with the crosstalk estimate, FF, first register behind each input port | >= 6 ps, the top's flat-timing loss (own check) | +7.0 ps (func and shift) | `make crosstalk`, rel14r |
-| Hold with the crosstalk estimate, FF, everywhere | >= 0 (own check) | +6.6 ps | `make crosstalk`, rel14r |
-| core_clk setup, SS, func (flow, extracted) | >= 0 ps | +52.8 ps, and +10.5 ps with the estimate | flow ECO report, rel14r |
-| Hold, FF (flow, extracted) | >= 0 ps | +14.3 ps, and +6.7 ps with the estimate | flow ECO report, rel14r |
-| Hold-only cells (delay cells, hold buffers, delay-cell port buffers), against release 1.2's 9,165 | at most 4,582 (half) | 7,337, not met (`doc/open_items.rst`) | `make census`, rel14r |
-| Standard-cell area | at most 15,744 um2 (2% under release 1.2) | 15,674.7 um2 | sign-off placement, rel14r |
-| Power at the sustained workload | at most 82.0 mW | 79.5 mW | sign-off power, rel14r |
-| Leakage at SS | under 2.14 mW | 1.61 mW | sign-off power, rel14r |
-| Outline (goal at RTL freeze) | die <= 36,600 um2 | 36,578 um2 (302.40 x 120.96 um) | rel14r |
-| core_clk skew, SS, memories included, early groups at their intended arrivals | < 80 ps | 52.5 ps (raw spread 92.5 ps) | `clock_tree.tcl`, rel14r |
-| core_clk insertion, SS | < 350 ps | 320.4 ps | `clock_tree.tcl`, rel14r |
-| Each rx_clk skew and insertion, SS | < 80 ps, < 350 ps | at most 12.4 ps (rx_clk1) and 173.8 ps (rx_clk3) | `clock_tree.tcl`, rel14r |
-| Port registers off the mean clock arrival | <= 50 ps (sign-off) | 42.6 ps (SS, a pass-through west register) | sign-off clocks, rel14r |
-| SLVT share | <= 28 % | 6.26 % | `vt_share.py`, rel14r |
-| Crossing delay, launch to capture | < 800 ps | 343.1 ps worst, SS | `crossings.tcl`, rel14r |
-| Gray pointer bit spread | < 200 ps | 45.0 ps worst, SS | `crossings.tcl`, rel14r |
-| Static IR drop per rail | < 3 % | VDD 1.95 %, VSS 1.46 % | sign-off ir, rel14r |
-| Stand-alone hand-off SDC against sign-off | within 1 ps | six files equal to sign-off at the printed 0.1 ps | `make handoff`, rel14 |
+| Sign-off verdict, func and shift, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks with --release and nothing open | rel15, 13897f7 (release 1.4); rel15r, 3c625eb (28 checks, --record) |
+| Setup and hold, all modes and corners | >= 0 | 42 of 42 items; setup +50.0 ps (func, SS), hold +15.4 ps (FF) | rel15r |
+| Setup with the router's crosstalk estimate, SS and TT, func and shift | >= 0 (own check) | +14.7 ps at SS and +156.9 ps at TT (func), +370.8 ps (shift, SS) | `make crosstalk`, rel15r |
+| Hold with the crosstalk estimate, FF, first register behind each input port | >= 6 ps, the top's flat-timing loss (own check) | +10.5 ps (func and shift) | `make crosstalk`, rel15r |
+| Hold with the crosstalk estimate, everywhere | >= 0 (own check) | +3.5 ps at FF (a payload memory's write enable), +19.2 ps at TT | `make crosstalk`, rel15r |
+| core_clk skew, SS, real arrivals of every register and memory clock pin, gated registers included | < 80 ps | 55.3 ps (FF 44.2 ps) | `clock_tree.tcl`, rel15r |
+| core_clk insertion, SS | < 350 ps | 288.9 ps | `clock_tree.tcl`, rel15r |
+| Each rx_clk skew and insertion, SS | < 80 ps, < 350 ps | at most 9.3 ps (rx_clk0) and 154.5 ps (rx_clk3) | `clock_tree.tcl`, rel15r |
+| Port registers off the mean clock arrival, every corner | <= 50 ps (sign-off) | 30.9 ps at SS, 24.5 ps at TT, 21.7 ps at FF (a pass-through west register) | sign-off clocks, rel15r |
+| Spare cells in the base layers, unchanged from placement to the routed DEF | as the specification's Spare cells section | 125 clusters, 2,250 cells, 273.4 um2, 0.0024 mW leakage at SS; 2,250 of 2,250 unchanged | `make census`, rel15r |
+| Standard-cell area | at most 15,744 um2 plus the spares' own area | 15,901.9 um2, of which the spares 273.4 um2 (15,628.5 without) | sign-off placement, rel15r |
+| Power at the sustained workload | at most 82.0 mW | 78.9 mW | sign-off power, rel15r |
+| Leakage at SS | under 2.14 mW | 1.35 mW | sign-off power, rel15r |
+| Hold-only cells (delay cells, hold buffers, delay-cell port buffers) | at most 9,165 (release 1.2); the goal of 4,582 stays open | 5,844 (release 1.3: 7,337) | `make census`, rel15r |
+| Outline (goal at RTL freeze) | die <= 36,600 um2 | 36,578 um2 (302.40 x 120.96 um) | rel15r |
+| SLVT share | <= 28 % | 2.02 % | `vt_share.py`, rel15r |
+| Crossing delay, launch to capture | < 800 ps | 320.3 ps worst, SS | `crossings.tcl`, rel15r |
+| Gray pointer bit spread | < 200 ps | 30.8 ps worst, SS | `crossings.tcl`, rel15r |
+| Static IR drop per rail | < 3 % | VDD 2.42 %, VSS 1.70 % | sign-off ir, rel15r |
+| Stand-alone hand-off SDC against sign-off | within 1 ps | six files equal to sign-off at the printed 0.1 ps | `make handoff`, rel15 |
+| CRC, FCS and scrambler registers on the routed netlist | proved | 475 of 475 next-state bits | `make equiv-crc`, rel15r's netlist |
 | Ingress timestamp error, 180 ns skew, +/-100 ppm | +/-2 ns | -0.561 to +0.502 ns in the seven runs of `make timestamp` on the unchanged RTL; budget with the routed spread -1.572 to +0.572 ns | `runs/timestamp_error.rst` |
-| Line drain rate after a mapper gap | >= 2.0 blocks/cycle | 2.0 | bench, rel14r |
-| Mutant draw | 26 of 30, 14 of 20 in control | 30 of 30 (one proved equivalent), 18 of 20 | rel14r |
+| Line drain rate after a mapper gap | >= 2.0 blocks/cycle | 2.0 | bench, rel15r |
+| Mutant draw | 26 of 30, 14 of 20 in control | 30 of 30 (one proved equivalent), 18 of 20 | rel15r |
 | Utilization at the start of placement | 54 % | 53.4 % (core 298.08 x 116.64 um, rounded to the row grid) | floorplan, 9756862 |
-| Standard cells after routing | about 50,000 planned | 100,397 (83,281 from synthesis) | rel14r |
-| DRC beyond the stock rules | 0 | 0 in rel14r's draw (81 of 403 windows of the 1.3 layout); earlier layouts in `runs/drc_seeds.rst` | rel14r |
+| Standard cells after routing | about 50,000 planned | 101,794 with 2,250 spares (83,281 from synthesis) | rel15r |
+| DRC beyond the stock rules | 0 | 0 in twelve draws over 354 of the 403 windows of the 1.4 layout | rel15r and the draws of `runs/drc_seeds.rst` |
 
 The die is 302.40 x 120.96 um (aspect 2.5, long side east to west). The cell count is about twice the plan's estimate: the first synthesis counted 80,243 cells at the smallest elastic-buffer depth, so EB_DEPTH stays at 8 (`runs/synthesis_first.rst`).
 
@@ -63,13 +59,13 @@ The die is 302.40 x 120.96 um (aspect 2.5, long side east to west). The cell cou
 Each item is explained in [doc/open_items.rst](doc/open_items.rst).
 
 - [Mutants 90 and 106](doc/open_items.rst#surviving-control-mutants-90-and-106) of the control draw survive, 18 of 20 caught against a bar of 14 ([runs/mutants_90_106.rst](runs/mutants_90_106.rst)).
-- [Hold cells](doc/open_items.rst#hold-cells): 7,337 hold-only cells against a target of 4,582, mostly at the pass-through west registers (1,849), the deskew registers behind the early groups (952) and the memory inputs (1,263) ([runs/recovery_1_3.rst](runs/recovery_1_3.rst)).
-- [Skew](doc/open_items.rst#skew-counted-at-the-intended-arrivals) counts the early groups at their intended arrivals; the raw spread is 92.5 ps.
-- [Crosstalk](doc/open_items.rst#crosstalk-figures-from-an-estimate) rests on the router's estimate, with +19.8 ps least setup margin and +6.6 ps hold inside the block, and TT not timed with it.
-- [139 compare points](doc/open_items.rst#crc-fcs-and-scrambler-compare-points) of the CRC, FCS and scrambler registers are left on simulation by sign-off in release 1.3; `make equiv-crc` proved these registers on release 1.2's routed netlist, not on 1.3's ([runs/equiv_crc.rst](runs/equiv_crc.rst)).
+- [Hold cells](doc/open_items.rst#hold-cells): 5,844 hold-only cells against release 1.3's goal of 4,582, mostly at the pass-through west registers (1,209), on logic gates (1,100) and at the register file inputs (908).
+- [Crosstalk](doc/open_items.rst#crosstalk-figures-from-an-estimate) rests on the router's estimate, with +14.7 ps least setup margin at SS and +3.5 ps hold at the payload memory inputs.
+- [147 compare points](doc/open_items.rst#crc-fcs-and-scrambler-compare-points) of the CRC, FCS and scrambler registers are left on simulation by sign-off; `make equiv-crc` proved these registers on release 1.4's routed netlist, 475 of 475 bits ([runs/equiv_crc.rst](runs/equiv_crc.rst)).
 - [The flow's timer](doc/open_items.rst#flow-timing-against-sign-off) reads setup up to 20 ps worse than sign-off on the worst paths ([runs/timer_correlation.rst](runs/timer_correlation.rst)).
-- [Power and IR drop](doc/open_items.rst#power-and-ir-drop-estimates) are estimates (79.5 mW, VDD 1.95 %).
-- [DRC](doc/open_items.rst#drc-coverage) ran on 81 of 403 windows of the 1.3 layout.
+- [Power and IR drop](doc/open_items.rst#power-and-ir-drop-estimates) are estimates (78.9 mW, VDD 2.42 %).
+- [DRC](doc/open_items.rst#drc-coverage) ran on 354 of 403 windows of the 1.4 layout, in twelve draws.
+- [Spare cells](doc/open_items.rst#spare-cells) have not served a fix, and their reach was measured by a scratch script.
 - [The hand-off's TT and shift SDC files](doc/open_items.rst#hand-off-sdc-comparison) were compared with sign-off by worst slack only, not endpoint by endpoint.
 
 ## Building
