@@ -21,7 +21,7 @@ clock tree check on release 1.3's layout and the crosstalk check at SS, TT
 and FF included, and ``make handoff`` built and read back all 21 views, each
 stand-alone SDC equal to sign-off's worst setup and hold at the printed 0.1
 ps. The floorplan and scan check of ``make ci`` failed on the spare
-flip-flops at this commit, so 40cba2e, after it, counts them apart; CI runs
+flip-flops at this commit, so 40cba2e and 33968f2, after it, count them apart; CI runs
 on the commits after the release.
 
 Before it, the run rel15r (``make signoff`` with ``--record`` from a clean

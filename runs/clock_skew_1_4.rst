@@ -28,7 +28,7 @@ What set the spread of release 1.3
      - Earliest (ps)
      - Mean (ps)
      - Latest (ps)
-   * - Registers on the tree, not behind a clock gate
+   * - Other registers, gated ones included
      - 13,132
      - 274.1
      - 291.0
@@ -59,8 +59,8 @@ The earliest sink was the tag memory's clock pin
 register behind its block clock gate
 (``g_lane[0].u_lane_align.g_vlane[2].u_vlane.vl_block[42]``, 320.3 ps). The
 memories set the early end, 16 ps before the west registers. The lane align
-registers behind their gates set the late end, 6 ps after the latest
-register that no gate serves.
+registers behind their gates set the late end, 6 ps after the latest of the
+other registers.
 
 Cause
 -----

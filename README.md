@@ -18,7 +18,7 @@ The picture is the placed design of release 1.4 (the layout of runs rel15r and r
 
 Release 1.4 is commit 13897f7 (run rel15, [runs/signoff_rel15.rst](runs/signoff_rel15.rst)).
 The run took it from a clean clone beside the locked limits through `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release` to SIGNOFF PASS with 29 checks and nothing open, in both modes (func, shift) at SS, TT and FF, the record comparison with `runs/signoff.csv` (18 of 18) included. The project's own checks passed, the clock tree check with release 1.3's layout as its bad input and the crosstalk check at SS, TT and FF included, and `make handoff` built and read back all 21 views, each stand-alone SDC equal to sign-off's worst setup and hold at the printed 0.1 ps. The run rel15r, on the same layout, recorded the figures below.
-Release 1.4 limits core_clk skew at the real arrivals, which it meets at 55.3 ps, and adds spare cells for metal-only fixes ([runs/clock_skew_1_4.rst](runs/clock_skew_1_4.rst)); what changed in each release is in [doc/releases.rst](doc/releases.rst). The commits after 13897f7 change the records, the documents and the floorplan and scan check of `make ci` (40cba2e, which counts the spare flip-flops apart), and no input of the layout or of sign-off.
+Release 1.4 limits core_clk skew at the real arrivals, which it meets at 55.3 ps, and adds spare cells for metal-only fixes ([runs/clock_skew_1_4.rst](runs/clock_skew_1_4.rst)); what changed in each release is in [doc/releases.rst](doc/releases.rst). The commits after 13897f7 change the records, the documents and the floorplan and scan check of `make ci` (40cba2e and 33968f2, which count the spare flip-flops apart), and no input of the layout or of sign-off.
 
 ## Targets
 
