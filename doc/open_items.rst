@@ -94,10 +94,10 @@ their worst slack only, not endpoint by endpoint.
 DRC coverage
 ============
 
-Sign-off's deck ran on 354 of the 403 windows of release 1.4's layout, in
-twelve draws: rel15r's own and the seeds 4, 27, 19, 11, 32, 15, 47, 26, 35,
-14 and 30, each with no marker outside the rules that stock blocks break too
-(`runs/drc_seeds.rst <../runs/drc_seeds.rst>`__). The other 49 windows,
+Sign-off's deck ran on 364 of the 403 windows of release 1.4's layout, in
+fourteen draws: rel15r's own and the seeds 4, 27, 19, 11, 32, 15, 47, 26,
+35, 37, 14, 30 and 39, each with no marker outside the rules that stock blocks break too
+(`runs/drc_seeds.rst <../runs/drc_seeds.rst>`__). The other 39 windows,
 most of them over or beside the memories, were not run. A draw takes about
 16 minutes at ``-j 4``, the draw is weighted against windows over the
 memories, and on release 1.3's layout ten windows were drawn by none of the

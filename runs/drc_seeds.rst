@@ -180,9 +180,10 @@ truncated window file, two files on one cell and an empty folder.
 Release 1.4
 -----------
 
-Eleven more draws ran on the release 1.4 layout, from the scratch clone of
-trial t5, whose routed DEF and GDS equal rel15r's and rel15's (DEF MD5
-6baf8446), with ``signoff run signoff/ctx_top.toml --only drc --seed N -j 4``
+Thirteen more draws ran on the release 1.4 layout, from the scratch clone of
+trial t5, whose routed DEF equals rel15r's and rel15's (MD5 6baf8446) and
+whose GDS was merged from it by the same script. The three GDS files differ
+in MD5, and their shapes were not compared. The draws ran with ``signoff run signoff/ctx_top.toml --only drc --seed N -j 4``
 and an ``--out`` of their own. The seeds were taken in the greedy order that
 the release 1.3 probes gave. Every draw passed with no marker outside the
 stock rules, and every marker lies in a rule named above:
@@ -281,10 +282,25 @@ stock rules, and every marker lies in a rule named above:
      - 37,681
      - 1,050
      - 5
+   * - drc15_seed37
+     - 37
+     - PASS
+     - 0
+     - 39,551
+     - 853
+     - 6
+   * - drc15_seed39
+     - 39
+     - PASS
+     - 0
+     - 37,123
+     - 808
+     - 4
 
-``scripts/drc_windows.py cover`` counts 354 of the 403 windows between the
-twelve draws (88%). The 49 windows that no draw reached are listed by that
-script; most lie over or beside the memories. They were not run. Each draw
-took 914 to 1,091 s at ``-j 4``, so the 25 more draws that release 1.3's
-probes call for would take about seven hours, and ten windows were drawn by
-no seed up to 50.
+``scripts/drc_windows.py cover`` counts 364 of the 403 windows between the
+fourteen draws (90%). The new windows in the table are in the order of that
+count, which puts seed 37 before 14 and 30. The 39 windows that no draw
+reached are listed by that script; most lie over or beside the memories.
+They were not run. Each draw took 808 to 1,091 s at ``-j 4``, so the further
+draws that release 1.3's probes call for would take some six hours, and ten
+windows were drawn by no seed up to 50.

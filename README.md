@@ -50,7 +50,7 @@ Release 1.4 limits core_clk skew at the real arrivals, which it meets at 55.3 ps
 | Mutant draw | 26 of 30, 14 of 20 in control | 30 of 30 (one proved equivalent), 18 of 20 | rel15r |
 | Utilization at the start of placement | 54 % | 53.4 % (core 298.08 x 116.64 um, rounded to the row grid) | floorplan, 9756862 |
 | Standard cells after routing | about 50,000 planned | 101,794 with 2,250 spares (83,281 from synthesis) | rel15r |
-| DRC beyond the stock rules | 0 | 0 in twelve draws over 354 of the 403 windows of the 1.4 layout | rel15r and the draws of `runs/drc_seeds.rst` |
+| DRC beyond the stock rules | 0 | 0 in fourteen draws over 364 of the 403 windows of the 1.4 layout | rel15r and the draws of `runs/drc_seeds.rst` |
 
 The die is 302.40 x 120.96 um (aspect 2.5, long side east to west). The cell count is about twice the plan's estimate: the first synthesis counted 80,243 cells at the smallest elastic-buffer depth, so EB_DEPTH stays at 8 (`runs/synthesis_first.rst`).
 
@@ -64,7 +64,7 @@ Each item is explained in [doc/open_items.rst](doc/open_items.rst).
 - [147 compare points](doc/open_items.rst#crc-fcs-and-scrambler-compare-points) of the CRC, FCS and scrambler registers are left on simulation by sign-off; `make equiv-crc` proved these registers on release 1.4's routed netlist, 475 of 475 bits ([runs/equiv_crc.rst](runs/equiv_crc.rst)).
 - [The flow's timer](doc/open_items.rst#flow-timing-against-sign-off) reads setup up to 20 ps worse than sign-off on the worst paths ([runs/timer_correlation.rst](runs/timer_correlation.rst)).
 - [Power and IR drop](doc/open_items.rst#power-and-ir-drop-estimates) are estimates (78.9 mW, VDD 2.42 %).
-- [DRC](doc/open_items.rst#drc-coverage) ran on 354 of 403 windows of the 1.4 layout, in twelve draws.
+- [DRC](doc/open_items.rst#drc-coverage) ran on 364 of 403 windows of the 1.4 layout, in fourteen draws.
 - [Spare cells](doc/open_items.rst#spare-cells) have not served a fix, and their reach was measured by a scratch script.
 - [The hand-off's TT and shift SDC files](doc/open_items.rst#hand-off-sdc-comparison) were compared with sign-off by worst slack only, not endpoint by endpoint.
 
