@@ -65,6 +65,7 @@ equiv: synth
 
 include flow/flow.mk
 -include flow/handoff.mk
+include eco/eco.mk
 
 # What CI runs, up to global placement
 ci: lock bench mutant-proof synth equiv place floorplan-check floorplan-check-bad early
