@@ -504,6 +504,91 @@ def compare_spares(placed_path, macros, spares, components, places):
     return len(before)
 
 
+def read_change_list(path):
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read the change list {path}: {error.strerror}")
+    used = {}
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields or fields[0] != "spare":
+            continue
+        try:
+            x, y = float(fields[4]), float(fields[5])
+        except (IndexError, ValueError):
+            fail(f"unreadable spare on line {number} of {path}")
+        if fields[2] in used:
+            fail(f"change list {path} names {fields[2]} twice")
+        used[fields[2]] = (fields[3], x, y)
+    if not used:
+        fail(f"change list {path} names no spare")
+    print(f"census: change list {path} names {len(used)} spares")
+    return used
+
+
+def cell_center(master, place, macros):
+    x, y, orient = place.split()
+    width, height = macros[master]["width"], macros[master]["height"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return int(x) / 1000 + width / 2, int(y) / 1000 + height / 2
+
+
+def check_used_spares(changes_path, used, spares, components, places, macros, tied, driven, loads):
+    # Listed spares against the layout
+    wrong = []
+    for name, (master, x, y) in sorted(used.items()):
+        match = SPARE.match(name)
+        if name not in components or not match or match.group("tie"):
+            wrong.append(f"{name} is no spare gate of the layout")
+        elif components[name] != master:
+            wrong.append(f"{name} listed as {master}, the layout has {components[name]}")
+        else:
+            center = cell_center(master, places[name][1], macros)
+            if abs(center[0] - x) > 0.01 or abs(center[1] - y) > 0.01:
+                wrong.append(f"{name} listed at ({x:.2f}, {y:.2f}), the layout has it at ({center[0]:.2f}, {center[1]:.2f})")
+    if wrong:
+        fail(f"{len(wrong)} spares of {changes_path} differ from the layout: {', '.join(wrong[:5])}")
+
+    # Spare ties hold spare pins alone
+    borrowed = []
+    for name in spares:
+        if SPARE.match(name).group("tie"):
+            for net in driven.get(name, []):
+                borrowed += [f"{cell}.{pin}" for cell, pin in loads[net] if not SPARE.match(cell)]
+    if borrowed:
+        fail(f"{len(borrowed)} pins outside the spares hang on spare ties: {', '.join(borrowed[:5])}")
+
+    # Inputs and outputs of every spare gate
+    unlisted = []
+    still_tied = []
+    idle = []
+    for name in spares:
+        if SPARE.match(name).group("tie"):
+            continue
+        pins = macros[components[name]]["pins"]
+        inputs = [pin for pin, direction in sorted(pins.items()) if direction == "INPUT"]
+        free = [pin for pin in inputs if (name, pin) not in tied]
+        drives = any(loads[net] for net in driven.get(name, []))
+        if name in used:
+            still_tied += [f"{name}.{pin}" for pin in inputs if pin not in free]
+            if not drives:
+                idle.append(name)
+        elif free or drives:
+            state = [f"{' '.join(free)} untied"] if free else []
+            state += ["output wired"] if drives else []
+            unlisted.append(f"{name} ({', '.join(state)})")
+    if unlisted:
+        fail(f"{len(unlisted)} spares in use that {changes_path} does not name: {', '.join(unlisted[:5])}")
+    if still_tied:
+        fail(f"{len(still_tied)} inputs of spares in {changes_path} are still tied: {', '.join(still_tied[:5])}")
+    if idle:
+        fail(f"{len(idle)} spares in {changes_path} drive nothing: {', '.join(idle[:5])}")
+    print(f"census: {len(used)} spares in use, each named in {changes_path}, untied and driving;"
+          f" every other spare is tied and idle")
+
+
 def md5(path):
     digest = hashlib.md5()
     with path.open("rb") as handle:
@@ -519,8 +604,12 @@ def main():
     parser.add_argument("--out", default="build/ctx_top/census")
     parser.add_argument("--power", default=None, help="instance power table (TSV) to sum by kind")
     parser.add_argument("--placed", default=None, help="placed DEF whose spare cells the DEF must keep unchanged")
+    parser.add_argument("--changes", default=None,
+                        help="ECO change list whose spares are in use; needs --placed")
     parser.add_argument("--lib-dir", default=None)
     args = parser.parse_args()
+    if args.changes and not args.placed:
+        fail("--changes needs --placed, the layout whose spares the ECO must keep in place")
 
     # Find the LEFs
     if args.lef_dir:
@@ -591,15 +680,21 @@ def main():
         if components[instance].startswith("TIE"):
             tie_nets.update(nets)
     tied = {load for net in tie_nets for load in loads[net]}
-    untied = []
-    for name in spares:
-        for pin, direction in sorted(macros[components[name]]["pins"].items()):
-            if direction == "INPUT" and (name, pin) not in tied:
-                untied.append(f"{name}.{pin}")
-    if untied:
-        fail(f"{len(untied)} spare inputs are not tied: {', '.join(untied[:5])}")
+    used = {}
     unchanged = None
-    if args.placed:
+    if args.changes:
+        used = read_change_list(Path(args.changes))
+        unchanged = compare_spares(Path(args.placed), macros, spares, components, places)
+        check_used_spares(args.changes, used, spares, components, places, macros, tied, driven, loads)
+    else:
+        untied = []
+        for name in spares:
+            for pin, direction in sorted(macros[components[name]]["pins"].items()):
+                if direction == "INPUT" and (name, pin) not in tied:
+                    untied.append(f"{name}.{pin}")
+        if untied:
+            fail(f"{len(untied)} spare inputs are not tied: {', '.join(untied[:5])}")
+    if args.placed and unchanged is None:
         unchanged = compare_spares(Path(args.placed), macros, spares, components, places)
 
     # Trace each hold-only cell to what it pads
@@ -692,6 +787,24 @@ def main():
             label = SPARE_REGIONS.get(region, region)
             lines.append(f"{label:<36} {len(spare_clusters[region]):>8} {spare_regions[region]:>8}"
                          f" {spare_region_area[region]:>10.3f} {spare_region_leakage[region] * 1e3:>12.6f}")
+    if used:
+        gates = [name for name in spares if not SPARE.match(name).group("tie")]
+        used_masters = Counter(components[name] for name in used)
+        used_regions = Counter(SPARE.match(name).group("region") for name in used)
+        gate_masters = Counter(components[name] for name in gates)
+        gate_regions = Counter(SPARE.match(name).group("region") for name in gates)
+        lines += [
+            "",
+            f"spares in use by {args.changes} {len(used)} of {len(gates)} spare gates and flip-flops",
+            "",
+            f"{'spare cell':<28} {'in use':>8} {'left':>8}",
+        ]
+        for master in sorted(gate_masters):
+            lines.append(f"{master:<28} {used_masters[master]:>8} {gate_masters[master] - used_masters[master]:>8}")
+        lines += ["", f"{'spare region':<36} {'in use':>8} {'left':>8}"]
+        for region in sorted(gate_regions, key=lambda key: (key != "grid", key)):
+            label = SPARE_REGIONS.get(region, region)
+            lines.append(f"{label:<36} {used_regions[region]:>8} {gate_regions[region] - used_regions[region]:>8}")
     report = "\n".join(lines) + "\n"
 
     # Write the outputs

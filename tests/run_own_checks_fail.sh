@@ -94,6 +94,19 @@ expect_failure census_spare_untied \
   "census: FAIL 1 spare inputs are not tied: spare_grid_1_2.CLK" -- \
   python3 scripts/cell_census.py --def tests/cases/census_bad/spare_untied.def --out "$work/census"
 
+# ECO layout against its change list
+eco_cases=tests/cases/eco_census
+for layout in unlisted tied moved; do
+  case $layout in
+    unlisted) message="census: FAIL 1 spares in use that $eco_cases/change_list.txt does not name: spare_grid_1_0 (A untied)" ;;
+    tied) message="census: FAIL 1 inputs of spares in $eco_cases/change_list.txt are still tied: spare_grid_1_1.B" ;;
+    moved) message="census: FAIL 2 spare cells changed since $eco_cases/placed.def" ;;
+  esac
+  expect_failure census_eco_$layout "$message" -- \
+    python3 scripts/cell_census.py --def $eco_cases/eco_$layout.def --placed $eco_cases/placed.def \
+    --changes $eco_cases/change_list.txt --out "$work/census"
+done
+
 if [ $failures -gt 0 ]; then
   echo "own checks: FAIL, $failures checks did not fail as expected"
   exit 1
