@@ -423,7 +423,11 @@ verdict supply [expr {[llength $m9_straps] > 1 && $widest <= $m9_pitch_max * $mi
   [format "%d VDD straps on M9, at most %.1f um apart" [llength $m9_straps] [um $widest]]
 
 # Signal wires stay on the signal layers
+# Decode each routed wire, because the database's wire has no list of shapes.
 set high_wires 0
+set wire_steps [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_VIA \
+  $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_RECT]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -432,8 +436,9 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_number} {
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step in $wire_steps && [[$decoder getLayer] getRoutingLevel] > $top_number} {
       incr high_wires
     }
   }
@@ -475,7 +480,63 @@ proc net_readers {net} {
   return $readers
 }
 
+# Nets of the scan enable tree, through buffers and inverters
+set enable_nets [dict create]
+set enable_port [$block findBTerm $scan_enable_port]
+set queue [expr {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL" ? {} : [list [$enable_port getNet]]}]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $enable_nets $net]} {
+    continue
+  }
+  dict set enable_nets $net 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [is_pass_cell [[$iterm getInst] getMaster]]} {
+      foreach output [output_iterms [$iterm getInst]] {
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+
+# Register without a scan pin that a gate selected by scan enable feeds from
+# the chain net, as an ECO inserts it
+proc scan_mux_register {reader} {
+  global enable_nets
+  set mux [$reader getInst]
+  if {[is_register [$mux getMaster]]} {
+    return {}
+  }
+  set selected 0
+  foreach iterm [$mux getITerms] {
+    if {$iterm ne $reader && [$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [dict exists $enable_nets [$iterm getNet]]} {
+      set selected 1
+    }
+  }
+  if {!$selected} {
+    return {}
+  }
+  foreach output [output_iterms $mux] {
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach target [net_readers [$output getNet]] {
+      if {![is_port $target] && [[$target getMTerm] getName] eq "D"} {
+        set register [$target getInst]
+        if {[is_register [$register getMaster]] && [$register findITerm SI] eq "NULL"} {
+          return [list $register $mux]
+        }
+      }
+    }
+  }
+  return {}
+}
+
 set chained [dict create]
+set scan_muxes [dict create]
 set inst_count [llength [$block getInsts]]
 dict for {clock range} $chain_targets {
   lassign $range first last
@@ -488,13 +549,22 @@ dict for {clock range} $chain_targets {
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
     while {$net ne "NULL" && [llength $members] <= $inst_count} {
       set next ""
-      foreach reader [net_readers $net] {
+      set readers [net_readers $net]
+      foreach reader $readers {
         if {[is_port $reader]} {
           if {[$reader getName] eq "scan_out\[$chain\]"} {
             set ended 1
           }
         } elseif {[[$reader getMTerm] getName] eq "SI"} {
           set next [$reader getInst]
+        }
+      }
+      if {$next eq "" && !$ended} {
+        foreach reader $readers {
+          if {![is_port $reader] && [llength [set found [scan_mux_register $reader]]] == 2} {
+            lassign $found next mux
+            dict set scan_muxes $mux $next
+          }
         }
       }
       if {$next eq "" || [dict exists $chained $next]} {
@@ -535,6 +605,8 @@ set twin_names [lmap {plain twin} $scan_flop_twins {set twin}]
 set plain_names [lmap {plain twin} $scan_flop_twins {set plain}]
 set off_chain 0
 set spares 0
+set used_spares 0
+set used_off_chain {}
 set unscanned {}
 foreach inst [$block getInsts] {
   set base [lindex [cell_base [[$inst getMaster] getName]] 0]
@@ -544,6 +616,11 @@ foreach inst [$block getInsts] {
   if {$base in $plain_names && ![dict exists $synchronizers $inst]} {
     if {[string match spare_* [$inst getName]] && [tied_clock $inst]} {
       incr spares
+    } elseif {[string match spare_* [$inst getName]] && [dict exists $clocks $inst] && [dict get $clocks $inst] eq "core_clk"} {
+      incr used_spares
+      if {![dict exists $chained $inst]} {
+        lappend used_off_chain [$inst getName]
+      }
     } else {
       lappend unscanned [$inst getName]
     }
@@ -551,11 +628,16 @@ foreach inst [$block getInsts] {
 }
 verdict chains [expr {$off_chain == 0}] "$off_chain scan registers on no chain"
 verdict chains 1 "$spares spare flip-flops off the chains, each with its clock on a tie cell"
+if {$used_spares > 0} {
+  verdict chains [expr {[llength $used_off_chain] == 0}] \
+    "$used_spares spare flip-flops in use on core_clk, [llength $used_off_chain] of them on no chain [lrange $used_off_chain 0 2]"
+}
 verdict chains [expr {[llength $unscanned] == 0}] "[llength $unscanned] plain registers outside the synchronizers and spares [lrange $unscanned 0 2]"
 
 # Scan enable reaches every scan register through a buffer tree
 set enable [$block findBTerm $scan_enable_port]
 set reached 0
+set muxes_reached [dict create]
 set widest 0
 set queue [expr {$enable eq "NULL" || [$enable getNet] eq "NULL" ? {} : [list [$enable getNet]]}]
 while {[llength $queue] > 0} {
@@ -572,6 +654,9 @@ while {[llength $queue] > 0} {
         lappend queue [$output getNet]
       }
     } elseif {[[$iterm getMTerm] getName] eq "SE" && [dict exists $chained $inst]} {
+      incr reached
+    } elseif {[dict exists $scan_muxes $inst] && ![dict exists $muxes_reached $inst]} {
+      dict set muxes_reached $inst 1
       incr reached
     }
   }
