@@ -198,3 +198,155 @@ plusargs.
        it is parsed and edited, so the parser and the edit use the lanes of
        a data block, and rotates it back before staging.
      - +test=fcs +seed=3 (message tails at every slot and length)
+
+Release 1.5
+-----------
+
+Release 1.5 adds CONTROL bit 1, sdo_filter, as a change to the RTL
+(``eco/rtl.patch``) and as a metal-only ECO from spare cells on release 1.4's
+routed layout. The review worked the change through frames, register writes
+and paths of the ECO's netlist and layout. The RTL change itself showed no
+failing case: the reset value, the read back of CONTROL, majorSdoId 0, 1 and
+15 over L2, IPv4 and IPv6 with the filter set and clear, writes during a
+frame, general messages and a message byte in lanes 14 and 15 behave as the
+change asks, and in the ECO's netlist field_event reads sdo_filter in the same
+cycle as the RTL does. The rows below are what the review found in the ECO,
+its plan and the documents. The runs are recorded in
+``runs/review_1_5.rst``, and simulator runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution, or open
+     - Shown by
+   * - R23
+     - The detailed router routed 32 nets again that are not in the change,
+       although every other net was held with dont_touch. They include the
+       clock leaf ``clknet_leaf_402_core_clk`` (M3 to M5 pieces replaced by
+       a detour) and ``_053825_``, which gained M5 wires where the plan keeps
+       the change on M2 to M4. ``change_list.txt`` names 192 nets, and the
+       layout differs from release 1.4 in 224. M6 to M9 are unchanged.
+     - moderate
+     - Open. The hold does not reach the detailed router, so the change list
+       must come from a comparison of the DEF with release 1.4's, and the
+       nets outside the change must be looked at, the clock leaf first.
+     - review DEF comparison (85 nets added, 139 changed, 32 in routing
+       only), sign-off frozen (12 of 12 passed, nets_rerouted 224)
+   * - R24
+     - The read term of bit 1 enters at pin C of the AND3 ``_144978_``,
+       behind the read decode, and adds an OAI21 and an inverter placed 20 um
+       apart. The read-back path from reg_addr to reg_rdata[1] lost 103.7 ps
+       and is within 0.3 ps of the flow's worst path.
+     - moderate
+     - Accepted for release 1.5, because sign-off slack holds. Setup slack at
+       sign-off is 49.97 ps on another path, as in release 1.4. Any later ECO
+       near the register block must time this path again.
+     - OpenSTA at SS with the flow's SPEF, 137.9 ps before and 34.2 ps
+       after. Sign-off slack passed (42 of 42)
+   * - R25
+     - The plan has no proof that the ECO's netlist equals the patched RTL.
+       ``derive.py`` finds its attach nets by function on 4,096 random
+       vectors (one of 83 reset nets, one of 1,179 scan enable nets) and
+       checks the new gates against its own formula of the RTL on the same
+       vectors. ``eco-synth`` builds a reference that no target compares.
+       The change's terms are rare on random state (a CONTROL read, a loaded
+       field_event), so random vectors test them weakly.
+     - moderate
+     - Open. The plan should run the equivalence of ``final.v`` with the
+       patched RTL (sign-off's rtl check on ``ctx_top_eco.toml``). The
+       review's structured check passes and finds no hole.
+     - review cone check, 100 checks on 2 x 8,192 vectors passed, and 45
+       failed on a netlist with A3 back on the event net. Non-regression over
+       91,150 pins, 1 differs (the intended SI)
+   * - R26
+     - The ECO's start is not tied to release 1.4. ``eco-derive`` depends on
+       ``finish``, and the frozen table's start is
+       ``build/ctx_top/pnr/final.def`` as make rebuilds it. A stale stamp
+       would rebuild the layout, and the ECO and its frozen check would both
+       rest on the new one.
+     - minor
+     - Open. Compare the start DEF's sha256 with release 1.4's before the
+       derivation. Today they are equal.
+     - sha256 0e1e0f21 for both the build's DEF and run rel15's
+   * - R27
+     - The new register's clock leaf ``clknet_leaf_40_core_clk`` was routed
+       again as a whole, so every sink on it has a new arrival. The
+       project's clock tree check was not run on the ECO layout.
+     - minor
+     - Open. Run the clock tree check on the ECO layout. The flow's report
+       reads the same core_clk skew and end pins as release 1.4.
+     - flow report, 89.2 ps at SS before and after. Sign-off hold 15.35 ps
+       as in release 1.4
+   * - R28
+     - 22 nets that the change touched had M5 wires in release 1.4 and now
+       run on M2 to M4 only, and 23 gained M4.
+     - minor
+     - None needed. M5 is not frozen, and the timing is from the ECO's own
+       extraction.
+     - review DEF comparison
+   * - R29
+     - ``eco/eco.mk`` says the ECO routes on M2 to M5, while
+       ``eco/connect.tcl`` routes on M2 to M4.
+     - minor
+     - Open. The comment in ``eco/eco.mk`` should say M2 to M4.
+     - reading
+   * - R30
+     - The new register joins scan chain 0 between reg_rdata[3] and
+       reg_rdata[2] through its own AO22 multiplexer, and the chain list
+       grows from 1,315 to 1,316. Each link still inverts once, as every QN
+       link does. The shift simulation and the bench on the ECO netlist were
+       not run.
+     - minor
+     - Open. Run the scan shift simulation and sign-off's gatesim on the ECO
+       netlist.
+     - review cone check (scan selects the chain), hold 75.7 ps at FF in
+       shift on the new SI link
+   * - R31
+     - The register has no reset pin and holds sdo_filter inverted. It
+       is X from power-up until the first core reset cycle, as the RTL's
+       synchronous reset is, and it takes the chain during that cycle if
+       scan_en is high.
+     - minor
+     - None needed. One reset cycle with scan_en low gives sdo_filter 1.
+     - review cone check, "sdo_filter after a reset cycle is 1" passed. No
+       gate-level run from X was made
+   * - R32
+     - The interface table still gives CONTROL a reset value of 0x1 and
+       bit 0 only, and the specification's edit rule has no majorSdoId
+       condition.
+     - minor
+     - Open. The documents need the bit, the register's reset value 0x3,
+       and the rule that a frame takes sdo_filter when the parser takes the
+       message's first byte.
+     - reading of ``doc/interface.rst`` and ``doc/spec.rst``
+   * - R33
+     - Both bits of CONTROL are taken at different points. sdo_filter is
+       taken with the message's first byte, and edit_enable when the fields
+       are complete, later than the start block that the specification
+       gives (R17). A write of both bits between those points gives a frame
+       the old sdo_filter and the new edit_enable.
+     - minor
+     - Not fixed, since release 1.5 leaves edit_enable as in release 1.4.
+       The specification should give both points.
+     - reading of ``ctx_ptp_parse`` and ``ctx_ptp_edit``. No bench case
+   * - R34
+     - Software of release 1.4 that writes CONTROL with 0x1 or 0x0 also
+       clears sdo_filter, so after its first write the slice edits every
+       majorSdoId.
+     - minor
+     - Open. The integration notes should ask for a read-modify-write of
+       CONTROL.
+     - +test=regs +seed=10 (writes of 0 to 3 read back)
+   * - R35
+     - The bench writes sdo_filter during a frame only after the frame's
+       header has passed the parser. No case lands the write between a
+       frame's start block and the take of its message byte, where the chosen
+       rule differs from a rule taken at the start block.
+     - minor
+     - Open. Add a case, most easily in a unit test of the parser.
+     - +test=ptp +seed=2 (writes 312.4 ns before the next frame). The cone
+       check shows the ECO reads the register in the same cycle as the RTL

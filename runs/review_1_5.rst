@@ -1,0 +1,237 @@
+Release 1.5 design review runs
+==============================
+
+These are the runs behind findings R23 to R35 of the design review. They
+judge the RTL change in ``eco/rtl.patch`` and the metal-only ECO that
+``eco/derive.py``, ``eco/connect.tcl`` and ``eco/finish.tcl`` built on release
+1.4's routed layout. The ECO outputs are the build of the working tree on
+top of 9508235 (``build/eco/pnr``, written 14:43). The ECO's start layout is
+release 1.4's: ``build/ctx_top/pnr/final.def`` has sha256 0e1e0f21, the same
+as the DEF of run rel15.
+
+The scripts named below were written for this review and are kept outside
+the repository. The netlist evaluator reads the routed Verilog and the kit's
+TT Liberty functions and evaluates cones bit-parallel, with every register
+output, port and memory output as a free input.
+
+Patched RTL in the simulator
+----------------------------
+
+The bench of ``eco/tb.patch`` was run on the patched copy in
+``build/eco/src`` and, as a bad input, on release 1.4's RTL. Each run is
+``sim -f files.f --top ctx_tb --seed N --threads 1 +test=T +seed=N`` with the
+kit's two memory models patched as ``timestamp-run`` patches them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Result
+   * - ``+test=ptp +seed=2``
+     - patched
+     - BENCH PASS, 378 frames good, 190 event messages checked
+   * - ``+test=regs +seed=10``
+     - patched
+     - BENCH PASS, 619 frames good
+   * - ``+test=fcs +seed=3``
+     - patched
+     - BENCH PASS, 472 frames good, 205 event messages checked
+   * - ``+test=ptp +seed=2``
+     - release 1.4
+     - BENCH FAIL, 358 errors, 175 frames bad
+
+The ptp run printed the cases of the change:
+
+.. code-block:: text
+
+   sdo_filter 1: 36 frames, 12 event messages edited, 24 left as they came
+   sdo_filter 0: 36 frames, 36 event messages edited, 0 left as they came
+   sdo_filter 0 to 1 in a frame: 10 frames, 6 event messages edited, 4 left as they came
+   sdo_filter 1 to 0 in a frame: 10 frames, 7 event messages edited, 3 left as they came
+   write from 15570.1 to 15662.1 ns, 312.4 ns before frame 1115 reached the pins
+
+On release 1.4's RTL the first error is frame 745 (IPv6, sdo 1), which
+"leaves corrupted with a good FCS", as an edited frame that the model expects
+unedited. The simulator exits 0 on a failing bench, so the result is read
+from the BENCH line.
+
+ECO netlist against the RTL rules
+---------------------------------
+
+``check_cones.py start.v final.v`` compares the changed cones of the ECO
+netlist with release 1.4's netlist and with the patched RTL's rules. It sets
+the parser's rotation one-hot at each of the 16 positions (a quarter of the
+vectors take a random rotation), the selected lane's high nibble to each of
+the 16 values, and sdo_filter set and clear. The reference for field_event is
+release 1.4's cone with bit 2 of the selected message byte set whenever the
+filter applies, so a filtered event message must load exactly what a general
+message loads. Because the load condition is rarely true on random state,
+the term on the AO32's A1 pin (``_077837_``, the same net in both netlists) is
+also pinned to 1.
+
+Two rounds of 8,192 vectors gave 100 checks, all passed. Among them:
+
+.. code-block:: text
+
+   loaded vectors where the filter changes D: 741
+   check loaded field_event D, one-hot rotation: pass (6144 vectors, 0 differ)
+   check loaded field_event D is 0 for an event message, majorSdoId 15, filter set: pass (64 vectors, 0 differ)
+   check loaded field_event D equals 1.4 with sdo_filter clear: pass (4096 vectors, 0 differ)
+   check loaded field_event D, message byte in lane 15: pass (384 vectors, 0 differ)
+   check sdo_filter register D (holds the inverse; scan selects the chain): pass (8192 vectors, 0 differ)
+   check sdo_filter after a reset cycle is 1: pass (3573 vectors, 0 differ)
+   check reg_rdata[1] D on a CONTROL read is sdo_filter: pass (1026 vectors, 0 differ)
+   check reg_rdata[1] D on a CONTROL write is 0: pass (1012 vectors, 0 differ)
+   check reg_rdata[2] SI is the new register's output: pass (eco_sdo)
+
+The register's inputs were driven from the flip-flops of the register port
+(``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata[1]``), the core reset
+flip-flop ``u_core_reset.rst_q[1]`` and the ``scan_en`` port, so the nets
+that ``derive.py`` chose by matching (one of 83 reset nets, one of 1,179 scan
+enable nets) are shown to be those signals and not nets that only agreed on
+its vectors. The register D is read in the same cycle as the parser takes
+the message byte, so the ECO keeps the chosen timing rule.
+
+The check was seen to fail on a bad input: ``final_bad.v`` is ``final.v``
+with the AO32's A3 pin put back on the event net ``_054480_``. 45 checks
+failed, such as ``loaded field_event D, majorSdoId 15, filter set: FAIL (192
+vectors, 64 differ)``.
+
+``check_rest.py start.v final.v`` compares every input pin of the 91,150
+registers, clock gates and memories outside the spares, and every output
+port, on 2,048 random vectors. One pin differs, the intended
+``u_regs.reg_rdata[2]/SI`` (``_001156_`` to ``eco_sdo``). field_event and
+reg_rdata[1] do not show there because their changed terms are rare on
+random state, which is why the structured check above exists.
+
+No equivalence proof of ``final.v`` against the patched RTL was part of the
+plan. The sign-off ``rtl`` check was started on the ECO configuration as
+noted at the end.
+
+Layout
+------
+
+``defdiff.py`` compares release 1.4's ``final.def`` with the ECO's, net by
+net, and ``segdiff.py`` lists the wire pieces of the nets that changed in
+routing only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - ECO
+   * - Components (placement and cell)
+     - 559,102
+     - 559,102, none added, removed or changed
+   * - Special nets
+     - 
+     - equal
+   * - Nets
+     - 103,039
+     - 103,124 (85 added, 139 changed)
+   * - Nets changed with other pins
+     - 
+     - 107
+   * - Nets changed in routing only
+     - 
+     - 32, none in ``change_list.txt``
+   * - Changed nets that lost M5
+     - 
+     - 22
+   * - Nets without routing
+     - 
+     - 0
+   * - Layers of the added nets
+     - 
+     - M1 to M4
+
+The 32 nets outside the change list include the clock leaf
+``clknet_leaf_402_core_clk``, whose M3, M4 and M5 pieces near (206.7, 101.2)
+um were replaced by a detour, ``net6856`` beside it, and ``_053825_``, which
+gained M5 wires. Their M6 pieces are unchanged. The clock leaf of the new
+register, ``clknet_leaf_40_core_clk``, was routed again as a whole (pieces
+on M1 to M4 went from 24, 45, 44 and 11 to 25, 59, 28 and 3).
+
+Sign-off on the ECO configuration
+---------------------------------
+
+``signoff run signoff/ctx_top_eco.toml --only frozen,goals,slack --out
+<scratch>/signoff_a`` ended in SIGNOFF FAIL because of two goals only.
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed, 241 s
+   PASS  slack        42 of 42 items passed, 609 s
+   ERROR goals        4 of 6 items passed, 0 s
+
+frozen reads ``nets_rerouted`` 224, against the 192 of the change list. The
+four ECO goals (cells added, removed, moved and resized) are 0. The two goals
+in error are bench_line_blocks_per_cycle and die_area_um2, which need the
+bench and placement checks that ``--only`` left out. Setup slack is 49.97 ps
+(func SS) and hold slack 15.35 ps (func FF), the same as release 1.4's record
+(49.97 and 15.355 ps).
+
+``make census``'s script with the change list passed on the ECO layout:
+
+.. code-block:: text
+
+   census: 2250 spare cells kept their cell and place since build/ctx_top/pnr/2_placed.def
+   census: 85 spares in use, each named in build/eco/pnr/change_list.txt, untied and driving; every other spare is tied and idle
+
+Paths of the new logic
+----------------------
+
+OpenSTA on ``final.v`` with the flow's SPEF (``eco_3_final.spef``) and
+``constraints/func.sdc``, and for release 1.4 on ``start.v`` with
+``5_final.spef``. Slack in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Check
+     - Release 1.4
+     - ECO
+   * - reg_addr[10] to reg_rdata[1] (read back)
+     - setup SS
+     - 137.9
+     - 34.2
+   * - stage_payload[3] to field_event (message nibble)
+     - setup SS
+     - 377.8
+     - 280.8
+   * - sdo_filter register to field_event (about 200 um, one buffer)
+     - setup SS
+     - 
+     - 359.6
+   * - stage_payload[3] to field_event
+     - hold FF
+     - 
+     - 130.9
+   * - reg_wdata[1] to sdo_filter register
+     - hold FF
+     - 
+     - 104.4
+   * - sdo_filter register to reg_rdata[2] SI
+     - hold FF, shift
+     - 
+     - 75.7
+
+The read-back path gained an OAI21 and an inverter 20 um apart (42.9 and
+51.8 ps at SS) in front of the AND3 ``_144978_``.
+
+What was not run
+----------------
+
+* The bench on the ECO netlist (the sign-off ``gatesim`` check), and so any
+  four-state start of the new register in a gate-level run.
+* The scan shift simulation through every chain on the ECO netlist.
+* The project's clock tree check on the ECO layout. The flow's report reads
+  the same core_clk skew as release 1.4 (89.2 ps at SS, same end pins).
+* DRC, LVS, antenna and routing checks of sign-off. The router reported 0
+  violations after its third iteration.
+* The sign-off ``rtl``, ``structure``, ``crossings`` and ``clocks`` checks
+  were started on the ECO configuration (``--out <scratch>/signoff_b``); their
+  result is in the review's report if it finished, and is not recorded here.
