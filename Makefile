@@ -11,7 +11,7 @@ RTL := $(shell python3 scripts/design_files.py files)
 BENCH := $(shell python3 scripts/design_files.py bench)
 SDC := constraints/func.sdc constraints/shift.sdc
 FLOW_TCL := $(filter-out flow/image.tcl flow/crosstalk.tcl flow/handoff%,$(wildcard flow/*.tcl))
-TOOLS := $(wildcard tools/*)
+TOOLS := $(filter-out tools/eco_hooks.tcl,$(wildcard tools/*))
 
 .PHONY: all ci test bench lock early synth equiv signoff own-checks timestamp equiv-crc mutant-proof census clean help
 

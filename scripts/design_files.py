@@ -2,10 +2,11 @@
 """File lists from design.json"""
 
 import json
+import os
 import sys
 from pathlib import Path
 
-design = json.loads(Path("design.json").read_text())
+design = json.loads(Path(os.environ.get("DESIGN") or "design.json").read_text())
 kind = sys.argv[1] if len(sys.argv) > 1 else "files"
 
 if kind == "files":
