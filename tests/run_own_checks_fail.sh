@@ -73,6 +73,17 @@ expect_failure scan_shift \
   "MISS chain 3:" "differ from scan_in[3]" -- \
   python3 signoff/scripts/scan_shift.py --netlist $cases/scan.v --chains $cases/scan_chains.txt --work "$work/scan"
 
+# Spare register behind a scan multiplexer, as the ECO inserts it
+expect_failure scan_shift_eco_select \
+  "MISS chain 1:" "differ from scan_in[1]" -- \
+  python3 signoff/scripts/scan_shift.py --netlist tests/cases/eco_scan/scan_select_swapped.v \
+  --chains tests/cases/eco_scan/scan_chains.txt --work "$work/scan_eco"
+
+expect_failure scan_shift_eco_list \
+  "MISS chain 1: the list gives 2 registers and the netlist has 3" -- \
+  python3 signoff/scripts/scan_shift.py --netlist tests/cases/eco_scan/scan.v \
+  --chains tests/cases/eco_scan/scan_chains_without.txt --work "$work/scan_eco"
+
 expect_failure xprop \
   "line_valid x" "MISS a control output is unknown after reset" -- \
   python3 signoff/scripts/xprop.py --netlist $cases/xprop.v --work "$work/xprop"

@@ -20,6 +20,8 @@ PERIOD_NS = 10
 EXTRA_CYCLES = 256
 PASS_CELLS = re.compile(r"^(BUF|HB|INV)")
 GATE_CELLS = re.compile(r"^ICG")
+INVERTING_CELLS = re.compile(r"^(INV|NAND|NOR|AOI|OAI|XNOR)")
+SCAN_ENABLE = "scan_en"
 
 
 def log(message):
@@ -79,6 +81,8 @@ class Connectivity:
             for bit in ([f"{port}[{b}]" for b in range(max(module.ranges[port]), min(module.ranges[port]) - 1, -1)]
                         if port in module.ranges else [port]):
                 self.ports.setdefault(self.find(bit), []).append(bit)
+        self.directions = directions
+        self.enable_nets = self.fanout(self.find(SCAN_ENABLE))
 
     def find(self, net):
         while net in self.alias:
@@ -89,27 +93,63 @@ class Connectivity:
         bits = self.cells[name][1].get(pin, [])
         return self.find(bits[0]) if len(bits) == 1 else None
 
+    # Nets that a net reaches through buffers and inverters, with their inversions
+    def fanout(self, net):
+        reached = {}
+        queue = [(net, 0)]
+        while queue:
+            net, inversions = queue.pop(0)
+            if net in reached:
+                continue
+            reached[net] = inversions
+            for name, pin in self.loads.get(net, []):
+                cell = self.cells[name][0]
+                if PASS_CELLS.match(cell) and pin == "A":
+                    output = self.pin_net(name, "Y")
+                    if output is not None:
+                        queue.append((output, inversions + cell.startswith("INV")))
+        return reached
+
+    def outputs(self, name):
+        cell, pins = self.cells[name]
+        return [pin for pin in pins if self.directions.get(cell, {}).get(pin) == "output"]
+
     # Next scan register, or the output port, that a net reaches through
     # buffers and inverters, with the inversions on the way
     def successors(self, net, output_port):
         found = []
-        queue = [(net, 0)]
-        seen = set()
-        while queue:
-            net, inversions = queue.pop(0)
-            if net in seen:
-                continue
-            seen.add(net)
+        reached = self.fanout(net)
+        for net, inversions in reached.items():
             if output_port in self.ports.get(net, []):
                 found.append(("port", output_port, inversions))
             for name, pin in self.loads.get(net, []):
-                cell = self.cells[name][0]
                 if pin == "SI":
                     found.append(("register", name, inversions))
-                elif PASS_CELLS.match(cell) and pin == "A":
-                    output = self.pin_net(name, "Y")
-                    if output is not None:
-                        queue.append((output, inversions + cell.startswith("INV")))
+        if not found:
+            found = self.multiplexed(reached)
+        return found
+
+    # Register without a scan pin behind a gate that scan enable selects, as
+    # an ECO inserts it: the gate's other input is on the scan enable tree and
+    # its output reaches the register's D pin
+    def multiplexed(self, reached):
+        found = []
+        for net, inversions in reached.items():
+            for name, pin in self.loads.get(net, []):
+                cell, pins = self.cells[name]
+                if PASS_CELLS.match(cell) or "CLK" in pins or len(self.outputs(name)) != 1:
+                    continue
+                selects = [other for other in pins if other != pin and self.pin_net(name, other) in self.enable_nets]
+                if not selects:
+                    continue
+                after = self.fanout(self.pin_net(name, self.outputs(name)[0]))
+                for target, more in after.items():
+                    for register, register_pin in self.loads.get(target, []):
+                        register_pins = self.cells[register][1]
+                        if register_pin == "D" and "CLK" in register_pins and "SI" not in register_pins:
+                            total = inversions + bool(INVERTING_CELLS.match(cell)) + more
+                            if ("register", register, total) not in found:
+                                found.append(("register", register, total))
         return found
 
     # Clock port that reaches a register, through buffers, inverters and gates
