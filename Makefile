@@ -22,7 +22,8 @@ help:
 	@echo "make synth     synthesis of $(TOP)"
 	@echo "make place     floorplan, scan, placement"
 	@echo "make finish    clock tree, routing, GDS"
-	@echo "make signoff   the whole sign-off and the project's own checks"
+	@echo "make signoff   the whole sign-off of both layouts and the project's own checks"
+	@echo "make eco-layout  release 1.5: the ECO on release 1.4's routed layout"
 	@echo "make release-1-3  release 1.3's layout again, the clock tree check's bad input"
 
 # Sign-off of the sources
@@ -64,6 +65,11 @@ equiv: synth
 	$(STAGE) equiv $(BUILD)/synth/synth.v $(RTL) $(TOOLS) -- $(MAKE) -f tools/tools.mk equiv-run TOP=$(TOP) BUILD=$(BUILD)
 
 include flow/flow.mk
+# Release 1.5's views come from the ECO layout
+HANDOFF_BUILD := build/eco
+HANDOFF_PNR := build/eco/pnr
+HANDOFF_NEEDS := eco-layout eco-timestamp
+SIGNOFF_DIR := build/signoff/$(TOP)_eco
 -include flow/handoff.mk
 include eco/eco.mk
 
@@ -78,8 +84,18 @@ early: place
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-signoff: finish
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) own-checks; exit $$status
+# Both layouts: release 1.4's and the ECO's. The two sign-off runs go side by
+# side, each into its own log, and then the own checks of each layout.
+signoff: finish eco-layout eco-synth
+	mkdir -p build
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(TOP).log 2>&1 & first=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(TOP)_eco.log 2>&1; second=$$?; \
+	wait $$first; first=$$?; \
+	tail -n 2 build/signoff_$(TOP).log build/signoff_$(TOP)_eco.log; \
+	$(MAKE) own-checks; own=$$?; \
+	$(MAKE) eco-own-checks; eco_own=$$?; \
+	echo "signoff: $(TOP) exit $$first, $(TOP)_eco exit $$second, own checks exit $$own and $$eco_own"; \
+	test $$first -eq 0 && test $$second -eq 0 && test $$own -eq 0 && test $$eco_own -eq 0
 
 # Targets that the sign-off command does not measure, on the routed layout
 OWN_ENV := DEF=$(BUILD)/pnr/final.def \

@@ -236,23 +236,38 @@ proc fit_group {group_gates free} {
   return $plan
 }
 
+# The group that drives a moved pin of the design goes first, since it ends
+# on the path that the edit term lengthens
 set reserved [dict create]
 set groups [dict create]
+set first_groups {}
+set rewired_nets [lmap rewire $eco_rewires {lindex $rewire 3}]
 foreach gate $eco_gates {
   set group [lindex $gate 6]
   if {$group ne ""} {
     dict lappend groups $group $gate
+    if {[lindex $gate 3] in $rewired_nets && $group ni $first_groups} {
+      lappend first_groups $group
+    }
   }
 }
-dict for {group group_gates} $groups {
+set group_order [concat $first_groups [lmap group [dict keys $groups] {expr {$group in $first_groups ? [continue] : $group}}]]
+proc reserve_group {group} {
+  global groups pool reserved block eco_rewires micron
+  set group_gates [dict get $groups $group]
   set points {}
   foreach gate $group_gates {
     dict for {pin net} [lindex $gate 2] {
-      if {![string match eco_* $net] && [string index $net 0] ne "@"} {
+      if {![string match eco_* $net] && [string index $net 0] ne "@" && [string first | $net] < 0} {
         set anchor [net_anchor [existing_net $net]]
         if {$anchor ne ""} {
           lappend points $anchor
         }
+      }
+    }
+    foreach rewire $eco_rewires {
+      if {[lindex $rewire 3] eq [lindex $gate 3]} {
+        lappend points [centre [$block findInst [lindex $rewire 0]]]
       }
     }
   }
@@ -295,10 +310,57 @@ dict for {group group_gates} $groups {
   puts [format "eco: group %-10s in %-22s %5.1f um from the nets it reads" $group $best [expr {$best_distance / double($micron)}]]
 }
 
-# Choose each gate's spare: the nearest free one of its kind to the cells
-# that it joins, taken in the order of the change, inputs first
+# Gates pinned beside cells of the design go first, then the groups, the
+# group that drives a moved pin first; the other gates follow in order
+set pinned_order {}
 foreach gate $eco_gates {
   lassign $gate name kind pins output role between group
+  if {$between ne "" && $group eq ""} {
+    lassign $between from to
+    if {[$block findInst $from] ne "NULL" && [$block findInst $to] ne "NULL"} {
+      lappend pinned_order $gate
+    }
+  }
+
+}
+set place_order [concat $pinned_order [lmap gate $eco_gates {expr {$gate in $pinned_order ? [continue] : $gate}}]]
+set groups_done {}
+
+# Choose each gate's spare: the nearest free one of its kind to the cells
+# that it joins, taken in the order of the change, inputs first
+foreach gate $place_order {
+  lassign $gate name kind pins output role between group
+  if {$gate ni $pinned_order && [llength $groups_done] == 0} {
+    foreach group_name $group_order {
+      reserve_group $group_name
+    }
+    lappend groups_done all
+  }
+  # A pin with several nets of one value reads the one with a pin nearest to
+  # the gate's spare, which its group has reserved
+  dict for {pin net} $pins {
+    if {[string first | $net] < 0} {
+      continue
+    }
+    if {![dict exists $reserved $name]} {
+      error "eco: $name reads one of several nets but has no reserved spare"
+    }
+    lassign [centre [lindex [dict get $reserved $name] 0]] spare_x spare_y
+    set best_tap ""
+    foreach candidate [split $net |] {
+      foreach iterm [[existing_net $candidate] getITerms] {
+        lassign [centre [$iterm getInst]] pin_x pin_y
+        set distance [expr {abs($spare_x - $pin_x) + abs($spare_y - $pin_y)}]
+        if {$best_tap eq "" || $distance < $best_tap_distance} {
+          set best_tap $candidate
+          set best_tap_distance $distance
+        }
+      }
+    }
+    dict set pins $pin $best_tap
+    puts [format "eco: %s reads %s, %.1f um from its nearest pin" $name $best_tap [expr {$best_tap_distance / double($micron)}]]
+  }
+
   set points {}
   dict for {pin net} $pins {
     if {[string index $net 0] eq "@"} {

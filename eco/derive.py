@@ -231,7 +231,7 @@ for lane in range(16):
     if upper(rotation_net):
         fail(f"lane {lane}: rotation {rotation_net} has wires above M5")
     centre = [sum(places[name][axis] for name in nibble + [rotation]) / 5 for axis in range(2)]
-    lanes.append({"lane": lane, "bits": nets, "rotation": rotation_net, "centre": centre})
+    lanes.append({"lane": lane, "bits": nets, "rotation": rotation_net, "register": rotation, "centre": centre})
     value = 0
     for name in nibble:
         value |= stored(name)
@@ -333,29 +333,43 @@ def tap(lane, bit):
 
 for lane in range(16):
     lanes[lane]["bits"] = [tap(lane, bit) for bit in range(4)]
+
+# Every net that carries a lane's inverted select: the register's output and
+# the copies in its buffer tree
+for lane in range(16):
+    same, _ = design.matches(design.value(lanes[lane]["rotation"]), all_nets)
+    lanes[lane]["rotation_taps"] = sorted(net for net in same if not upper(net) and design.driver.get(net))
 for index, (first, second) in enumerate(pairs):
     a = lanes[first]
     b = lanes[second]
     prefix = f"eco_nibble{index}"
     gate(f"nibble{index}_a45", "NAND2", {"A": a["bits"][0], "B": a["bits"][1]}, f"{prefix}_a45", f"lane {first} bits 4-5", group=f"nibble{index}")
     gate(f"nibble{index}_a67", "NAND2", {"A": a["bits"][2], "B": a["bits"][3]}, f"{prefix}_a67", f"lane {first} bits 6-7", group=f"nibble{index}")
-    gate(f"nibble{index}_arot", "INV", {"A": a["rotation"]}, f"{prefix}_arot", f"lane {first} select", group=f"nibble{index}")
+    # The rotation registers drive long paths of the parser. Each select is
+    # read from whichever copy in the register's buffer tree has a pin nearest
+    # to the gate, so that no copy gains a long wire.
+    a_rotation = "|".join(a["rotation_taps"])
+    b_rotation = "|".join(b["rotation_taps"])
+    gate(f"nibble{index}_arot", "INV", {"A": a_rotation}, f"{prefix}_arot", f"lane {first} select",
+         group=f"nibble{index}")
     gate(f"nibble{index}_a", "OAI21", {"A1": f"{prefix}_a45", "A2": f"{prefix}_a67", "B": f"{prefix}_arot"},
          f"{prefix}_a_n", f"lane {first} selected and not zero, inverted", group=f"nibble{index}")
-    gate(f"nibble{index}_b45", "AOI21", {"A1": b["bits"][0], "A2": b["bits"][1], "B": b["rotation"]},
+    gate(f"nibble{index}_b45", "AOI21", {"A1": b["bits"][0], "A2": b["bits"][1], "B": b_rotation},
          f"{prefix}_b45", f"lane {second} bits 4-5 selected", group=f"nibble{index}")
-    gate(f"nibble{index}_b67", "AOI21", {"A1": b["bits"][2], "A2": b["bits"][3], "B": b["rotation"]},
+    gate(f"nibble{index}_b67", "AOI21", {"A1": b["bits"][2], "A2": b["bits"][3], "B": b_rotation},
          f"{prefix}_b67", f"lane {second} bits 6-7 selected", group=f"nibble{index}")
     gate(f"nibble{index}_b", "NOR2", {"A": f"{prefix}_b45", "B": f"{prefix}_b67"}, f"{prefix}_b_n",
          f"lane {second} selected and not zero, inverted", group=f"nibble{index}")
     gate(f"nibble{index}", "NAND2", {"A": f"{prefix}_a_n", "B": f"{prefix}_b_n"}, f"{prefix}", f"lanes {first} and {second}", group=f"nibble{index}")
 for index in range(4):
     gate(f"nibble_quad{index}", "NOR2", {"A": f"eco_nibble{2 * index}", "B": f"eco_nibble{2 * index + 1}"},
-         f"eco_nibble_quad{index}_n", f"four lanes, inverted")
-gate("nibble_half0", "NAND2", {"A": "eco_nibble_quad0_n", "B": "eco_nibble_quad1_n"}, "eco_nibble_half0", "eight lanes")
-gate("nibble_half1", "NAND2", {"A": "eco_nibble_quad2_n", "B": "eco_nibble_quad3_n"}, "eco_nibble_half1", "eight lanes")
+         f"eco_nibble_quad{index}_n", f"four lanes, inverted", group="edit")
+gate("nibble_half0", "NAND2", {"A": "eco_nibble_quad0_n", "B": "eco_nibble_quad1_n"}, "eco_nibble_half0", "eight lanes",
+     group="edit")
+gate("nibble_half1", "NAND2", {"A": "eco_nibble_quad2_n", "B": "eco_nibble_quad3_n"}, "eco_nibble_half1", "eight lanes",
+     group="edit")
 gate("sdo_keep", "OAI21", {"A1": "eco_nibble_half0", "A2": "eco_nibble_half1", "B": "eco_sdo_far"}, "eco_keep",
-     "edit allowed: sdo_filter clear or majorSdoId zero")
+     "edit allowed: sdo_filter clear or majorSdoId zero", group="edit")
 
 # Repeat the long net from the register to the parser. The repeaters are
 # placed after both ends: the first beside the register, which then drives

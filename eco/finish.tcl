@@ -19,6 +19,7 @@ global_connect
 check_placement
 save_stage eco_3_final
 file copy -force $pnr_dir/eco_3_final.def $pnr_dir/final.def
+file copy -force $pnr_dir/eco_3_final.odb $pnr_dir/5_final.odb
 write_verilog $pnr_dir/final.v
 
 # Chain list with the new register after its neighbour in the chain
@@ -64,6 +65,7 @@ puts "eco: $register joins chain $chain_number after $chain_before"
 # Extract the wires for the reports
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $pnr_dir/eco_3_final.spef
+file copy -force $pnr_dir/eco_3_final.spef $pnr_dir/5_final.spef
 read_spef $pnr_dir/eco_3_final.spef
 set report_stage eco
 source $flow_dir/reports.tcl
