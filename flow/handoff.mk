@@ -1,10 +1,13 @@
 # Hand-off views of the routed block
 
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_PNR ?= $(PNR_DIR)
+HANDOFF_NEEDS ?= finish timestamp
+HANDOFF_DIR := $(HANDOFF_BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_ENV := PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
-TIMESTAMP_REPORT := $(BUILD)/timestamp/timestamp_error.rpt
+HANDOFF_ENV := PNR_DIR=$(HANDOFF_PNR) HANDOFF_DIR=$(HANDOFF_DIR)
+TIMESTAMP_REPORT := $(HANDOFF_BUILD)/timestamp/timestamp_error.rpt
 SIGNOFF_DIR ?= build/signoff/$(TOP)
 HANDOFF_TIMED := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 HANDOFF_RUN ?=
@@ -19,14 +22,14 @@ handoff_logged = { $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -n 40 $(HANDOF
 
 .PHONY: handoff pin-order port-timing
 
-handoff: finish timestamp
+handoff: $(HANDOFF_NEEDS)
 	@test -s $(TIMESTAMP_REPORT) || { echo "handoff: $(TIMESTAMP_REPORT) is missing or empty"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_WORK)
 
 	# Database, GDS and the timestamp report as they are
-	cp $(PNR_DIR)/5_final.odb $(HANDOFF_DIR)/$(TOP).odb
-	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(HANDOFF_PNR)/5_final.odb $(HANDOFF_DIR)/$(TOP).odb
+	cp $(HANDOFF_PNR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(TIMESTAMP_REPORT) $(HANDOFF_DIR)/timestamp_error.rpt
 
 	# Abstract, pin order, netlists and SPEF
@@ -35,7 +38,7 @@ handoff: finish timestamp
 	python3 scripts/handoff_views.py pin-order $(HANDOFF_WORK)/pin_order.tsv $(HANDOFF_DIR)/pin_order.rst --top $(TOP)
 
 	# SPEF of every corner, sign-off's own when it timed this layout
-	python3 scripts/handoff_views.py spef $(SIGNOFF_DIR) $(PNR_DIR)/final.def \
+	python3 scripts/handoff_views.py spef $(SIGNOFF_DIR) $(HANDOFF_PNR)/final.def \
 	  $(HANDOFF_WORK)/$(TOP)_extracted.spef $(HANDOFF_DIR) --top $(TOP)
 
 	# Timing models, one session per corner
@@ -78,12 +81,12 @@ handoff: finish timestamp
 	  echo "handoff: reading back $$1"; \
 	  VIEW=$$1 $(HANDOFF_ENV) $(HANDOFF_STA) flow/handoff_check.tcl > $(HANDOFF_LOGS)/read_$$1.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_LOGS)/read_$$1.log; exit 1; }' sh
-	python3 scripts/handoff_views.py timing $(HANDOFF_DIR) $(SIGNOFF_DIR) $(PNR_DIR)/final.def
+	python3 scripts/handoff_views.py timing $(HANDOFF_DIR) $(SIGNOFF_DIR) $(HANDOFF_PNR)/final.def
 	python3 scripts/handoff_views.py check $(HANDOFF_DIR) --top $(TOP)
 
 	# Arrival and port timing tables for the integration notes
 	python3 scripts/handoff_tables.py $(HANDOFF_DIR) $(HANDOFF_DIR)/port_timing.rst \
-	  --signoff $(SIGNOFF_DIR) --def $(PNR_DIR)/final.def --top $(TOP) --run "$(HANDOFF_RUN)"
+	  --signoff $(SIGNOFF_DIR) --def $(HANDOFF_PNR)/final.def --top $(TOP) --run "$(HANDOFF_RUN)"
 
 # Refresh the pin order table in doc/ from the last hand-off
 pin-order:
