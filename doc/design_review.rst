@@ -256,9 +256,9 @@ its plan and the documents. The runs are recorded in
        The change's terms are rare on random state (a CONTROL read, a loaded
        field_event), so random vectors test them weakly.
      - moderate
-     - Open. The plan should run the equivalence of ``final.v`` with the
-       patched RTL (sign-off's rtl check on ``ctx_top_eco.toml``). The
-       review's structured check passes and finds no hole.
+     - Open. The plan should prove ``final.v`` equal to the patched RTL.
+       Sign-off's rtl check does not yet do so (R36). The review's
+       structured check passes and finds no hole.
      - review cone check, 100 checks on 2 x 8,192 vectors passed, and 45
        failed on a netlist with A3 back on the event net. Non-regression over
        91,150 pins, 1 differs (the intended SI)
@@ -350,3 +350,34 @@ its plan and the documents. The runs are recorded in
      - Open. Add a case, most easily in a unit test of the parser.
      - +test=ptp +seed=2 (writes 312.4 ns before the next frame). The cone
        check shows the ECO reads the register in the same cycle as the RTL
+   * - R36
+     - Sign-off's rtl check fails on the ECO. The new flip-flop
+       ``spare_grid_9_15`` has no partner in the RTL and the RTL's
+       ``u_regs.sdo_filter`` none in the netlist, so the two are compared as
+       unrelated registers. The next state of reg_rdata[1], which reads the
+       register, then differs, and field_event is among the 6,260 registers
+       left undecided. The flip-flop also holds the inverse of sdo_filter, so
+       pairing it by name alone would not be enough.
+     - serious
+     - Open, and it blocks the release. The ECO configuration needs the
+       pairing of ``spare_grid_9_15`` with ``u_regs.sdo_filter``, inverted,
+       or a proof of the ECO netlist against the patched RTL with that
+       pairing, before a whole sign-off run. The review's cone check shows
+       the logic equal under that pairing.
+     - sign-off rtl on ``ctx_top_eco.toml``, FAIL with 5 of 6 items,
+       "1 of 31064 registers' next states differ from the RTL:
+       u_regs.reg_rdata[1]"
+   * - R37
+     - The new flip-flop, a DFFHQNx1, drives ``eco_sdo`` alone over the 80 um
+       to the buffer ``sdo_far``, which ``connect.tcl`` places halfway to the
+       parser, and to three near loads (24.0 fF, 22.0 fF of it wire). Its
+       slew at SS is 379.3 ps at the flip-flop and 388.1 ps at the buffer,
+       above the Liberty limit of 320 ps. No other pin of the design
+       exceeds a limit.
+     - serious
+     - Open, and it blocks the release. Drive the long wire from a spare
+       buffer next to the flip-flop (a second one halfway if the wire needs
+       it), then repeat the timing and electrical checks.
+     - OpenSTA ``report_check_types -max_slew -max_capacitance -max_fanout
+       -violators`` at SS with the flow's SPEF, 5 pins over the limit, all
+       on ``eco_sdo``

@@ -1,7 +1,7 @@
 Release 1.5 design review runs
 ==============================
 
-These are the runs behind findings R23 to R35 of the design review. They
+These are the runs behind findings R23 to R37 of the design review. They
 judge the RTL change in ``eco/rtl.patch`` and the metal-only ECO that
 ``eco/derive.py``, ``eco/connect.tcl`` and ``eco/finish.tcl`` built on release
 1.4's routed layout. The ECO outputs are the build of the working tree on
@@ -106,8 +106,21 @@ reg_rdata[1] do not show there because their changed terms are rare on
 random state, which is why the structured check above exists.
 
 No equivalence proof of ``final.v`` against the patched RTL was part of the
-plan. The sign-off ``rtl`` check was started on the ECO configuration as
-noted at the end.
+plan. Sign-off's own comparison was run on the ECO configuration and fails:
+
+.. code-block:: text
+
+   signoff run signoff/ctx_top_eco.toml --only rtl,structure,crossings,clocks --out <scratch>/signoff_b
+   PASS  structure    6 of 6 items passed, 41 s
+   PASS  crossings    9 of 9 items passed, 104 s
+   FAIL  rtl          5 of 6 items passed, 494 s
+           fail registers: 1 of 31064 registers' next states differ from the RTL: u_regs.reg_rdata[1]
+
+Its list of compare points ends with ``only in the final netlist:
+spare_grid_9_15`` and ``only in the RTL: sdo_filter``, and it leaves
+``u_parse.u_ptp_parse.field_event`` among 6,260 undecided registers. The new
+flip-flop is therefore compared as a register of its own. The cone check
+above, which takes the flip-flop's QN as sdo_filter, finds the logic equal.
 
 Layout
 ------
@@ -222,6 +235,23 @@ OpenSTA on ``final.v`` with the flow's SPEF (``eco_3_final.spef``) and
 The read-back path gained an OAI21 and an inverter 20 um apart (42.9 and
 51.8 ps at SS) in front of the AND3 ``_144978_``.
 
+``report_check_types -max_slew -max_capacitance -max_fanout -violators`` at
+SS over the whole ECO netlist, with the same SPEF, lists five pins, all on the
+new register's output net ``eco_sdo``:
+
+.. code-block:: text
+
+   Pin                                   Limit   Slew  Slack
+   spare_grid_34_3/A                     320.0  388.1  -68.1 (VIOLATED)
+   u_regs.reg_rdata[2]$_DFFE_PP_/SI      320.0  379.3  -59.3 (VIOLATED)
+   spare_grid_9_2/A                      320.0  379.3  -59.3 (VIOLATED)
+   spare_grid_9_14/B2                    320.0  379.3  -59.3 (VIOLATED)
+   spare_grid_9_15/QN                    320.0  379.3  -59.3 (VIOLATED)
+
+The net carries 24.0 fF, 22.0 fF of it wire, because the buffer
+``spare_grid_34_3`` that takes sdo_filter to the parser stands 80 um from the
+flip-flop. The buffer's own net ``eco_sdo_far`` has a slew of 166.2 ps.
+
 What was not run
 ----------------
 
@@ -230,8 +260,7 @@ What was not run
 * The scan shift simulation through every chain on the ECO netlist.
 * The project's clock tree check on the ECO layout. The flow's report reads
   the same core_clk skew as release 1.4 (89.2 ps at SS, same end pins).
-* DRC, LVS, antenna and routing checks of sign-off. The router reported 0
-  violations after its third iteration.
-* The sign-off ``rtl``, ``structure``, ``crossings`` and ``clocks`` checks
-  were started on the ECO configuration (``--out <scratch>/signoff_b``); their
-  result is in the review's report if it finished, and is not recorded here.
+* Sign-off's ``drc``, ``lvs``, ``routing``, ``antenna``, ``electrical`` and
+  ``equiv`` checks on the ECO configuration. The router reported 0
+  violations after its third iteration. The slew limits were read with
+  OpenSTA only, as shown above.
