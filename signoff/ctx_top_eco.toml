@@ -100,3 +100,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# 88 new nets and 107 nets that the change list names as changed; the router
+# moves no other net
+[[goal]]
+figure = "nets_rerouted"
+max = 195
