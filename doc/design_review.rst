@@ -303,7 +303,8 @@ its plan and the documents. The runs are recorded in
      - minor
      - Open. Run the scan shift simulation and sign-off's gatesim on the ECO
        netlist.
-     - review cone check (scan selects the chain), hold 75.7 ps at FF in
+     - review cone check (scan selects the chain), review chain walk
+       (chain 0, 1,316 registers, 0 broken links), hold 75.7 ps at FF in
        shift on the new SI link
    * - R31
      - The register has no reset pin and holds sdo_filter inverted. It
@@ -359,11 +360,12 @@ its plan and the documents. The runs are recorded in
        left undecided. The flip-flop also holds the inverse of sdo_filter, so
        pairing it by name alone would not be enough.
      - serious
-     - Open, and it blocks the release. The ECO configuration needs the
-       pairing of ``spare_grid_9_15`` with ``u_regs.sdo_filter``, inverted,
-       or a proof of the ECO netlist against the patched RTL with that
-       pairing, before a whole sign-off run. The review's cone check shows
-       the logic equal under that pairing.
+     - Open, and it blocks the release. The check's own note points to
+       ``[[retimed]]``, so ``u_regs.sdo_filter`` can be listed there in
+       ``ctx_top_eco.toml``, with the spare flip-flop as the reason, and the
+       check run again. A proof of the ECO netlist against the patched RTL
+       with the inverted pairing should stand behind that entry. The
+       review's cone check shows the logic equal under that pairing.
      - sign-off rtl on ``ctx_top_eco.toml``, FAIL with 5 of 6 items,
        "1 of 31064 registers' next states differ from the RTL:
        u_regs.reg_rdata[1]"

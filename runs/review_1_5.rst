@@ -121,6 +121,16 @@ spare_grid_9_15`` and ``only in the RTL: sdo_filter``, and it leaves
 ``u_parse.u_ptp_parse.field_event`` among 6,260 undecided registers. The new
 flip-flop is therefore compared as a register of its own. The cone check
 above, which takes the flip-flop's QN as sdo_filter, finds the logic equal.
+The run was stopped during the clocks check, to leave memory for a whole
+sign-off run of the ECO configuration that had started beside it, so the
+clocks check has no result here.
+
+``check_chain.py final.v scan_chains.txt 0`` walks chain 0 of the ECO's
+chain list and checks that each register's scan input comes from the QN of
+the one before it, through hold and repair buffers, and for the new register
+through its AO22. It reads 1,316 registers and 0 broken links. Given release
+1.4's chain list, the same script fails with ``u_regs.reg_rdata[2]$_DFFE_PP_
+is fed from eco_sdo, not u_regs.reg_rdata[3]$_DFFE_PP_'s QN _001156_``.
 
 Layout
 ------
