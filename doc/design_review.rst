@@ -336,8 +336,8 @@ its plan and the documents. The runs are recorded in
      - reading of ``ctx_ptp_parse`` and ``ctx_ptp_edit``. No bench case
    * - R34
      - Software of release 1.4 that writes CONTROL with 0x1 or 0x0 also
-       clears sdo_filter, so after its first write the slice edits every
-       majorSdoId.
+       clears sdo_filter, so after a write of 0x1 the slice edits every
+       majorSdoId again.
      - minor
      - Open. The integration notes should ask for a read-modify-write of
        CONTROL.
