@@ -193,8 +193,9 @@ are cleared by a read, which returns the value before the clear.
    * - 0x008
      - CONTROL
      - RW
-     - 0x1
-     - [0] edit_enable, subtract the ingress timestamp from correctionField
+     - 0x3
+     - [0] edit_enable, subtract the ingress timestamp from correctionField.
+       [1] sdo_filter, edit only event messages whose majorSdoId is 0.
    * - 0x00C
      - AM_PERIOD
      - RW
@@ -380,8 +381,17 @@ Where requests meet
        The new value applies at each lane's next search, and a value that does
        not match the client's period then prevents marker lock.
    * - A write to CONTROL.edit_enable during a frame
-     - A frame uses the value that was set when its start block passed the
-       parser. The new value applies from the next start block.
+     - A frame uses the value that edit_enable has when the parser has
+       completed the message's correctionField, in the next cycle in which
+       the parser advances after it takes the field's last byte. A write
+       whose register update comes later applies from the next frame.
+   * - A write to CONTROL.sdo_filter during a frame
+     - A frame uses the value that sdo_filter has in the core_clk cycle in
+       which the parser takes the message's first byte. A write whose
+       register update comes later applies from the next frame. The two bits
+       are taken at different points, so a write of both bits whose update
+       falls between them gives the frame the old sdo_filter and the new
+       edit_enable.
    * - A read of STATUS, BLOCK_LOCK, AM_LOCK or VL_STATUS in the cycle in
        which a bit changes
      - The value of the core cycle in which the access is performed. Which

@@ -8,10 +8,10 @@ The design
 Crabapple-CTX is one 100GbE client slice of a 400G OTN transponder. It
 receives a 100GBASE-R client on four SerDes lanes, aligns and deskews the 20
 PCS lanes, and finds the PTP event messages in the frame stream. From the
-correctionField of each event message it subtracts the ingress timestamp, the
-time at which the frame's start block crossed the SerDes pins. It then
-updates the UDP checksum, regenerates the FCS, and hands a 256b/257b
-transcoded and scrambled stream to the line-side mapper. A 544-bit bus from
+correctionField of each event message that CONTROL selects it subtracts the
+ingress timestamp, the time at which the frame's start block crossed the
+SerDes pins. It then updates the UDP checksum, regenerates the FCS, and hands
+a 256b/257b transcoded and scrambled stream to the line-side mapper. A 544-bit bus from
 the line FEC passes through the block on its way east.
 
 The block is one flat level in ASAP7, clocked at 1.0 GHz, with seven SRAM
@@ -225,9 +225,11 @@ VLAN tag (0x8100 or 0x88A8) moves it by four bytes, up to two tags. Then:
 * A UDP destination port of 319 puts the PTP header 8 bytes after the UDP
   header.
 
-A PTP message is an event message when the low nibble of its first byte
-(messageType) is 0 to 3. Its correctionField is PTP bytes 8 to 15, a
-big-endian signed 64-bit value in 2^-16 ns.
+The first byte of a PTP message holds majorSdoId in its high nibble
+(transportSpecific in IEEE 1588-2008, clause 13.3) and messageType in its low
+nibble. The message is an event message when messageType is 0 to 3. Its
+correctionField is PTP bytes 8 to 15, a big-endian signed 64-bit value in
+2^-16 ns.
 
 The received FCS is checked with the CRC-32 of IEEE 802.3 clause 3 (reflected,
 initial value all ones, complemented, sent least significant bit first in the
@@ -266,15 +268,35 @@ queue moves one place each time a new entry is complete, so an entry leaves
 exactly WQ_DEPTH entries after it entered, whatever gaps the input has. While
 an entry waits, the edit writes into it:
 
-* correctionField minus the ingress timestamp, modulo 2^64, when CONTROL bit 0
-  (edit_enable) was set at the frame's start block and the message is an
-  event message whose correctionField lies wholly within the frame.
+* correctionField minus the ingress timestamp, modulo 2^64, when the message
+  is an event message whose correctionField lies wholly within the frame,
+  CONTROL bit 0 (edit_enable) is set, and either CONTROL bit 1 (sdo_filter)
+  is clear or the message's majorSdoId is 0.
 * The UDP checksum (two bytes at UDP offset 6), updated by the incremental
   rule of RFC 1624 (equation 3) over the four changed 16-bit words. A zero
   checksum is left zero, and a result of 0x0000 is sent as 0xFFFF.
 * The tag of the entry that holds the frame's first FCS byte. If the first
   FCS bytes of two frames fall in one entry (frames under about 17 bytes),
   the later one wins.
+
+A message that the rule leaves alone keeps its correctionField and UDP
+checksum as they came, and PTP_EDITS does not count it. Its FCS follows the
+rule for a frame without an edit (see FCS regeneration), so a good FCS also
+leaves as it came. With sdo_filter set, only majorSdoId 0 is edited, and the
+messages of other profiles, such as IEEE 802.1AS (majorSdoId 1), pass
+unedited. With sdo_filter clear the slice behaves exactly as in release 1.4.
+
+The two CONTROL bits are read at different points of a frame. The parser
+reads sdo_filter in the core_clk cycle in which it takes the message's first
+byte, where it loads field_event. The edit reads edit_enable once the parser
+has completed the correctionField (field_done), in the next cycle in which the
+parser advances after it takes the field's last byte (PTP byte 15). One
+decision covers the correctionField and the UDP checksum. A write whose
+register update comes after the point of its bit applies from the next frame.
+A write of both bits whose update falls between the two points therefore
+gives that frame the old sdo_filter and the new edit_enable. Up to release
+1.4 this section gave the frame's start block as the point for edit_enable,
+but the RTL has always read it at the later point given here.
 
 If two frames start within three pairs, the later start's timestamp can
 replace the earlier one's before it is used. The unit then makes no edit
@@ -339,9 +361,9 @@ bytes are replaced by the new FCS, even where they run into the next entry.
 The new FCS is complemented (all 32 bits) when the tag says that the received
 FCS failed. Frames without a mark (errored frames, and the earlier of two
 frames whose first FCS bytes fall in one entry, which only frames under about
-17 bytes can do) leave unchanged. With edit_enable clear, a frame with a
-good FCS leaves unchanged and a frame with a bad FCS leaves with the
-complement of its correct FCS.
+17 bytes can do) leave unchanged. With edit_enable clear, or where
+sdo_filter leaves the message alone, a frame with a good FCS leaves unchanged
+and a frame with a bad FCS leaves with the complement of its correct FCS.
 
 Transcoder and scrambler
 ------------------------
@@ -398,7 +420,9 @@ request that meets a core reset is carried out after it. If the management
 side is reset instead, the core side finishes an access that it has already
 started and drops its answer once it sees the request level fall. The
 register map and the protocol are in
-*Crabapple-CTX interface*.
+*Crabapple-CTX interface*. CONTROL holds edit_enable in bit 0 and, from
+release 1.5, sdo_filter in bit 1. Their use is given under Edit and write
+queue.
 
 Clocks and resets
 =================
@@ -1020,7 +1044,29 @@ Sign-off needs no exception for the spares.
 
 A metal-only fix takes a spare by disconnecting its inputs from the tie net
 and joining them, and its output, to the changed logic. A spare flip-flop
-must then be joined to its clock by metal too, and it stays without scan.
+must then be joined to its clock by metal too. It has no scan pin, so it
+joins a chain only through a spare AO22 in front of its D pin that scan
+enable switches between the data and the chain.
+
+Release 1.5 ECO
+---------------
+
+Release 1.5 adds sdo_filter as a metal-only ECO on release 1.4's routed
+layout. The RTL change is the patch ``eco/rtl.patch``, which
+``make eco-source`` applies to a copy of the sources, so ``rtl/`` stays as
+released for release 1.4.
+
+The ECO uses 88 spare cells, 87 gates and one flip-flop, and no cell is
+added, removed, moved or resized. The flip-flop (``spare_grid_9_15``, a
+DFFHQNx1) is the sdo_filter register. It holds the inverse of sdo_filter, is
+reset synchronously through the logic in front of its D pin, and is clocked
+from a core_clk leaf net. It is a scan register, and joins chain 0 through a
+spare AO22 as its scan multiplexer (see Scan). The spares that the ECO
+leaves idle keep every rule above.
+
+The ECO changes only M1 to M5 and the vias V1 to V4 (VIA12, VIA23, VIA34 and
+VIA45). The base layers (cells and fill), M6 to M9, V5 to V8, the pins, the
+pin order and the outline are as in release 1.4.
 
 Clocking
 ========
@@ -1203,8 +1249,8 @@ clock runs during shift. In shift mode the tester drives every clock port at
      - Pins
    * - 0 to 15
      - core_clk
-     - the core_clk flops of sixteen strips of equal width, west to east
-     - north edge, over the middle of each strip
+     - the core_clk flops, split west to east into sixteen equal counts
+     - north edge, over the middle of sixteen strips of equal width
    * - 16 to 19
      - rx_clk0 to rx_clk3
      - the lane's rx domain flops
@@ -1214,8 +1260,12 @@ clock runs during shift. In shift mode the tester drives every clock port at
      - the register port's front end
      - west edge, after the register port pins
 
-The pass-through stages are scan flops in the westmost and eastmost strips,
-so chains 0 and 15 are about 544 flops longer than the others. Once the clock
+The pass-through stages are scan flops at the west and east pins, on chains
+0 and 15, which are no longer than the others. In release 1.4's layout (run
+rel15) chains 0, 4, 8 and 12 hold 1,315 registers and the other twelve core
+chains 1,316. In release 1.5 the sdo_filter register joins chain 0 between
+u_regs.reg_rdata[3] and u_regs.reg_rdata[2], so chain 0 grows from 1,315 to
+1,316 registers, and every other chain is unchanged. Once the clock
 tree stands, each chain is ordered by clock leaf in the order of the tree, so
 that a shift between two leaves joins leaves of one branch, and among the
 leaves of one buffer the latest comes first. A shift then launches no earlier
