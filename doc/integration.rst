@@ -9,11 +9,40 @@ place one in the chip. Its ports and registers are in *Crabapple-CTX
 interface*, and its function, floorplan and clocking in *Crabapple-CTX
 specification*.
 
+Release 1.5
+===========
+
+Release 1.5 adds one function, CONTROL bit 1 (sdo_filter). While it is set,
+the block edits only the event messages whose majorSdoId is 0, and passes
+those of other profiles as they came. CONTROL now resets to 0x3, so the
+filter is on after every core reset. Software written for release 1.4 that
+writes CONTROL with 0x1 or 0x0 also clears sdo_filter. Your software must
+therefore read CONTROL, change the bit that it means to change and write the
+value back, or write 0x3 to keep both functions on.
+
+The release is a metal-only ECO on release 1.4's routed layout, built from
+the spare cells that release 1.4 placed. No cell is added, removed, moved or
+resized. These masks change and must be made again:
+
+* the metal layers M1 to M5
+* the via layers V1 to V4 (VIA12, VIA23, VIA34 and VIA45)
+
+The base layers (cells and fill), M6 to M9, V5 to V8, the pins, the pin order
+and the outline are as in release 1.4. The new sdo_filter register
+joins scan chain 0, which grows from 1,315 to 1,316 registers, and every
+other chain keeps its length.
+
+The hand-off views of release 1.5 come from the ECO layout. The figures
+under Port budgets in the SDC, Margin with crosstalk, Clocks, Power and IR
+drop and Port timing are release 1.4's, measured on its layout in runs rel15r
+and rel15, until the release run of release 1.5 measures them again.
+
 Hand-off views
 ==============
 
-``make handoff`` builds every view from the final routed database into
-``build/ctx_top/handoff``, reads each one back, and lists them with their
+``make handoff`` builds every view from the final routed database, which for
+release 1.5 is the ECO layout in ``build/eco/pnr``, into
+``build/eco/handoff``, reads each one back, and lists them with their
 sizes. It fails when a view is missing, empty or does not read back cleanly.
 The views are build output. Only the pin order (*Crabapple-CTX pin order*)
 and the timing tables below are kept in the repository, and ``make pin-order``
@@ -78,8 +107,8 @@ sign-off's by more than 1 ps. The only note that is let through is the linker's
 remark that the fill cells have no timing view.
 
 The SPEF files are sign-off's own extraction, which ``make handoff`` copies
-from ``build/signoff/ctx_top/parasitics`` when sign-off's report names the
-DEF of this layout. Otherwise the build carries the router's extraction, says
+from ``build/signoff/ctx_top_eco/parasitics`` when sign-off's report names
+the DEF of this layout. Otherwise the build carries the router's extraction, says
 so in its log and in the tables below, and compares nothing with sign-off.
 The router's extraction has no via resistance. On the rel11 layout it reads
 the clock tree 10 to 12 ps faster at SS than sign-off's extraction does, and
@@ -337,7 +366,9 @@ Scan
      - north
      - high for shift, low in the functional mode
 
-The chains have these lengths, the same in the layouts of release 1.0 and 1.1:
+The chains have these lengths in release 1.5. In release 1.4's layout (run
+rel15) chain 0 held 1,315 registers, and every other chain had the length
+given here.
 
 .. list-table::
    :header-rows: 1
@@ -346,9 +377,16 @@ The chains have these lengths, the same in the layouts of release 1.0 and 1.1:
    * - Chains
      - Clock
      - Registers in each
-   * - 0 to 15
+   * - 0
      - core_clk
-     - 1315 or 1316
+     - 1,316, with the sdo_filter register between u_regs.reg_rdata[3] and
+       u_regs.reg_rdata[2]
+   * - 4, 8 and 12
+     - core_clk
+     - 1,315
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+     - core_clk
+     - 1,316
    * - 16 to 19
      - rx_clk0 to rx_clk3
      - 370
@@ -358,8 +396,8 @@ The chains have these lengths, the same in the layouts of release 1.0 and 1.1:
 
 Shift runs at 100 MHz with every clock port driven from the tester and scan_en
 high, so loading the longest chain takes 13.2 us. Hold every reset pin high during shift. Synchronizer flops are not in
-the chains. The pass-through's two stages are in chains 0 and 15, so those
-chains are the longest, and pt_out carries chain 15's data during shift. The
+the chains. The pass-through's two stages are in chains 0 and 15, and
+pt_out carries chain 15's data during shift. The
 line FEC's schedule must ignore the pass-through during shift.
 
 Reset sequencing
