@@ -210,9 +210,14 @@ failing case: the reset value, the read back of CONTROL, majorSdoId 0, 1 and
 15 over L2, IPv4 and IPv6 with the filter set and clear, writes during a
 frame, general messages and a message byte in lanes 14 and 15 behave as the
 change asks, and in the ECO's netlist field_event reads sdo_filter in the same
-cycle as the RTL does. The rows below are what the review found in the ECO,
-its plan and the documents. The runs are recorded in
-``runs/review_1_5.rst``, and simulator runs are named by their plusargs.
+cycle as the RTL does.
+
+The rows below are what the review found in the ECO, its plan and the
+documents. They were found on the first ECO build (14:43). The ECO scripts
+were then reworked in 4df07fc, and the review ran its netlist, layout and
+path checks again on the build of 15:23 that those scripts made. The last
+column names both. The runs are recorded in ``runs/review_1_5.rst``, and
+simulator runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -227,85 +232,81 @@ its plan and the documents. The runs are recorded in
      - The detailed router routed 32 nets again that are not in the change,
        although every other net was held with dont_touch. They include the
        clock leaf ``clknet_leaf_402_core_clk`` (M3 to M5 pieces replaced by
-       a detour) and ``_053825_``, which gained M5 wires where the plan keeps
-       the change on M2 to M4. ``change_list.txt`` names 192 nets, and the
-       layout differs from release 1.4 in 224. M6 to M9 are unchanged.
+       a detour) and ``_053825_``, which gained M5 wires. ``change_list.txt``
+       named 192 nets, and the layout differed from release 1.4 in 224. M6 to
+       M9 were unchanged.
      - moderate
-     - Open. The hold does not reach the detailed router, so the change list
-       must come from a comparison of the DEF with release 1.4's, and the
-       nets outside the change must be looked at, the clock leaf first.
-     - review DEF comparison (85 nets added, 139 changed, 32 in routing
-       only), sign-off frozen (12 of 12 passed, nets_rerouted 224)
+     - Resolved in 4df07fc. Every other net is fixed while the router works,
+       and the change list counts the nets that differ from the start.
+     - 14:43, review DEF comparison (32 nets in routing only) and sign-off
+       frozen (nets_rerouted 224). 15:23, 88 nets added and 107 changed,
+       none in routing only, as the change list's 195
    * - R24
-     - The read term of bit 1 enters at pin C of the AND3 ``_144978_``,
-       behind the read decode, and adds an OAI21 and an inverter placed 20 um
+     - The read term of bit 1 entered at pin C of the AND3 ``_144978_``,
+       behind the read decode, through an OAI21 and an inverter placed 20 um
        apart. The read-back path from reg_addr to reg_rdata[1] lost 103.7 ps
-       and is within 0.3 ps of the flow's worst path.
+       and came within 0.3 ps of the flow's worst path.
      - moderate
-     - Accepted for release 1.5, because sign-off slack holds. Setup slack at
-       sign-off is 49.97 ps on another path, as in release 1.4. Any later ECO
-       near the register block must time this path again.
-     - OpenSTA at SS with the flow's SPEF, 137.9 ps before and 34.2 ps
-       after. Sign-off slack passed (42 of 42)
+     - Resolved in 4df07fc. The term now joins the AND tree at the factor
+       with the fewest gates behind it.
+     - OpenSTA at SS with the flow's SPEF. Release 1.4 137.9 ps, 14:43
+       34.2 ps, 15:23 137.3 ps
    * - R25
-     - The plan has no proof that the ECO's netlist equals the patched RTL.
-       ``derive.py`` finds its attach nets by function on 4,096 random
+     - ``derive.py`` finds its attach nets by function on 4,096 random
        vectors (one of 83 reset nets, one of 1,179 scan enable nets) and
        checks the new gates against its own formula of the RTL on the same
-       vectors. ``eco-synth`` builds a reference that no target compares.
-       The change's terms are rare on random state (a CONTROL read, a loaded
-       field_event), so random vectors test them weakly.
+       vectors. The change's terms are rare on random state (a CONTROL read,
+       a loaded field_event), so random vectors test them weakly, and the
+       plan has no proof of the ECO netlist against the patched RTL.
      - moderate
-     - Open. The plan should prove ``final.v`` equal to the patched RTL.
-       Sign-off's rtl check does not yet do so (R36). The review's
-       structured check passes and finds no hole.
-     - review cone check, 100 checks on 2 x 8,192 vectors passed, and 45
-       failed on a netlist with A3 back on the event net. Non-regression over
-       91,150 pins, 1 differs (the intended SI)
+     - Open until R36 is closed. The review's structured check finds no
+       hole in either build.
+     - review cone check, 100 checks on 2 x 8,192 vectors passed on both
+       builds, and 45 failed on a netlist with A3 back on the event net.
+       Non-regression over 91,150 pins (14:43), 1 differs (the intended SI)
    * - R26
-     - The ECO's start is not tied to release 1.4. ``eco-derive`` depends on
-       ``finish``, and the frozen table's start is
-       ``build/ctx_top/pnr/final.def`` as make rebuilds it. A stale stamp
-       would rebuild the layout, and the ECO and its frozen check would both
-       rest on the new one.
+     - The ECO's start was not tied to release 1.4. ``eco-derive`` depends
+       on ``finish``, and the frozen table's start is
+       ``build/ctx_top/pnr/final.def`` as make rebuilds it.
      - minor
-     - Open. Compare the start DEF's sha256 with release 1.4's before the
-       derivation. Today they are equal.
+     - Resolved in 4df07fc. ``eco-derive`` stops unless the start DEF is
+       release 1.4's.
      - sha256 0e1e0f21 for both the build's DEF and run rel15's
    * - R27
-     - The new register's clock leaf ``clknet_leaf_40_core_clk`` was routed
-       again as a whole, so every sink on it has a new arrival. The
-       project's clock tree check was not run on the ECO layout.
+     - The new register's clock leaf ``clknet_leaf_40_core_clk`` is routed
+       again as a whole, so every sink on it has a new arrival. It is the
+       only clock net that the ECO changes. The project's clock tree check
+       was not run on the ECO layout.
      - minor
      - Open. Run the clock tree check on the ECO layout. The flow's report
        reads the same core_clk skew and end pins as release 1.4.
-     - flow report, 89.2 ps at SS before and after. Sign-off hold 15.35 ps
-       as in release 1.4
+     - flow report, 89.2 ps at SS before and after (14:43). Sign-off hold
+       15.35 ps as in release 1.4 (14:43)
    * - R28
-     - 22 nets that the change touched had M5 wires in release 1.4 and now
-       run on M2 to M4 only, and 23 gained M4.
+     - Nets that the change touched move between M4 and M5. At 14:43, 22
+       lost their M5 wires and 23 gained M4. At 15:23, which routes on M2 to
+       M5, 42 gained M5 and 2 lost it.
      - minor
      - None needed. M5 is not frozen, and the timing is from the ECO's own
        extraction.
-     - review DEF comparison
+     - review DEF comparison of both builds
    * - R29
-     - ``eco/eco.mk`` says the ECO routes on M2 to M5, while
-       ``eco/connect.tcl`` routes on M2 to M4.
+     - ``eco/eco.mk`` said the ECO routes on M2 to M5, while
+       ``eco/connect.tcl`` routed on M2 to M4.
      - minor
-     - Open. The comment in ``eco/eco.mk`` should say M2 to M4.
+     - Resolved in 4df07fc. Both now say M2 to M5.
      - reading
    * - R30
      - The new register joins scan chain 0 between reg_rdata[3] and
        reg_rdata[2] through its own AO22 multiplexer, and the chain list
        grows from 1,315 to 1,316. Each link still inverts once, as every QN
-       link does. The shift simulation and the bench on the ECO netlist were
-       not run.
+       link does.
      - minor
-     - Open. Run the scan shift simulation and sign-off's gatesim on the ECO
-       netlist.
-     - review cone check (scan selects the chain), review chain walk
-       (chain 0, 1,316 registers, 0 broken links), hold 75.7 ps at FF in
-       shift on the new SI link
+     - Resolved for shift in b5449f6, whose scan shift simulation passes on
+       the ECO netlist. The bench on the ECO netlist (sign-off's gatesim) is
+       open.
+     - review chain walk (chain 0, 1,316 registers, 0 broken links on both
+       builds), hold 75.7 ps at FF in shift on the new SI link (14:43)
    * - R31
      - The register has no reset pin and holds sdo_filter inverted. It
        is X from power-up until the first core reset cycle, as the RTL's
@@ -316,31 +317,28 @@ its plan and the documents. The runs are recorded in
      - review cone check, "sdo_filter after a reset cycle is 1" passed. No
        gate-level run from X was made
    * - R32
-     - The interface table still gives CONTROL a reset value of 0x1 and
-       bit 0 only, and the specification's edit rule has no majorSdoId
-       condition.
+     - The interface table gave CONTROL a reset value of 0x1 and bit 0 only,
+       and the specification's edit rule had no majorSdoId condition.
      - minor
-     - Open. The documents need the bit, the register's reset value 0x3,
-       and the rule that a frame takes sdo_filter when the parser takes the
-       message's first byte.
+     - Resolved in 96ec75d.
      - reading of ``doc/interface.rst`` and ``doc/spec.rst``
    * - R33
      - Both bits of CONTROL are taken at different points. sdo_filter is
        taken with the message's first byte, and edit_enable when the fields
-       are complete, later than the start block that the specification
-       gives (R17). A write of both bits between those points gives a frame
-       the old sdo_filter and the new edit_enable.
+       are complete, later than the start block that the specification gave
+       (R17). A write of both bits between those points gives a frame the old
+       sdo_filter and the new edit_enable.
      - minor
-     - Not fixed, since release 1.5 leaves edit_enable as in release 1.4.
-       The specification should give both points.
+     - Not changed in the RTL, since release 1.5 leaves edit_enable as in
+       release 1.4. The specification gives both points since 96ec75d.
      - reading of ``ctx_ptp_parse`` and ``ctx_ptp_edit``. No bench case
    * - R34
      - Software of release 1.4 that writes CONTROL with 0x1 or 0x0 also
        clears sdo_filter, so after a write of 0x1 the slice edits every
        majorSdoId again.
      - minor
-     - Open. The integration notes should ask for a read-modify-write of
-       CONTROL.
+     - Resolved in 211f0cd. The integration notes ask for a
+       read-modify-write of CONTROL.
      - +test=regs +seed=10 (writes of 0 to 3 read back)
    * - R35
      - The bench writes sdo_filter during a frame only after the frame's
@@ -366,20 +364,18 @@ its plan and the documents. The runs are recorded in
        check run again. A proof of the ECO netlist against the patched RTL
        with the inverted pairing should stand behind that entry. The
        review's cone check shows the logic equal under that pairing.
-     - sign-off rtl on ``ctx_top_eco.toml``, FAIL with 5 of 6 items,
+     - sign-off rtl on ``ctx_top_eco.toml`` (14:43), FAIL with 5 of 6 items,
        "1 of 31064 registers' next states differ from the RTL:
-       u_regs.reg_rdata[1]"
+       u_regs.reg_rdata[1]". Not run on 15:23, whose configuration has no
+       such entry
    * - R37
-     - The new flip-flop, a DFFHQNx1, drives ``eco_sdo`` alone over the 80 um
-       to the buffer ``sdo_far``, which ``connect.tcl`` places halfway to the
-       parser, and to three near loads (24.0 fF, 22.0 fF of it wire). Its
-       slew at SS is 379.3 ps at the flip-flop and 388.1 ps at the buffer,
-       above the Liberty limit of 320 ps. No other pin of the design
-       exceeds a limit.
+     - The new flip-flop, a DFFHQNx1, drove ``eco_sdo`` alone over the 80 um
+       to the buffer that stood halfway to the parser (24.0 fF, 22.0 fF of
+       it wire). Its slew at SS was 379.3 ps at the flip-flop and 388.1 ps at
+       the buffer, above the Liberty limit of 320 ps.
      - serious
-     - Open, and it blocks the release. Drive the long wire from a spare
-       buffer next to the flip-flop (a second one halfway if the wire needs
-       it), then repeat the timing and electrical checks.
+     - Resolved in 4df07fc. The net goes through four repeaters, the first
+       beside the register.
      - OpenSTA ``report_check_types -max_slew -max_capacitance -max_fanout
-       -violators`` at SS with the flow's SPEF, 5 pins over the limit, all
-       on ``eco_sdo``
+       -violators`` at SS with the flow's SPEF. 14:43, 5 pins over the
+       limit, all on ``eco_sdo``. 15:23, none, and ``eco_sdo`` at 126.2 ps

@@ -4,8 +4,10 @@ Release 1.5 design review runs
 These are the runs behind findings R23 to R37 of the design review. They
 judge the RTL change in ``eco/rtl.patch`` and the metal-only ECO that
 ``eco/derive.py``, ``eco/connect.tcl`` and ``eco/finish.tcl`` built on release
-1.4's routed layout. The ECO outputs are the build of the working tree on
-top of 9508235 (``build/eco/pnr``, written 14:43). The ECO's start layout is
+1.4's routed layout. Most runs judge the first ECO build (``build/eco/pnr``,
+written 14:43, from the working tree on top of 9508235). The ECO was built
+again at 15:23 with the scripts of 4df07fc, and the last section repeats the
+netlist, layout and path checks on a copy of that build. The ECO's start layout is
 release 1.4's: ``build/ctx_top/pnr/final.def`` has sha256 0e1e0f21, the same
 as the DEF of run rel15.
 
@@ -262,14 +264,66 @@ The net carries 24.0 fF, 22.0 fF of it wire, because the buffer
 ``spare_grid_34_3`` that takes sdo_filter to the parser stands 80 um from the
 flip-flop. The buffer's own net ``eco_sdo_far`` has a slew of 166.2 ps.
 
+Second build
+------------
+
+The build of 15:23 (``final.def`` sha256 c0d4af87, ``final.v`` sha256
+90672d7f) was copied out of the build folder before these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 14:43
+     - 15:23
+   * - ``check_cones.py``, 100 checks
+     - pass
+     - pass
+   * - ``check_chain.py``, chain 0
+     - 1,316 registers, 0 broken links
+     - 1,316 registers, 0 broken links
+   * - ``defdiff.py``, nets added and changed
+     - 85 and 139
+     - 88 and 107
+   * - ``defdiff.py``, nets changed in routing only
+     - 32
+     - 0
+   * - ``defdiff.py``, changed nets that gained or lost M5
+     - 0 gained, 22 lost
+     - 42 gained, 2 lost
+   * - Clock nets changed
+     - ``clknet_leaf_40_core_clk``, ``clknet_leaf_402_core_clk``
+     - ``clknet_leaf_40_core_clk``
+   * - reg_addr[10] to reg_rdata[1], setup SS (ps)
+     - 34.2
+     - 137.3
+   * - sdo_filter register to field_event, setup SS (ps)
+     - 359.6
+     - 294.3
+   * - Message nibble to field_event, setup SS (ps)
+     - 280.8
+     - 236.3
+   * - Pins over a slew, capacitance or fanout limit at SS
+     - 5, all on ``eco_sdo``
+     - 0 (``eco_sdo`` at 126.2 ps)
+
+The change list of 15:23 reads ``# nets that differ from the start database:
+195``, which the DEF comparison confirms (88 plus 107). The read term now
+enters at pin C1 of ``_136917_`` through an AO22, and the long net goes
+through four BUFx2 repeaters, the first at (31.45, 51.70) um beside the
+register. Sign-off was not run again on this build by the review.
+
 What was not run
 ----------------
 
 * The bench on the ECO netlist (the sign-off ``gatesim`` check), and so any
   four-state start of the new register in a gate-level run.
-* The scan shift simulation through every chain on the ECO netlist.
-* The project's clock tree check on the ECO layout. The flow's report reads
-  the same core_clk skew as release 1.4 (89.2 ps at SS, same end pins).
+* The scan shift simulation, which the review did not run itself. b5449f6
+  records it passing on the ECO netlist.
+* The project's clock tree check on either ECO layout. The flow's report of
+  14:43 reads the same core_clk skew as release 1.4 (89.2 ps at SS, same end
+  pins).
+* Sign-off's rtl check on the build of 15:23.
 * Sign-off's ``drc``, ``lvs``, ``routing``, ``antenna``, ``electrical`` and
   ``equiv`` checks on the ECO configuration. The router reported 0
   violations after its third iteration. The slew limits were read with
