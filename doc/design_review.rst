@@ -364,10 +364,9 @@ simulator runs are named by their plusargs.
        check run again. A proof of the ECO netlist against the patched RTL
        with the inverted pairing should stand behind that entry. The
        review's cone check shows the logic equal under that pairing.
-     - sign-off rtl on ``ctx_top_eco.toml`` (14:43), FAIL with 5 of 6 items,
-       "1 of 31064 registers' next states differ from the RTL:
-       u_regs.reg_rdata[1]". Not run on 15:23, whose configuration has no
-       such entry
+     - sign-off rtl on ``ctx_top_eco.toml``, FAIL with 5 of 6 items on both
+       builds (445 s at 15:23), "1 of 31064 registers' next states differ
+       from the RTL: u_regs.reg_rdata[1]"
    * - R37
      - The new flip-flop, a DFFHQNx1, drove ``eco_sdo`` alone over the 80 um
        to the buffer that stood halfway to the parser (24.0 fF, 22.0 fF of

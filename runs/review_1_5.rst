@@ -311,7 +311,17 @@ The change list of 15:23 reads ``# nets that differ from the start database:
 195``, which the DEF comparison confirms (88 plus 107). The read term now
 enters at pin C1 of ``_136917_`` through an AO22, and the long net goes
 through four BUFx2 repeaters, the first at (31.45, 51.70) um beside the
-register. Sign-off was not run again on this build by the review.
+register.
+
+Sign-off's rtl check was run again on this build (``--only rtl --out
+<scratch>/signoff_c``, its copy of ``final.def`` has sha256 c0d4af87) and
+fails as before, with the same two unpaired registers and field_event
+undecided:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 445 s
+           fail registers: 1 of 31064 registers' next states differ from the RTL: u_regs.reg_rdata[1]
 
 What was not run
 ----------------
@@ -323,7 +333,6 @@ What was not run
 * The project's clock tree check on either ECO layout. The flow's report of
   14:43 reads the same core_clk skew as release 1.4 (89.2 ps at SS, same end
   pins).
-* Sign-off's rtl check on the build of 15:23.
 * Sign-off's ``drc``, ``lvs``, ``routing``, ``antenna``, ``electrical`` and
   ``equiv`` checks on the ECO configuration. The router reported 0
   violations after its third iteration. The slew limits were read with
