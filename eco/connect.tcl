@@ -329,7 +329,7 @@ set groups_done {}
 # Choose each gate's spare: the nearest free one of its kind to the cells
 # that it joins, taken in the order of the change, inputs first
 foreach gate $place_order {
-  lassign $gate name kind pins output role between group
+  lassign $gate name kind pins output role between group rename
   if {$gate ni $pinned_order && [llength $groups_done] == 0} {
     foreach group_name $group_order {
       reserve_group $group_name
@@ -465,9 +465,17 @@ foreach gate $place_order {
   }
   [output_iterm $best] connect [eco_net $output]
   $best setDoNotTouch $held
+  set spare_name [$best getName]
+
+  # A spare that becomes a register of the RTL takes that register's name,
+  # since the equivalence checks pair registers by name
+  if {$rename ne ""} {
+    $best rename $rename
+    puts "eco: $spare_name renamed $rename"
+  }
   lassign [centre $best] x y
-  lappend used [list $name [$best getName] $master [expr {$x / double($micron)}] [expr {$y / double($micron)}] \
-    [expr {$best_distance / double($micron)}] $role]
+  lappend used [list $name $spare_name $master [expr {$x / double($micron)}] [expr {$y / double($micron)}] \
+    [expr {$best_distance / double($micron)}] $role $rename]
   puts [format "eco: %-16s %-26s %-22s at %7.2f %7.2f um, %5.1f um from its target" $name [$best getName] $master \
     [expr {$x / double($micron)}] [expr {$y / double($micron)}] [expr {$best_distance / double($micron)}]]
 }
@@ -572,8 +580,15 @@ write_db $pnr_dir/eco_2_routed.odb
 set list [open $pnr_dir/connect_list.txt w]
 puts $list "# spares used: name, cell, x, y (um), distance from its target (um), role"
 foreach entry $used {
-  lassign $entry name inst master x y distance role
+  lassign $entry name inst master x y distance role rename
   puts $list [format "spare %-16s %-24s %-22s %8.2f %8.2f %6.1f  %s" $name $inst $master $x $y $distance $role]
+}
+puts $list "# spares renamed as registers of the RTL"
+foreach entry $used {
+  lassign $entry name inst master x y distance role rename
+  if {$rename ne ""} {
+    puts $list "rename $inst $rename"
+  }
 }
 puts $list "# clock of the new register"
 puts $list "clock [$register getName] [$leaf getName]"

@@ -31,6 +31,7 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--chains", required=True)
 parser.add_argument("--liberty", nargs="+", required=True)
+parser.add_argument("--reference", required=True, help="synthesis of the patched RTL, which names the new register")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -82,14 +83,74 @@ def upper(net):
     return bool(layers.get(net, set()) & UPPER)
 
 
-def choose(nets, near, what):
-    """Net of the given function with no wire above M5, nearest to a point"""
-    usable = [net for net in nets if not upper(net) and driver_place(net)]
-    if not usable:
-        fail(f"no net for {what} without wires above M5 (candidates {nets[:6]})")
-    best = min(usable, key=lambda net: distance(driver_place(net), near))
-    log(f"{what}: {best} of {len(nets)} equal nets, driven at {driver_place(best)}")
-    return best
+def support(net):
+    """Registers and ports that a net's value comes from"""
+    found = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        driver = design.driver.get(current)
+        if driver is None:
+            found.add("port:" + current)
+            continue
+        name, pin = driver
+        if design.sequential(name) or design.cells[name].startswith(("TIELO", "TIEHI")):
+            if not design.cells[name].startswith("TIE"):
+                found.add(name)
+            continue
+        outputs = functions.get(design.cells[name], {})
+        stack.extend(other for pin_name, other in design.pins[name] if pin_name not in outputs)
+    return found
+
+
+def proved(net, expected, names):
+    """Net equals expected() over every value of its support, which must be names"""
+    if support(net) != set(names):
+        return False
+    names = sorted(names)
+    low = names[:12]
+    high = names[12:]
+    if len(high) > 8:
+        return False
+    count = 1 << len(low)
+    mask = (1 << count) - 1
+    saved = dict(design.state)
+    try:
+        for upper_value in range(1 << len(high)):
+            for index, name in enumerate(low):
+                pattern = 0
+                for vector in range(count):
+                    if vector >> index & 1:
+                        pattern |= 1 << vector
+                design.state[name] = pattern
+            for index, name in enumerate(high):
+                design.state[name] = mask if upper_value >> index & 1 else 0
+            design.values = {}
+            value = lambda name: design.state[name] & mask
+            if design.value(net) & mask != expected(value) & mask:
+                return False
+    finally:
+        design.state = saved
+        design.values = {}
+    return True
+
+
+def choose(nets, near, what, expected=None, names=None):
+    """Net of the given function with no wire above M5, nearest to a point,
+    proved over every value of the registers and ports that it reads"""
+    usable = sorted((net for net in nets if not upper(net) and driver_place(net)),
+                    key=lambda net: distance(driver_place(net), near))
+    for net in usable:
+        if expected is None or proved(net, expected, names):
+            log(f"{what}: {net} of {len(nets)} nets equal on the drawn vectors, proved over its "
+                f"{len(names or [])} inputs, driven at {driver_place(net)}")
+            return net
+        log(f"{what}: {net} is equal on the drawn vectors only, not taken")
+    fail(f"no net for {what} without wires above M5 that is proved (candidates {nets[:6]})")
 
 
 # Registers of the change
@@ -147,14 +208,25 @@ if design.value(design.pin_net(edit_enable, "D")) != edit_next:
 log("edit_enable's next state matches the RTL")
 
 # Nets of the register side, found by their function
+def word_function(value):
+    result = value(address[3]) & ~value(address[2])
+    for bit in range(4, 12):
+        result &= ~value(address[bit])
+    return result
+
+
 same, _ = design.matches(word_control, all_nets)
-net_word = choose(same, regs_place, "CONTROL word decode")
+net_word = choose(same, regs_place, "CONTROL word decode", word_function, address[2:])
 same, _ = design.matches(req & we & aligned & MASK, all_nets)
-net_write = choose(same, regs_place, "aligned write request")
+net_write = choose(same, regs_place, "aligned write request",
+                   lambda value: value(request) & value(write) & ~value(address[0]) & ~value(address[1]),
+                   [request, write, address[0], address[1]])
 same, _ = design.matches(req & ~we & aligned & MASK, all_nets)
-net_read = choose(same, regs_place, "aligned read request")
+net_read = choose(same, regs_place, "aligned read request",
+                  lambda value: value(request) & ~value(write) & ~value(address[0]) & ~value(address[1]),
+                  [request, write, address[0], address[1]])
 same, complement = design.matches(rst, all_nets)
-net_reset = choose(same, regs_place, "core reset")
+net_reset_n = choose(complement, regs_place, "core reset, inverted", lambda value: ~value(reset), [reset])
 net_write_data = design.output(write_data, "QN")
 if upper(net_write_data):
     fail(f"reg_wdata[1]'s output {net_write_data} has wires above M5")
@@ -276,8 +348,10 @@ log(f"chain {chain_number}: new register between {chain_before} and {chain_after
 scan_enable = design.pin_net(chain_after, "SE")
 scan_value = design.value(scan_enable)
 same, complement = design.matches(scan_value, all_nets)
-net_scan = choose(same, places[chain_after], "scan enable")
-net_scan_low = choose(complement, places[chain_after], "inverted scan enable")
+scan_port = "port:scan_en"
+net_scan = choose(same, places[chain_after], "scan enable", lambda value: value(scan_port), [scan_port])
+net_scan_low = choose(complement, places[chain_after], "inverted scan enable", lambda value: ~value(scan_port),
+                      [scan_port])
 
 # The change, gate by gate, inputs before outputs. Each gate is a function of
 # the spare kinds; the layout script may build it from another kind whose
@@ -285,21 +359,32 @@ net_scan_low = choose(complement, places[chain_after], "inverted scan enable")
 gates = []
 
 
-def gate(name, kind, pins, output, role, between=None, group=None):
+def gate(name, kind, pins, output, role, between=None, group=None, rename=None):
     gates.append({"name": name, "kind": kind, "pins": pins, "output": output, "role": role, "between": between,
-                  "group": group})
+                  "group": group, "rename": rename})
 
 
-# sdo_filter register: the flip-flop holds the inverse, so that QN gives sdo_filter
+# sdo_filter register. The spare flip-flop holds sdo_filter itself, as the
+# RTL's register does, and takes the RTL register's name, so that the
+# equivalence checks pair the two; its QN gives the inverse.
+REGISTER = None
+for name in re.findall(r"\n\s*\w+\s+\\?(u_regs\.sdo_filter(?:\$\S*)?)\s*\(", Path(args.reference).read_text()):
+    if REGISTER is not None:
+        fail(f"{args.reference} has more than one register u_regs.sdo_filter")
+    REGISTER = name
+if REGISTER is None:
+    fail(f"{args.reference} has no register u_regs.sdo_filter")
+log(f"the new register takes the name {REGISTER} from {args.reference}")
 gate("sdo_write_n", "NAND2", {"A": net_word, "B": net_write}, "eco_sdo_write_n", "CONTROL write, inverted")
 gate("sdo_write", "INV", {"A": "eco_sdo_write_n"}, "eco_sdo_write", "CONTROL write")
-gate("sdo_data", "INV", {"A": net_write_data}, "eco_sdo_data", "reg_wdata[1]")
-gate("sdo_hold", "AO22", {"A1": "eco_sdo_write", "A2": "eco_sdo_data", "B1": "eco_sdo_write_n", "B2": "eco_sdo"},
-     "eco_sdo_next", "written or held value")
-gate("sdo_reset", "NOR2", {"A": net_reset, "B": "eco_sdo_next"}, "eco_sdo_function", "next value with reset, inverted")
+gate("sdo_hold", "AO22", {"A1": "eco_sdo_write", "A2": net_write_data, "B1": "eco_sdo_write_n", "B2": "eco_sdo_n"},
+     "eco_sdo_next_n", "written or held value, inverted")
+gate("sdo_reset", "NAND2", {"A": net_reset_n, "B": "eco_sdo_next_n"}, "eco_sdo_function", "next value, set by reset")
 gate("sdo_scan", "AO22", {"A1": net_scan, "A2": chain_net, "B1": net_scan_low, "B2": "eco_sdo_function"},
      "eco_sdo_d", "scan multiplexer")
-gate("sdo_filter", "DFFHQN", {"D": "eco_sdo_d", "CLK": "@core_clk_leaf"}, "eco_sdo", "sdo_filter register")
+gate("sdo_filter", "DFFHQN", {"D": "eco_sdo_d", "CLK": "@core_clk_leaf"}, "eco_sdo_n", "sdo_filter register",
+     rename=REGISTER)
+gate("sdo_value", "INV", {"A": "eco_sdo_n"}, "eco_sdo", "sdo_filter")
 
 # Read back of bit 1. The read value's path is already long, so the term
 # joins it through one AND (an AO22 with its inputs paired).
@@ -325,7 +410,9 @@ def tap(lane, bit):
     if not upper(net):
         return net
     _, complement = design.matches(design.value(net), all_nets)
-    copy = choose(complement, lanes[lane]["centre"], f"inverted copy of lane {lane} bit {bit + 4}")
+    register = design.driver[net][0]
+    copy = choose(complement, lanes[lane]["centre"], f"inverted copy of lane {lane} bit {bit + 4}",
+                  lambda value: value(register), [register])
     name = f"lane{lane}_bit{bit + 4}"
     gate(name, "INV", {"A": copy}, f"eco_{name}", f"lane {lane} bit {bit + 4}, inverted, beside a net with wires above M5")
     return f"eco_{name}"
@@ -338,7 +425,10 @@ for lane in range(16):
 # the copies in its buffer tree
 for lane in range(16):
     same, _ = design.matches(design.value(lanes[lane]["rotation"]), all_nets)
-    lanes[lane]["rotation_taps"] = sorted(net for net in same if not upper(net) and design.driver.get(net))
+    register = lanes[lane]["register"]
+    lanes[lane]["rotation_taps"] = sorted(net for net in same if not upper(net) and design.driver.get(net)
+                                          and proved(net, lambda value: ~value(register), [register]))
+    log(f"lane {lane}: {len(lanes[lane]['rotation_taps'])} proved copies of the select of {len(same)} equal nets")
 for index, (first, second) in enumerate(pairs):
     a = lanes[first]
     b = lanes[second]
@@ -372,8 +462,9 @@ gate("sdo_keep", "OAI21", {"A1": "eco_nibble_half0", "A2": "eco_nibble_half1", "
      "edit allowed: sdo_filter clear or majorSdoId zero", group="edit")
 
 # Repeat the long net from the register to the parser. The repeaters are
-# placed after both ends: the first beside the register, which then drives
-# only its own short net, and the others at even steps along the way.
+# placed after both ends: the first beside the register, so that the
+# register's inverter drives only short nets, and the others at even steps
+# along the way.
 REPEATERS = 4
 source = "eco_sdo"
 for index in range(REPEATERS):
@@ -385,7 +476,7 @@ for index in range(REPEATERS):
 rewires = [
     {"instance": event_gate, "pin": "A3", "old": event_net, "new": "eco_keep", "role": "field_event load term"},
     {"instance": read_target[0], "pin": read_target[1], "old": read_old, "new": "eco_read_b1", "role": "reg_rdata[1] read value"},
-    {"instance": chain_after, "pin": "SI", "old": chain_net, "new": "eco_sdo", "role": f"scan chain {chain_number}"},
+    {"instance": chain_after, "pin": "SI", "old": chain_net, "new": "eco_sdo_n", "role": f"scan chain {chain_number}"},
 ]
 
 # Check the new logic on the same vectors before it goes into the layout
@@ -399,7 +490,7 @@ def net_value(net):
 
 
 sdo = design.random.getrandbits(WIDTH)
-values["eco_sdo"] = sdo
+values["eco_sdo_n"] = ~sdo & MASK
 evaluate = {
     "NAND2": lambda p: ~(p["A"] & p["B"]),
     "NOR2": lambda p: ~(p["A"] | p["B"]),
@@ -424,7 +515,7 @@ while waiting:
         waiting.remove(item)
 scan_on = design.value(net_scan)
 next_sdo = (rst | (write_control & stored(write_data)) | (~write_control & sdo)) & MASK
-want_d = (scan_on & design.value(chain_net)) | (~scan_on & ~next_sdo)
+want_d = (scan_on & design.value(chain_net)) | (~scan_on & next_sdo)
 # Evaluate the read value again with the gated pin in place
 gated = values["eco_read_b1"]
 
@@ -482,7 +573,7 @@ for item in gates:
     pins = " ".join(f"{pin} {tcl(net)}" for pin, net in item["pins"].items())
     between = " ".join(str(value) for value in item["between"]) if item["between"] else ""
     lines.append(f"  {{{item['name']} {item['kind']} {{{pins}}} {tcl(item['output'])} {tcl(item['role'])} {tcl(between)}"
-                 f" {tcl(item['group'] or '')}}}")
+                 f" {tcl(item['group'] or '')} {tcl(item['rename'] or '')}}}")
 lines.append("}")
 lines.append("set eco_rewires {")
 for item in rewires:

@@ -31,7 +31,7 @@ eco-synth: eco-source
 # The start must be release 1.4's routed DEF as released.
 RELEASE_1_4_DEF_MD5 := 6baf844641a5cafe09aa641cc3e1d12a
 
-eco-derive: finish eco-source
+eco-derive: finish eco-source eco-synth
 	mkdir -p $(ECO_PNR)
 	@md5=$$(md5sum < $(PNR_DIR)/final.def | cut -d' ' -f1); \
 	if [ "$$md5" != "$(RELEASE_1_4_DEF_MD5)" ]; then \
@@ -39,8 +39,10 @@ eco-derive: finish eco-source
 	echo "eco: $(PNR_DIR)/final.def equals release 1.4's routed DEF (MD5 $$md5)"
 	$(STAGE) eco_netlist $(ECO_START) eco/start.tcl -- \
 	  sh -c '$(ECO_ENV) $(PNR) eco/start.tcl > $(ECO_PNR)/start.log 2>&1'
-	$(STAGE) eco_derive $(ECO_PNR)/start.v $(PNR_DIR)/final.def $(PNR_DIR)/scan_chains.txt eco/derive.py eco/netlist.py -- \
+	$(STAGE) eco_derive $(ECO_PNR)/start.v $(PNR_DIR)/final.def $(PNR_DIR)/scan_chains.txt $(ECO_DIR)/synth/synth.v \
+	  eco/derive.py eco/netlist.py -- \
 	  sh -c 'python3 eco/derive.py --netlist $(ECO_PNR)/start.v --def $(PNR_DIR)/final.def \
+	  --reference $(ECO_DIR)/synth/synth.v \
 	  --chains $(PNR_DIR)/scan_chains.txt --liberty $(ECO_LIBERTY) --out $(ECO_PNR)/change.tcl | tee $(ECO_PNR)/derive.log'
 
 # Spares wired in and the changed nets routed on M2 to M5, every other net fixed

@@ -25,16 +25,14 @@ write_verilog $pnr_dir/final.v
 # Chain list with the new register after its neighbour in the chain
 lassign $eco_chain chain_number chain_before chain_after
 set register ""
-foreach inst [$block getInsts] {
-  if {[string match DFFHQN* [[$inst getMaster] getName]] && [string match spare_* [$inst getName]]} {
-    set clock [[$inst findITerm CLK] getNet]
-    if {$clock ne "NULL" && [string match clknet_* [$clock getName]]} {
-      lappend register [$inst getName]
-    }
+foreach gate $eco_gates {
+  lassign $gate name kind pins output role between group rename
+  if {$kind eq "DFFHQN"} {
+    lappend register $rename
   }
 }
-if {[llength $register] != 1} {
-  error "eco: [llength $register] spare flip-flops on a clock, one expected"
+if {[llength $register] != 1 || [$block findInst [lindex $register 0]] eq "NULL"} {
+  error "eco: the change's register $register is not in the layout"
 }
 set input [open $start_chains]
 set output [open $pnr_dir/scan_chains.txt w]

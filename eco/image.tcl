@@ -7,8 +7,19 @@ source [file join $::env(FLOW_DIR) image.tcl]
 set used_color #ffffff
 set used 0
 set list_file [open $::env(ECO_CHANGES)]
-while {[gets $list_file line] >= 0} {
+set lines [split [read $list_file] \n]
+close $list_file
+set renamed [dict create]
+foreach line $lines {
+  if {[regexp {^rename (\S+) (\S+)} $line -> old new]} {
+    dict set renamed $old $new
+  }
+}
+foreach line $lines {
   if {[regexp {^spare \S+\s+(\S+)} $line -> name]} {
+    if {[dict exists $renamed $name]} {
+      set name [dict get $renamed $name]
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "image: no spare $name in the layout"
@@ -19,7 +30,6 @@ while {[gets $list_file line] >= 0} {
     incr used
   }
 }
-close $list_file
 if {$used == 0} {
   error "image: the change list names no spare"
 }
