@@ -274,13 +274,38 @@ def read_nets(handle, components, macros, ports):
     fail("DEF ends inside NETS, no END NETS")
 
 
-def read_def(path, macros, places=None):
+class Renamed:
+    """Lines of a DEF with cells that the ECO renamed given their spare names"""
+
+    def __init__(self, handle, renames):
+        self.handle = handle
+        self.patterns = [(re.compile(rf"(?<=\s){re.escape(new)}(?=\s)"), old) for old, new in renames.items()]
+
+    def __enter__(self):
+        return self
+
+    def __exit__(self, *details):
+        self.handle.close()
+
+    def __iter__(self):
+        return self
+
+    def __next__(self):
+        line = next(self.handle)
+        for pattern, old in self.patterns:
+            line = pattern.sub(old, line)
+        return line
+
+
+def read_def(path, macros, places=None, renames=None):
     if places is None:
         places = {}
     try:
         handle = path.open()
     except OSError as error:
         fail(f"cannot read DEF {path}: {error.strerror}")
+    if renames:
+        handle = Renamed(handle, renames)
     components = order = ports = None
     net_names = loads = driven = None
     ended = False
@@ -504,6 +529,24 @@ def compare_spares(placed_path, macros, spares, components, places):
     return len(before)
 
 
+def read_renames(path):
+    """Spares that the ECO renamed as registers of the RTL, spare name first"""
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read the change list {path}: {error.strerror}")
+    renames = {}
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if fields and fields[0] == "rename":
+            if len(fields) != 3:
+                fail(f"unreadable rename on line {number} of {path}")
+            renames[fields[1]] = fields[2]
+    for old, new in renames.items():
+        print(f"census: {old} is read under its spare name, the ECO named it {new}")
+    return renames
+
+
 def read_change_list(path):
     try:
         lines = path.read_text().splitlines()
@@ -629,7 +672,8 @@ def main():
         fail(f"no DEF at {def_path}")
     print(f"census: reading {def_path}")
     places = {}
-    components, order, ports, net_names, loads, driven = read_def(def_path, macros, places)
+    renames = read_renames(Path(args.changes)) if args.changes else {}
+    components, order, ports, net_names, loads, driven = read_def(def_path, macros, places, renames)
     checksum = md5(def_path)
 
     # Classify every cell

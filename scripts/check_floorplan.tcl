@@ -616,7 +616,9 @@ foreach inst [$block getInsts] {
   if {$base in $plain_names && ![dict exists $synchronizers $inst]} {
     if {[string match spare_* [$inst getName]] && [tied_clock $inst]} {
       incr spares
-    } elseif {[string match spare_* [$inst getName]] && [dict exists $clocks $inst] && [dict get $clocks $inst] eq "core_clk"} {
+    } elseif {([string match spare_* [$inst getName]] || [dict exists $chained $inst])
+              && [dict exists $clocks $inst] && [dict get $clocks $inst] eq "core_clk"} {
+      # A spare in use keeps its name, or takes the name of the RTL's register
       incr used_spares
       if {![dict exists $chained $inst]} {
         lappend used_off_chain [$inst getName]
