@@ -84,17 +84,19 @@ early: place
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-# Both layouts: release 1.4's and the ECO's. The two sign-off runs go side by
-# side, each into its own log, and then the own checks of each layout.
+# Both layouts: release 1.4's, then the ECO's. One sign-off run at a time, as
+# one takes most of the memory; release 1.4's own checks run beside the ECO's
+# sign-off, and the ECO's own checks after it.
 signoff: finish eco-layout eco-synth
 	mkdir -p build
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(TOP).log 2>&1 & first=$$!; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(TOP).log 2>&1; first=$$?; \
+	tail -n 1 build/signoff_$(TOP).log; \
+	$(MAKE) own-checks > build/own_checks.log 2>&1 & own_pid=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(TOP)_eco.log 2>&1; second=$$?; \
-	wait $$first; first=$$?; \
-	tail -n 2 build/signoff_$(TOP).log build/signoff_$(TOP)_eco.log; \
-	$(MAKE) own-checks; own=$$?; \
-	$(MAKE) eco-own-checks; eco_own=$$?; \
-	echo "signoff: $(TOP) exit $$first, $(TOP)_eco exit $$second, own checks exit $$own and $$eco_own"; \
+	tail -n 1 build/signoff_$(TOP)_eco.log; \
+	wait $$own_pid; own=$$?; tail -n 5 build/own_checks.log; \
+	$(MAKE) eco-own-checks > build/eco_own_checks.log 2>&1; eco_own=$$?; tail -n 5 build/eco_own_checks.log; \
+	echo "signoff: $(TOP) exit $$first, $(TOP)_eco exit $$second, own checks exit $$own, ECO own checks exit $$eco_own"; \
 	test $$first -eq 0 && test $$second -eq 0 && test $$own -eq 0 && test $$eco_own -eq 0
 
 # Targets that the sign-off command does not measure, on the routed layout
