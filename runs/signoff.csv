@@ -15,3 +15,19 @@ ctx_top,setup_slack_ns,0.04997
 ctx_top,synth_cells,83281
 ctx_top,timed_endpoints,93874
 ctx_top,wire_length_um,861040
+ctx_top_eco,bench_line_blocks_per_cycle,2
+ctx_top_eco,bench_timestamp_deviation_max_ns,0.425
+ctx_top_eco,bench_timestamp_deviation_min_ns,-0.569
+ctx_top_eco,cell_area_um2,15901.9
+ctx_top_eco,core_area_um2,34768.1
+ctx_top_eco,die_area_um2,36578.3
+ctx_top_eco,excepted_endpoints,1172
+ctx_top_eco,exceptions,18
+ctx_top_eco,hold_slack_ns,0.015353
+ctx_top_eco,max_delays_ns,0.8
+ctx_top_eco,period_ns,1
+ctx_top_eco,power_mw,78.9295
+ctx_top_eco,setup_slack_ns,0.049967
+ctx_top_eco,synth_cells,83180
+ctx_top_eco,timed_endpoints,93876
+ctx_top_eco,wire_length_um,862953
