@@ -150,6 +150,19 @@ def cover(args):
             draws[seed] = cells
     total = grid[0] * grid[1]
     union = set().union(*draws.values())
+    need = set()
+    if args.need:
+        text = args.need.read_text().splitlines()
+        if not text or text[0] != f"# grid {grid[0]} x {grid[1]}":
+            fail(f"{args.need} is not on the draws' {grid[0]} x {grid[1]} grid")
+        need = {tuple(int(value) for value in line.split("\t")) for line in text[2:] if line.strip()}
+        draws = {seed: cells & need for seed, cells in draws.items()}
+        union = set().union(*draws.values())
+        total = len(need)
+        missing = need - union
+        print(f"drc_windows: {len(need)} windows to cover, {len(union)} of them drawn by some seed")
+        if missing:
+            print("drc_windows: drawn by no seed: " + " ".join(f"{column},{row}" for column, row in sorted(missing)))
     print(f"drc_windows: {len(draws)} draws, {len(union)} of {total} windows between them")
 
     # Start from the draws already run, then take the draw that adds most until nothing more is added
@@ -171,7 +184,8 @@ def cover(args):
         print(f"drc_windows: seed {seed} adds {len(added)} windows, {len(covered)} of {total}")
 
     # Windows that no draw reached
-    missing = sorted(set((column, row) for column in range(grid[0]) for row in range(grid[1])) - covered)
+    universe = need if args.need else set((column, row) for column in range(grid[0]) for row in range(grid[1]))
+    missing = sorted(universe - covered)
     print(f"drc_windows: {len(chosen)} draws cover {len(covered)} of {total} windows: " + " ".join(chosen))
     if missing:
         print("drc_windows: not covered: " + " ".join(f"{column},{row}" for column, row in missing))
@@ -179,9 +193,74 @@ def cover(args):
     return 0
 
 
+def wiring(args):
+    """Windows that hold wires of the nets that an ECO's change list names"""
+    names = set()
+    for line in args.changes.read_text().splitlines():
+        fields = line.split()
+        if len(fields) >= 3 and fields[0] == "net" and fields[1] in ("new", "changed", "moved"):
+            names.add(fields[2])
+    if not names:
+        fail(f"{args.changes} names no net")
+    die = None
+    cells = set()
+    found = set()
+    current = None
+    inside = False
+    with open(args.def_file) as handle:
+        for line in handle:
+            if line.startswith("DIEAREA"):
+                die = [int(value) for value in re.findall(r"-?\d+", line)]
+                columns = math.ceil(round((die[2] - die[0]) / 1000 / WINDOW_UM, 6))
+                rows = math.ceil(round((die[3] - die[1]) / 1000 / WINDOW_UM, 6))
+                pitch_x = (die[2] - die[0]) / columns
+                pitch_y = (die[3] - die[1]) / rows
+            elif line.startswith("NETS "):
+                inside = True
+            elif line.startswith("END NETS"):
+                break
+            elif inside:
+                start = re.match(r"\s+-\s+(\S+)", line)
+                if start:
+                    current = start.group(1).replace("\\", "")
+                if current not in names:
+                    continue
+                found.add(current)
+                if die is None:
+                    fail(f"{args.def_file} has no DIEAREA before its nets")
+                points = []
+                last_x = last_y = None
+                for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", line):
+                    x = last_x if x == "*" else int(x)
+                    y = last_y if y == "*" else int(y)
+                    points.append((x, y))
+                    last_x, last_y = x, y
+                # Every window along each wire
+                for index, (x, y) in enumerate(points):
+                    previous = points[index - 1] if index and "(" in line else (x, y)
+                    x0, x1 = sorted((previous[0], x))
+                    y0, y1 = sorted((previous[1], y))
+                    step = int(min(pitch_x, pitch_y) / 2)
+                    for xx in range(x0, x1 + 1, step) if x0 != x1 else [x]:
+                        for yy in range(y0, y1 + 1, step) if y0 != y1 else [y]:
+                            cells.add((min(columns - 1, int((xx - die[0]) // pitch_x)),
+                                       min(rows - 1, int((yy - die[1]) // pitch_y))))
+    missing = names - found
+    if missing:
+        fail(f"{len(missing)} nets of {args.changes} are not in {args.def_file}: {', '.join(sorted(missing)[:5])}")
+    lines = [f"# grid {columns} x {rows}", "column\trow"] + [f"{column}\t{row}" for column, row in sorted(cells)]
+    args.out.write_text("\n".join(lines) + "\n")
+    print(f"drc_windows: {len(cells)} windows hold wires of {len(names)} nets, written to {args.out}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
+    wires = commands.add_parser("wiring")
+    wires.add_argument("def_file", type=Path)
+    wires.add_argument("changes", type=Path)
+    wires.add_argument("--out", type=Path, required=True)
     windows = commands.add_parser("windows")
     windows.add_argument("folder", type=Path)
     windows.add_argument("--seed", required=True)
@@ -190,7 +269,10 @@ def main():
     choices = commands.add_parser("cover")
     choices.add_argument("lists", type=Path, nargs="+")
     choices.add_argument("--given", nargs="*", default=[])
+    choices.add_argument("--need", type=Path, default=None, help="windows to cover, from wiring; all by default")
     args = parser.parse_args()
+    if args.command == "wiring":
+        return wiring(args)
     return identify(args) if args.command == "windows" else cover(args)
 
 
