@@ -34,6 +34,7 @@ foreach gate $eco_gates {
 if {[llength $register] != 1 || [$block findInst [lindex $register 0]] eq "NULL"} {
   error "eco: the change's register $register is not in the layout"
 }
+set register [lindex $register 0]
 set input [open $start_chains]
 set output [open $pnr_dir/scan_chains.txt w]
 set current ""
