@@ -155,11 +155,15 @@ plusargs.
      - edit_enable cleared between the correctionField and the UDP checksum
        update leaves a frame with a wrong checksum.
      - moderate
-     - A frame uses the value set at its start block.
+     - A frame takes edit_enable once for both edits. The RTL reads it when
+       the parser completes the correctionField, not at the start block that
+       this row first gave (R33).
      - +test=regs +seed=10, with writes between frames only
    * - R18
      - The pass-through is in scan chains 0 and 15, so pt_out toggles during
-       shift and those chains are 544 flops longer.
+       shift. (This row first said those chains are 544 flops longer; the
+       stitching splits the registers into equal counts, and every core chain
+       holds 1,315 or 1,316.)
      - minor
      - None in the block. The line FEC ignores the bus during shift, and the
        integration notes say so.
@@ -259,11 +263,15 @@ simulator runs are named by their plusargs.
        a loaded field_event), so random vectors test them weakly, and the
        plan has no proof of the ECO netlist against the patched RTL.
      - moderate
-     - Open until R36 is closed. The review's structured check finds no
-       hole in either build.
+     - Resolved in 64c1da5 and c4d2174. Each attach net is now proved over
+       every value of the registers and ports it reads (four reset nets that
+       matched on the drawn vectors failed that proof), and sign-off's equiv
+       proves the ECO netlist against the synthesis of the patched RTL and
+       its rtl check against the patched RTL.
      - review cone check, 100 checks on 2 x 8,192 vectors passed on both
        builds, and 45 failed on a netlist with A3 back on the event net.
-       Non-regression over 91,150 pins (14:43), 1 differs (the intended SI)
+       Non-regression over 91,150 pins (14:43), 1 differs (the intended SI).
+       rel16: equiv 22,674 of 22,674 registers, rtl 7 of 7 items
    * - R26
      - The ECO's start was not tied to release 1.4. ``eco-derive`` depends
        on ``finish``, and the frozen table's start is
@@ -278,10 +286,11 @@ simulator runs are named by their plusargs.
        only clock net that the ECO changes. The project's clock tree check
        was not run on the ECO layout.
      - minor
-     - Open. Run the clock tree check on the ECO layout. The flow's report
-       reads the same core_clk skew and end pins as release 1.4.
+     - Resolved: the ECO's own checks run the clock tree check on the ECO
+       layout.
      - flow report, 89.2 ps at SS before and after (14:43). Sign-off hold
-       15.35 ps as in release 1.4 (14:43)
+       15.35 ps as in release 1.4 (14:43). rel16: core_clk skew 55.3 ps and
+       insertion 288.9 ps at SS over 21,108 sinks, as in release 1.4
    * - R28
      - Nets that the change touched move between M4 and M5. At 14:43, 22
        lost their M5 wires and 23 gained M4. At 15:23, which routes on M2 to
@@ -302,11 +311,11 @@ simulator runs are named by their plusargs.
        grows from 1,315 to 1,316. Each link still inverts once, as every QN
        link does.
      - minor
-     - Resolved for shift in b5449f6, whose scan shift simulation passes on
-       the ECO netlist. The bench on the ECO netlist (sign-off's gatesim) is
-       open.
+     - Resolved. The scan shift simulation passes on the ECO netlist
+       (b5449f6, and rel16), and sign-off's gatesim runs the bench on it.
      - review chain walk (chain 0, 1,316 registers, 0 broken links on both
-       builds), hold 75.7 ps at FF in shift on the new SI link (14:43)
+       builds), hold 75.7 ps at FF in shift on the new SI link (14:43).
+       rel16: scan shift PASS on 21 chains, gatesim 24 of 24
    * - R31
      - The register has no reset pin and holds sdo_filter inverted. It
        is X from power-up until the first core reset cycle, as the RTL's
@@ -358,15 +367,15 @@ simulator runs are named by their plusargs.
        left undecided. The flip-flop also holds the inverse of sdo_filter, so
        pairing it by name alone would not be enough.
      - serious
-     - Open, and it blocks the release. The check's own note points to
-       ``[[retimed]]``, so ``u_regs.sdo_filter`` can be listed there in
-       ``ctx_top_eco.toml``, with the spare flip-flop as the reason, and the
-       check run again. A proof of the ECO netlist against the patched RTL
-       with the inverted pairing should stand behind that entry. The
-       review's cone check shows the logic equal under that pairing.
+     - Resolved in 64c1da5 without ``[[retimed]]``, which did not change
+       equiv's result in a trial. The spare flip-flop holds sdo_filter itself
+       and takes the name that synthesis gives the register,
+       ``u_regs.sdo_filter$_SDFFE_PP1P_``, so both checks pair the two. The
+       frozen figures count the rename as one cell removed and one added.
      - sign-off rtl on ``ctx_top_eco.toml``, FAIL with 5 of 6 items on both
        builds (445 s at 15:23), "1 of 31064 registers' next states differ
-       from the RTL: u_regs.reg_rdata[1]"
+       from the RTL: u_regs.reg_rdata[1]". rel16: equiv 22,674 of 22,674
+       registers, rtl 7 of 7 items
    * - R37
      - The new flip-flop, a DFFHQNx1, drove ``eco_sdo`` alone over the 80 um
        to the buffer that stood halfway to the parser (24.0 fF, 22.0 fF of

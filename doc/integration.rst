@@ -28,14 +28,21 @@ resized. These masks change and must be made again:
 * the via layers V1 to V4 (VIA12, VIA23, VIA34 and VIA45)
 
 The base layers (cells and fill), M6 to M9, V5 to V8, the pins, the pin order
-and the outline are as in release 1.4. The new sdo_filter register
-joins scan chain 0, which grows from 1,315 to 1,316 registers, and every
-other chain keeps its length.
+and the outline are as in release 1.4. The new sdo_filter register is the
+spare flip-flop ``spare_grid_9_15`` in its place, renamed
+``u_regs.sdo_filter$_SDFFE_PP1P_`` so that equivalence checks pair it with the
+RTL's register. A netlist comparison by name shows that one cell as removed
+and added. The register joins scan chain 0, which grows from 1,315 to 1,316
+registers, and every other chain keeps its length.
 
-The hand-off views of release 1.5 come from the ECO layout. The figures
-under Port budgets in the SDC, Margin with crosstalk, Clocks, Power and IR
-drop and Port timing are release 1.4's, measured on its layout in runs rel15r
-and rel15, until the release run of release 1.5 measures them again.
+The hand-off views of release 1.5 come from the ECO layout (run rel16), and
+so do the tables under Port timing. The figures under Port budgets in the
+SDC, Margin with crosstalk, Clocks and Power and IR drop were measured on
+release 1.4's layout (runs rel15r and rel15). On release 1.5's ECO, run rel16
+read the same port skew (31.0 ps at SS, 24.5 ps at TT, 21.7 ps at FF), the
+same core_clk skew and insertion (55.3 and 288.9 ps at SS), 78.9 mW and an
+IR drop of 2.42 %, and the crosstalk check +13.3 ps of setup at SS (release
+1.4: +14.7 ps) with the same hold margins.
 
 Hand-off views
 ==============

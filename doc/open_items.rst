@@ -2,9 +2,54 @@
 Crabapple-CTX open items
 ========================
 
-Release 1.4 of Crabapple-CTX (commit 13897f7, run rel15) is the current
-release. The points below stay open or weak in it, and each section says
+Release 1.5 of Crabapple-CTX (commit c4d2174, run rel16) is the current
+release: release 1.4's layout with a metal-only ECO that adds CONTROL bit 1,
+sdo_filter. The points below stay open or weak in it, and each section says
 what was checked and what was not.
+
+Renamed spare and the frozen figures
+====================================
+
+The spare flip-flop that becomes sdo_filter takes the name that synthesis of
+the patched RTL gives the register (``u_regs.sdo_filter$_SDFFE_PP1P_``),
+because sign-off's equiv and rtl checks pair registers by name. Under its
+spare name, or holding the inverse, the register had no partner and both
+checks failed on reg_rdata[1] and field_event (run eco_record). The frozen
+check counts the renamed cell as one cell removed and one added, so
+``cells_added`` and ``cells_removed`` are 1, not the 0 that the ECO aimed at,
+and the configuration's goals allow 1. Its base layers show the same cells in
+the same places (0 changes), and no cell moved or changed size. An ``except``
+entry could not stand in: the frozen check's items pass, and it refuses
+names that match no failing change.
+
+Record rows of the ECO
+======================
+
+``runs/signoff.csv``'s ctx_top_eco rows were written by run eco_record on
+the ECO before its register took the RTL's name and held sdo_filter itself,
+one inverter and a few wires away from release 1.5's layout. Release 1.5's
+run compared its figures with those rows (18 of 18 within 2%). No whole
+``--record`` run of release 1.5's ECO was made, for time.
+
+Write of sdo_filter between a frame's start and its message byte
+================================================================
+
+The bench writes sdo_filter during a frame only after the frame's header has
+passed the parser, where a rule taken at the start block and the chosen rule
+(the cycle in which the parser takes the message's first byte) agree. No case
+lands the write in the few cycles between the two (review finding R35). The
+review's cone check shows that the ECO reads the register in the same cycle
+as the RTL.
+
+CONTROL's two bits taken at different points
+============================================
+
+edit_enable is read when the parser completes the correctionField, later
+than the start block that earlier specifications gave (findings R17 and
+R33), and sdo_filter with the message's first byte. A write of both bits
+between those points gives a frame the old sdo_filter and the new
+edit_enable. Release 1.5 leaves edit_enable as release 1.4 has it, and the
+specification now says where each bit is read.
 
 Surviving control mutants 90 and 106
 ====================================
@@ -32,8 +77,11 @@ Crosstalk figures from an estimate
 ==================================
 
 The crosstalk figures rest on the router's estimate, not on a sign-off
-crosstalk analysis with timing windows and noise. On release 1.4 (run
-rel15r, sign-off's extraction) the least setup margin with it is +14.7 ps at SS
+crosstalk analysis with timing windows and noise. On release 1.5's ECO (run
+rel16, sign-off's extraction) the least setup margin with it is +13.3 ps at
+SS and +157.4 ps at TT, hold +3.5 ps and input-port hold +10.5 ps, and the
+paths through the ECO's nets keep +33.9 ps on the flow's extraction. On
+release 1.4 (run rel15r) the least setup margin with it is +14.7 ps at SS
 and +156.9 ps at TT, hold with it is +3.5 ps at FF (+19.2 ps at TT), and the first register behind each
 input port keeps +10.5 ps at FF against the 6 ps that the top's flat timing
 loses. Since release 1.4 the check reads the constraints again on the
@@ -45,12 +93,14 @@ CRC, FCS and scrambler compare points
 
 The compare points that sign-off's rtl check leaves on simulation (the CRC,
 FCS and scrambler registers of ``u_fcs_regen``, ``u_scrambler`` and
-``u_fcs_check``, 147 in release 1.4) are proved register by register by
+``u_fcs_check``, 147 in release 1.4 and 143 on release 1.5's ECO) are proved register by register by
 ``make equiv-crc``, 475 of 475 next-state bits, on the synthesized netlist
 and on the routed netlists of full5, releases 1.1 and 1.2, and release 1.4
 (rel15r) (`runs/equiv_crc.rst <../runs/equiv_crc.rst>`__). That proof takes
 the registers feeding those cones as paired by name, which the whole-design
-equivalence step covers. It was not run on release 1.3's routed netlist.
+equivalence step covers. It was not run on release 1.3's routed netlist,
+nor on release 1.5's ECO netlist, whose change does not touch those
+registers.
 
 Flow timing against sign-off
 ============================
@@ -94,21 +144,26 @@ their worst slack only, not endpoint by endpoint.
 DRC coverage
 ============
 
-Sign-off's deck ran on 364 of the 403 windows of release 1.4's layout, in
-fourteen draws: rel15r's own and the seeds 4, 27, 19, 11, 32, 15, 47, 26,
-35, 37, 14, 30 and 39, each with no marker outside the rules that stock blocks break too
-(`runs/drc_seeds.rst <../runs/drc_seeds.rst>`__). The other 39 windows,
-most of them over or beside the memories, were not run. A draw takes about
-16 minutes at ``-j 4``, the draw is weighted against windows over the
-memories, and on release 1.3's layout ten windows were drawn by none of the
-seeds 0 to 50, so a session cannot cover the die by draws.
+On release 1.5's ECO layout sign-off's deck ran on 313 of the 403 windows, in
+eight draws: rel16's own (seed 0) and seeds 47, 19, 11, 14, 26, 15 and 62,
+each with no marker outside the rules that stock blocks break too
+(`runs/eco_1_5.rst <../runs/eco_1_5.rst>`__). Those draws were chosen to
+cover the 50 windows that hold ECO wiring, and cover all of them. The other
+90 windows of the ECO layout were not run; release 1.4's layout, whose base
+layers and upper metal the ECO keeps, ran on 364 windows in fourteen draws
+(`runs/drc_seeds.rst <../runs/drc_seeds.rst>`__). A draw takes about 16
+minutes at ``-j 3``, and the draw is weighted against windows over the
+memories.
 
 Spare cells
 ===========
 
-The spare cells have not served a fix yet. Their reach was measured by a
-scratch script on the routed DEF, which found 33 of 99,544 logic cells
-farther than 20 um from a cluster (the farthest 21.5 um). The spare
-flip-flops have no scan and no reset, so a fix that uses one must join its
-clock by metal and accepts a register outside the chains. Their leakage is
-the SS Liberty figure in the tied state (0.0024 mW), not a power tool's.
+Release 1.5 uses 88 of the 2,125 spare gates and flip-flops
+(`runs/eco_1_5.rst <../runs/eco_1_5.rst>`__). The nibble test of 16 lanes took
+most of the spares over the PTP parser (33 of 153), so a later fix there has
+fewer cells at hand. The reach of the spares was measured by a scratch script
+on release 1.4's routed DEF, which found 33 of 99,544 logic cells farther
+than 20 um from a cluster (the farthest 21.5 um). A spare flip-flop has no
+scan pin: release 1.5's joins chain 0 through a spare AO22 as its scan
+multiplexer. The spares' leakage is the SS Liberty figure in the tied state
+(0.0024 mW), not a power tool's.

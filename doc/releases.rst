@@ -3,9 +3,59 @@ Crabapple-CTX releases
 ======================
 
 A release of Crabapple-CTX is a commit that a run from a clean clone took
-through ``make signoff`` with ``SIGNOFF_FLAGS=--release`` to SIGNOFF PASS. The
+through ``make signoff`` with ``SIGNOFF_FLAGS=--release`` to SIGNOFF PASS,
+since release 1.5 on both sign-off configurations. The
 run's record in ``runs/`` holds its log lines and figures, and the README's
 targets table gives the figures of the newest release.
+
+Release 1.5 (c4d2174)
+=====================
+
+Release 1.5 is commit c4d2174 (run rel16). The run took it from a clean
+clone beside the locked limits through
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release``, then
+``make handoff THREADS=8 HANDOFF_RUN=rel16``.
+The sign-off command ran on both configurations one after the other.
+``signoff/ctx_top.toml``, on release 1.4's layout as make rebuilt it (routed
+DEF MD5 6baf844641a5cafe09aa641cc3e1d12a, the release's), ended in SIGNOFF
+PASS with 29 checks, the locked testbench unchanged and the record 18 of 18.
+``signoff/ctx_top_eco.toml``, on the ECO, ended in SIGNOFF PASS with 30
+checks and nothing open: frozen (12 of 12; cells added 1, removed 1, moved 0,
+resized 0, nets routed again 194), equiv (22,674 of 22,674 registers against
+the synthesis of the patched RTL), rtl, bench, gatesim, coverage and mutants
+on the patched copy, the goals and the record comparison with
+``runs/signoff.csv`` (18 of 18) among them. The project's own checks passed
+on both layouts, and ``make handoff`` built and read back all 21 views from
+the ECO layout (`runs/signoff_rel16.rst <../runs/signoff_rel16.rst>`__). A
+dry run of ``.ci/run`` on a clean clone of c4d2174 with an empty HOME passed
+in 670 s. The ECO's record rows come from run eco_record, on the ECO before
+its register took the RTL's name (`doc/open_items.rst <open_items.rst>`__).
+
+Changes since release 1.4
+-------------------------
+
+* CONTROL gains bit 1, sdo_filter (reset 1, so CONTROL resets to 0x3). With
+  it set, an event message whose majorSdoId is not zero leaves unedited and
+  uncounted. A frame uses the value that the bit has when the parser takes
+  the message's first byte. Software of release 1.4 that writes CONTROL
+  should read, modify and write it, or write 0x3, to keep the filter on.
+* The RTL and testbench change is the patch in ``eco/``, which
+  ``make eco-source`` applies to a copy under ``build/eco/src``. ``rtl/``,
+  ``tb/``, the constraints, the flow and ``signoff/ctx_top.toml`` are as
+  released in 1.4, and ``make`` still rebuilds release 1.4's routed DEF byte
+  for byte (MD5 6baf844641a5cafe09aa641cc3e1d12a), which ``make eco-layout``
+  checks before it starts.
+* The layout is a metal-only ECO on release 1.4's routed database
+  (`runs/eco_1_5.rst <../runs/eco_1_5.rst>`__): 88 spare cells (87 gates and
+  the sdo_filter register) wired by M1 to M5 and V1 to V4, 194 nets routed
+  again and no other net moved. The base layers, M6 to M9, V5 to V8, the
+  pins and the outline are as released. The register joins scan chain 0
+  (1,316 registers) through a spare AO22.
+* ``signoff/ctx_top_eco.toml`` signs the ECO off: the patched copy's RTL and
+  bench, equivalence with the synthesis of the patched RTL, and a frozen
+  table on release 1.4's routed DEF. The census, the floorplan and scan
+  check and the scan shift simulation tell used spares from idle ones.
+* The hand-off views come from the ECO layout (``build/eco/handoff``).
 
 Release 1.4 (13897f7)
 ============================

@@ -1057,10 +1057,12 @@ layout. The RTL change is the patch ``eco/rtl.patch``, which
 released for release 1.4.
 
 The ECO uses 88 spare cells, 87 gates and one flip-flop, and no cell is
-added, removed, moved or resized. The flip-flop (``spare_grid_9_15``, a
-DFFHQNx1) is the sdo_filter register. It holds the inverse of sdo_filter, is
-reset synchronously through the logic in front of its D pin, and is clocked
-from a core_clk leaf net. It is a scan register, and joins chain 0 through a
+added, removed, moved or resized. The flip-flop (the spare
+``spare_grid_9_15``, a DFFHQNx1) is the sdo_filter register. It holds
+sdo_filter, is reset synchronously through the logic in front of its D pin,
+and is clocked from a core_clk leaf net. It takes the RTL register's name
+(``u_regs.sdo_filter$_SDFFE_PP1P_``), so that equivalence checks pair the
+two. It is a scan register, and joins chain 0 through a
 spare AO22 as its scan multiplexer (see Scan). The spares that the ECO
 leaves idle keep every rule above.
 
