@@ -12,45 +12,46 @@ single-port memories for staging.
 
 ![Placed design by unit](runs/layout.png)
 
-The picture is the placed design of release 1.4 (the layout of runs rel15r and rel15, from the flow of commit 3c625eb on), drawn by `flow/image.tcl` (`make image`) with the wiring, the fill and the supply grid hidden, north up. Cells are coloured by unit, as the legend under the die shows, and the orange squares are the spare-cell clusters. Synthesis keeps unit names on flops only, so every numbered logic cell takes the unit of the nearest named cell. Clock-tree, repair, scan and reset cells are grey. The four deskew register files stand along the south edge in lane order, and the tag memory and the two payload memories are in the southeast. The pass-through flops fill the strips at the west and east edges.
+The picture is release 1.5's layout, the ECO on release 1.4's (run rel16, commit c4d2174), drawn by `eco/image.tcl` (`make eco-image`) with the wiring, the fill and the supply grid hidden, north up. Cells are coloured by unit, as the legend under the die shows, the orange squares are the spare-cell clusters and the white dots the 88 spare cells that release 1.5 uses. Synthesis keeps unit names on flops only, so every numbered logic cell takes the unit of the nearest named cell. Clock-tree, repair, scan and reset cells are grey. The four deskew register files stand along the south edge in lane order, and the tag memory and the two payload memories are in the southeast. The pass-through flops fill the strips at the west and east edges.
 
 ## Status
 
-Release 1.4 is commit 13897f7 (run rel15, [runs/signoff_rel15.rst](runs/signoff_rel15.rst)).
-The run took it from a clean clone beside the locked limits through `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release` to SIGNOFF PASS with 29 checks and nothing open, in both modes (func, shift) at SS, TT and FF, the record comparison with `runs/signoff.csv` (18 of 18) included. The project's own checks passed, the clock tree check with release 1.3's layout as its bad input and the crosstalk check at SS, TT and FF included, and `make handoff` built and read back all 21 views, each stand-alone SDC equal to sign-off's worst setup and hold at the printed 0.1 ps. The run rel15r, on the same layout, recorded the figures below.
-Release 1.4 limits core_clk skew at the real arrivals, which it meets at 55.3 ps, and adds spare cells for metal-only fixes ([runs/clock_skew_1_4.rst](runs/clock_skew_1_4.rst)); what changed in each release is in [doc/releases.rst](doc/releases.rst). The commits after 13897f7 change the records, the documents and the floorplan and scan check of `make ci` (40cba2e and 33968f2, which count the spare flip-flops apart), and no input of the layout or of sign-off.
+Release 1.5 is commit c4d2174 (run rel16, [runs/signoff_rel16.rst](runs/signoff_rel16.rst)). It adds CONTROL bit 1, `sdo_filter`, which leaves event messages of other PTP profiles (majorSdoId not zero) unedited, as a metal-only ECO on release 1.4's routed layout built from the spare cells ([runs/eco_1_5.rst](runs/eco_1_5.rst)). The RTL and testbench change is the patch in `eco/`, which make applies to a copy under `build/eco/src`; `rtl/`, `tb/`, the constraints, the flow and `signoff/ctx_top.toml` stay as released in 1.4, and `make` still rebuilds release 1.4's routed DEF byte for byte (MD5 6baf8446...).
+The run took it from a clean clone beside the locked limits through `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release`, which signs off both layouts one after the other: `signoff/ctx_top.toml` on release 1.4's layout ended in SIGNOFF PASS with 29 checks (the locked testbench unchanged, the record 18 of 18), and `signoff/ctx_top_eco.toml` on the ECO in SIGNOFF PASS with 30 checks and nothing open, frozen, equiv, rtl, bench, gatesim, coverage, mutants, the goals and the record comparison with `runs/signoff.csv` (18 of 18) among them. The project's own checks passed on both layouts, and `make handoff THREADS=8 HANDOFF_RUN=rel16` built and read back all 21 views from the ECO layout, each of the six stand-alone SDC files equal to sign-off's worst setup and hold at the printed 0.1 ps. A dry run of `.ci/run` on a clean clone of c4d2174 with an empty HOME passed in 670 s. The commits after c4d2174 change records and documents only. Release 1.4 (13897f7, run rel15) and earlier releases are described in [doc/releases.rst](doc/releases.rst).
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, func and shift, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks with --release and nothing open | rel15, 13897f7 (release 1.4); rel15r, 3c625eb (28 checks, --record) |
-| Setup and hold, all modes and corners | >= 0 | 42 of 42 items; setup +50.0 ps (func, SS), hold +15.4 ps (FF) | rel15r |
-| Setup with the router's crosstalk estimate, SS and TT, func and shift | >= 0 (own check) | +14.7 ps at SS and +156.9 ps at TT (func), +370.8 ps (shift, SS) | `make crosstalk`, rel15r |
-| Hold with the crosstalk estimate, FF, first register behind each input port | >= 6 ps, the top's flat-timing loss (own check) | +10.5 ps (func and shift) | `make crosstalk`, rel15r |
-| Hold with the crosstalk estimate, everywhere | >= 0 (own check) | +3.5 ps at FF (a payload memory's write enable), +19.2 ps at TT | `make crosstalk`, rel15r |
-| core_clk skew, SS, real arrivals of every register and memory clock pin, gated registers included | < 80 ps | 55.3 ps (FF 44.2 ps) | `clock_tree.tcl`, rel15r |
-| core_clk insertion, SS | < 350 ps | 288.9 ps | `clock_tree.tcl`, rel15r |
-| Each rx_clk skew and insertion, SS | < 80 ps, < 350 ps | at most 9.3 ps (rx_clk0) and 154.5 ps (rx_clk3) | `clock_tree.tcl`, rel15r |
-| Port registers off the mean clock arrival, every corner | <= 50 ps (sign-off) | 30.9 ps at SS, 24.5 ps at TT, 21.7 ps at FF (a pass-through west register) | sign-off clocks, rel15r |
-| Spare cells in the base layers, unchanged from placement to the routed DEF | as the specification's Spare cells section | 125 clusters, 2,250 cells, 273.4 um2, 0.0024 mW leakage at SS; 2,250 of 2,250 unchanged | `make census`, rel15r |
-| Standard-cell area | at most 15,744 um2 plus the spares' own area | 15,901.9 um2, of which the spares 273.4 um2 (15,628.5 without) | sign-off placement, rel15r |
-| Power at the sustained workload | at most 82.0 mW | 78.9 mW | sign-off power, rel15r |
-| Leakage at SS | under 2.14 mW | 1.35 mW | sign-off power, rel15r |
-| Hold-only cells (delay cells, hold buffers, delay-cell port buffers) | at most 9,165 (release 1.2); the goal of 4,582 stays open | 5,844 (release 1.3: 7,337) | `make census`, rel15r |
-| Outline (goal at RTL freeze) | die <= 36,600 um2 | 36,578 um2 (302.40 x 120.96 um) | rel15r |
-| SLVT share | <= 28 % | 2.02 % | `vt_share.py`, rel15r |
-| Crossing delay, launch to capture | < 800 ps | 320.3 ps worst, SS | `crossings.tcl`, rel15r |
-| Gray pointer bit spread | < 200 ps | 30.8 ps worst, SS | `crossings.tcl`, rel15r |
-| Static IR drop per rail | < 3 % | VDD 2.42 %, VSS 1.70 % | sign-off ir, rel15r |
-| Stand-alone hand-off SDC against sign-off | within 1 ps | six files equal to sign-off at the printed 0.1 ps | `make handoff`, rel15 |
-| CRC, FCS and scrambler registers on the routed netlist | proved | 475 of 475 next-state bits | `make equiv-crc`, rel15r's netlist |
-| Ingress timestamp error, 180 ns skew, +/-100 ppm | +/-2 ns | -0.561 to +0.502 ns in the seven runs of `make timestamp` on the unchanged RTL; budget with the routed spread -1.572 to +0.572 ns | `runs/timestamp_error.rst` |
-| Line drain rate after a mapper gap | >= 2.0 blocks/cycle | 2.0 | bench, rel15r |
-| Mutant draw | 26 of 30, 14 of 20 in control | 30 of 30 (one proved equivalent), 18 of 20 | rel15r |
-| Utilization at the start of placement | 54 % | 53.4 % (core 298.08 x 116.64 um, rounded to the row grid) | floorplan, 9756862 |
-| Standard cells after routing | about 50,000 planned | 101,794 with 2,250 spares (83,281 from synthesis) | rel15r |
-| DRC beyond the stock rules | 0 | 0 in fourteen draws over 364 of the 403 windows of the 1.4 layout | rel15r and the draws of `runs/drc_seeds.rst` |
+| Sign-off of the ECO, `signoff/ctx_top_eco.toml`, func and shift, SS/TT/FF | SIGNOFF PASS with --release | SIGNOFF PASS, 30 checks, nothing open | rel16, c4d2174 |
+| Sign-off of release 1.4's layout, `signoff/ctx_top.toml`, locked testbench unchanged | SIGNOFF PASS with --release | SIGNOFF PASS, 29 checks; bench 20 of 20 | rel16 |
+| Release 1.4's routed DEF rebuilt by `make` | equal to the release | MD5 6baf844641a5cafe09aa641cc3e1d12a | rel16 (`make eco-derive` checks it) |
+| ECO netlist against the synthesis of the patched RTL, and against the patched RTL | proved | equiv 22,674 of 22,674 registers; rtl 7 of 7 items (143 of 69,763 compare points of the CRC, FCS and scrambler registers on 20,000 random cycles, as in 1.4) | rel16 |
+| Cells added, removed, moved, resized by the ECO | 0 (goals allow 1 added and 1 removed) | 1, 1, 0, 0: the spare flip-flop renamed as the RTL's register counts as removed and added; base layers 0 changes | sign-off frozen, rel16 |
+| M6 to M9, V5 to V8, base layers, pins, pin order, outline | unchanged | 0 changes in each of the 12 items | sign-off frozen, rel16 |
+| Nets routed again | at most what the change list names | 194 (88 new, 106 changed); no other net moved | sign-off frozen and `build/eco/pnr/change_list.txt`, rel16 |
+| Setup and hold, both modes, SS/TT/FF, ECO layout | >= 0 | 42 of 42 items; setup +50.0 ps (func, SS), hold +15.4 ps (FF), as in release 1.4 | sign-off slack, rel16 |
+| Setup with the crosstalk estimate, ECO layout | >= 0 at SS and TT | +13.3 ps at SS and +157.4 ps at TT (release 1.4's layout +14.7 and +156.9 ps) | `make crosstalk` on the ECO, rel16 |
+| Hold with the crosstalk estimate, ECO layout | >= 0; input-port hold >= 6 ps | +3.5 ps at FF (a payload memory's write enable, as in release 1.4); input-port hold +10.5 ps | `make crosstalk` on the ECO, rel16 |
+| Paths through the ECO's nets, flow extraction | >= 0, plain and with the estimate | setup +186.1 ps plain, +33.9 ps with the estimate; hold +29.5 and +17.2 ps (release 1.4 through the changed nets: +223.3, +108.5, +20.7, +14.2 ps) | `make eco-paths`, [runs/eco_paths_1_5.rst](runs/eco_paths_1_5.rst) |
+| core_clk skew at the real arrivals and insertion, SS, with the new sink | < 80 ps, < 350 ps | 55.3 ps and 288.9 ps over 21,108 core_clk sinks, the new register among them (FF 44.2 ps), as in release 1.4 | `clock_tree.tcl` on the ECO, rel16 |
+| Port registers off the mean clock arrival, every corner | <= 50 ps (sign-off) | 31.0 ps at SS, 24.5 ps at TT, 21.7 ps at FF (a pass-through west register), as in release 1.4 | sign-off clocks, rel16 |
+| Spares in use, and every other spare unchanged and tied | as the change list | 88 of 2,125 spare gates and flip-flops (NAND2 21, INV 13, NOR2 10, OAI21 10, AOI21 9, AOI22 9, OAI22 8, BUF 4, AO22 3, DFFHQN 1; core grid 47, PTP parse 33, register port 7, PTP edit 1); 2,250 of 2,250 spare cells in their place; the rest tied and idle | `make census` on the ECO, rel16 |
+| New register on a scan chain | a scan register | chain 0, 1,316 registers, through a spare AO22; the shift simulation passes on all 21 chains | floorplan and scan check, `scan_shift.py`, rel16 |
+| DRC beyond the stock rules, windows holding ECO wiring | 0, every such window | 0 in 8 draws covering all 50 windows with ECO wiring (313 of 403 windows) | rel16 and the draws of [runs/eco_1_5.rst](runs/eco_1_5.rst) |
+| Power at the sustained workload | at most 82.0 mW | 78.9 mW | sign-off power, rel16 |
+| Leakage at SS | under 2.14 mW | 1.35 mW | sign-off power, rel16 |
+| Static IR drop per rail | < 3 % | VDD 2.42 % | sign-off ir, rel16 |
+| Standard-cell area | at most 15,744 um2 plus the spares' own area | 15,901.9 um2, of which the spares 273.4 um2 | sign-off placement, rel16 |
+| Crossing delay and Gray pointer bit spread | < 800 ps, < 200 ps | 320.3 ps and 30.8 ps worst, SS, as in release 1.4 | `crossings.tcl` on the ECO, rel16 |
+| SLVT share | <= 28 % | 2.02 % | `vt_share.py` on the ECO, rel16 |
+| Outline (goal at RTL freeze) | die <= 36,600 um2 | 36,578 um2 (302.40 x 120.96 um) | rel16 |
+| Standard cells after routing | under the limit of 100,000 planned x 1.5 in synthesis | 101,794 placed, 83,043 logic cells by sign-off's count | rel16 |
+| Ingress timestamp error, patched copy | +/-2 ns | -0.561 to +0.502 ns in the seven runs, 7 of 7 pass | `make eco-timestamp`, rel16 |
+| Bench of the patched copy, coverage, mutants | bench passes; 26 of 30 and 14 of 20 | 20 of 20; lines 99.36 %, branches 99.01 %; 30 of 30 and 18 of 20 | rel16 |
+| New tests on release 1.4's RTL | fail | all 12 runs fail (CONTROL reads 0x1, PTP_EDITS, unedited frames) | [runs/eco_bench_1_5.rst](runs/eco_bench_1_5.rst) |
+| Hand-off from the ECO layout | 21 views, each SDC within 1 ps of sign-off | 21 views read back; six SDC files equal to sign-off at the printed 0.1 ps (func SS +50.0 and +46.8 ps, func FF +278.3 and +15.4 ps) | `make handoff`, rel16 |
+| Hold-only cells (release 1.4's layout, unchanged) | the goal of 4,582 stays open | 5,844 | `make census`, rel15r |
 
 The die is 302.40 x 120.96 um (aspect 2.5, long side east to west). The cell count is about twice the plan's estimate: the first synthesis counted 80,243 cells at the smallest elastic-buffer depth, so EB_DEPTH stays at 8 (`runs/synthesis_first.rst`).
 
@@ -58,14 +59,18 @@ The die is 302.40 x 120.96 um (aspect 2.5, long side east to west). The cell cou
 
 Each item is explained in [doc/open_items.rst](doc/open_items.rst).
 
+- [The renamed spare](doc/open_items.rst#renamed-spare-and-the-frozen-figures) counts as one cell removed and one added in the frozen figures, so the ECO's own goals allow 1 of each; its base layers show no change.
+- [The ECO's record rows](doc/open_items.rst#record-rows-of-the-eco) come from run eco_record, on the ECO before its register took the RTL's name.
+- [A write of sdo_filter between a frame's start and its message byte](doc/open_items.rst#write-of-sdo-filter-between-a-frame-s-start-and-its-message-byte) has no bench case.
+- [CONTROL's two bits are taken at different points](doc/open_items.rst#control-s-two-bits-taken-at-different-points) of a frame (edit_enable later than earlier specifications said).
 - [Mutants 90 and 106](doc/open_items.rst#surviving-control-mutants-90-and-106) of the control draw survive, 18 of 20 caught against a bar of 14 ([runs/mutants_90_106.rst](runs/mutants_90_106.rst)).
-- [Hold cells](doc/open_items.rst#hold-cells): 5,844 hold-only cells against release 1.3's goal of 4,582, mostly at the pass-through west registers (1,209), on logic gates (1,100) and at the register file inputs (908).
-- [Crosstalk](doc/open_items.rst#crosstalk-figures-from-an-estimate) rests on the router's estimate, with +14.7 ps least setup margin at SS and +3.5 ps hold at the payload memory inputs.
-- [147 compare points](doc/open_items.rst#crc-fcs-and-scrambler-compare-points) of the CRC, FCS and scrambler registers are left on simulation by sign-off; `make equiv-crc` proved these registers on release 1.4's routed netlist, 475 of 475 bits ([runs/equiv_crc.rst](runs/equiv_crc.rst)).
+- [Hold cells](doc/open_items.rst#hold-cells): 5,844 hold-only cells against release 1.3's goal of 4,582.
+- [Crosstalk](doc/open_items.rst#crosstalk-figures-from-an-estimate) rests on the router's estimate.
+- [143 compare points](doc/open_items.rst#crc-fcs-and-scrambler-compare-points) of the CRC, FCS and scrambler registers are left on simulation by sign-off; `make equiv-crc` was not run on the ECO's netlist.
 - [The flow's timer](doc/open_items.rst#flow-timing-against-sign-off) reads setup up to 20 ps worse than sign-off on the worst paths ([runs/timer_correlation.rst](runs/timer_correlation.rst)).
 - [Power and IR drop](doc/open_items.rst#power-and-ir-drop-estimates) are estimates (78.9 mW, VDD 2.42 %).
-- [DRC](doc/open_items.rst#drc-coverage) ran on 364 of 403 windows of the 1.4 layout, in fourteen draws.
-- [Spare cells](doc/open_items.rst#spare-cells) have not served a fix, and their reach was measured by a scratch script.
+- [DRC](doc/open_items.rst#drc-coverage) ran on 313 of 403 windows of the ECO layout, every window with ECO wiring among them.
+- [Spare cells](doc/open_items.rst#spare-cells): the ECO used 88, 33 of the 153 over the PTP parser.
 - [The hand-off's TT and shift SDC files](doc/open_items.rst#hand-off-sdc-comparison) were compared with sign-off by worst slack only, not endpoint by endpoint.
 
 ## Building
@@ -80,7 +85,9 @@ versions; the sign-off command is part of the project's tool set, and only its S
 | `make ci` | locked limits, design description, bench, mutants and coverage, the upstream proofs of `make mutant-proof`, synthesis, equivalence of the netlist with the RTL, floorplan and placement, the floorplan and scan check, early sign-off on the placed layout |
 | `make place` | synthesis, floorplan, scan swap, placement and scan stitching |
 | `make finish` | clock trees, routing with the setup repair against the crosstalk estimate, the ECO (`make eco`: setup, hold and input-port hold against the estimate), filler and the GDS |
-| `make signoff` | the whole rebuild, the sign-off command, and the project's own checks, the crosstalk check included (`THREADS=8 SIGNOFF_JOBS=6`, with `SIGNOFF_FLAGS=--record` as in rel14r or `--release` as in rel14) |
+| `make signoff` | the whole rebuild of both layouts, the sign-off command on `signoff/ctx_top.toml` (release 1.4's layout) and then on `signoff/ctx_top_eco.toml` (release 1.5's ECO), and the project's own checks on each layout (`THREADS=8 SIGNOFF_JOBS=6`, with `SIGNOFF_FLAGS=--release` as in rel16) |
+| `make eco-layout` | release 1.5: the patched copy (`make eco-source`), the netlist of release 1.4's routed database, the gate-level change (`eco/derive.py`), the spares wired in and routed on M2 to M5 (`eco/connect.tcl`), and the final views (`eco/finish.tcl`), into `build/eco/pnr`, each stage saving a database |
+| `make eco-own-checks` | the project's own checks on the ECO layout, the ECO path table (`make eco-paths`) and the timestamp runs on the patched copy included |
 | `make crosstalk` | setup and hold with the router's crosstalk estimate at SS, TT and FF, failing on setup at SS or TT or hold below zero and on input-port hold below 6 ps; `make crosstalk-bad-release` rebuilds release 1.1 and must see it fail |
 | `make census` | the cells that the layout adds, by kind, the hold cells by what they pad, and the spare cells by cell and region, from the routed DEF (`DEF=` another), failing on a spare that moved or changed since the placed layout |
 | `make release-1-3` | release 1.3's layout again from its commit, the clock tree check's bad input in the own checks |
@@ -88,7 +95,7 @@ versions; the sign-off command is part of the project's tool set, and only its S
 | `make timestamp` | the timestamp-error runs at 0, 180 and 280 ns of skew, and their report |
 | `make equiv-crc` | the register-by-register proof of the CRC, FCS and scrambler next-state logic |
 | `make handoff` | the hand-off views of the routed block, each read back once (see below); `make port-timing` then copies its arrival and port tables into `doc/port_timing.rst` |
-| `make image` | the layout picture `runs/layout.png` |
+| `make image`, `make eco-image` | the layout picture of release 1.4, or of release 1.5 with the spares in use marked, into `runs/layout.png` |
 
 `build/` is a scratch folder and is never committed. A stage is redone only
 when the content of its inputs changes, and the command line with `THREADS`
@@ -97,7 +104,7 @@ the released one was built with `THREADS=8`.
 
 ## Hand-off
 
-`make handoff` builds the views that the top-level owner receives into `build/ctx_top/handoff/`, reads each back once (the LEF and each timing model in a fresh session of the router with the kit's technology, each SDC against the netlist with the SPEF and Liberty of its corner), fails when a view is missing, empty or unread or when an SDC's worst setup or hold differs from sign-off's by more than 1 ps, and lists the views with their sizes. Run it after `make signoff`, so that it carries sign-off's SPEF:
+`make handoff` builds the views that the top-level owner receives, from release 1.5's ECO layout, into `build/eco/handoff/`, reads each back once (the LEF and each timing model in a fresh session of the router with the kit's technology, each SDC against the netlist with the SPEF and Liberty of its corner), fails when a view is missing, empty or unread or when an SDC's worst setup or hold differs from sign-off's by more than 1 ps, and lists the views with their sizes. Run it after `make signoff`, so that it carries sign-off's SPEF:
 
 | View | File |
 |---|---|
@@ -121,6 +128,7 @@ the released one was built with `THREADS=8`.
 | `tb/` | the self-checking testbench and its reference model |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | floorplan, pins, macros, power grid, scan, placement, clock tree, routing, the routed ECO, crosstalk and hand-off scripts |
+| `eco/` | release 1.5: the RTL and testbench patches and the scripts of the spare-cell ECO |
 | `tools/` | the tool-specific synthesis script, hooks and command lines |
 | `signoff/` | the sign-off configuration, locked limits, open items and the project's own checks |
 | `doc/` | specification, interface, integration notes, design review, releases and open items |
