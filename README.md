@@ -12,7 +12,7 @@ single-port memories for staging.
 
 ![Placed design by unit](runs/layout.png)
 
-The picture is release 1.5's layout, the ECO on release 1.4's (run rel16, commit c4d2174), drawn by `eco/image.tcl` (`make eco-image`) with the wiring, the fill and the supply grid hidden, north up. Cells are coloured by unit, as the legend under the die shows, the orange squares are the spare-cell clusters and the white dots the 88 spare cells that release 1.5 uses. Synthesis keeps unit names on flops only, so every numbered logic cell takes the unit of the nearest named cell. Clock-tree, repair, scan and reset cells are grey. The four deskew register files stand along the south edge in lane order, and the tag memory and the two payload memories are in the southeast. The pass-through flops fill the strips at the west and east edges.
+The picture is release 1.5's layout, the ECO on release 1.4's, drawn by `eco/image.tcl` (`make eco-image`) from the main checkout's build of c4d2174, whose DEF equals run rel16's, with the wiring, the fill and the supply grid hidden, north up. Cells are coloured by unit, as the legend under the die shows, the orange squares are the spare-cell clusters and the white dots the 88 spare cells that release 1.5 uses. Synthesis keeps unit names on flops only, so every numbered logic cell takes the unit of the nearest named cell. Clock-tree, repair, scan and reset cells are grey. The four deskew register files stand along the south edge in lane order, and the tag memory and the two payload memories are in the southeast. The pass-through flops fill the strips at the west and east edges.
 
 ## Status
 
