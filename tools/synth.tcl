@@ -9,6 +9,9 @@ puts "synth: $top from $file_list with $sdc_file into $out_dir"
 
 # Slow corner Liberty, where the first flavor gives the flip-flops
 set flavors {R L}
+if {[info exists ::env(SYNTH_FLAVORS)] && $::env(SYNTH_FLAVORS) ne ""} {
+  set flavors $::env(SYNTH_FLAVORS)
+}
 set macros {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64}
 read_liberty $lib_dir/asap7sc7p5t_SEQ_[lindex $flavors 0]VT_SS_nldm_220123.lib
 foreach flavor $flavors {

@@ -11,14 +11,17 @@ PNR = $(PNR_TOOL) -threads $(THREADS) -exit
 SIM = $(SIM_TOOL) sim
 EQUIV = $(EQUIV_TOOL)
 
-# Synthesis of TOP into BUILD/synth, with the stages that guide the equivalence check
+# Synthesis of TOP into BUILD/synth, with the stages that guide the equivalence check,
+# against SYNTH_SDC, with the threshold voltages of SYNTH_FLAVORS
 SYNTH_DIR = $(BUILD)/synth
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_FLAVORS ?= R L
 
 synth-run:
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	python3 scripts/design_files.py files | tr ' ' '\n' > $(SYNTH_DIR)/files.f
-	{ $(SYNTH) tools/synth.tcl $(TOP) $(SYNTH_DIR)/files.f constraints/func.sdc $(SYNTH_DIR) $(THREADS) 2>&1; \
+	{ SYNTH_FLAVORS="$(SYNTH_FLAVORS)" $(SYNTH) tools/synth.tcl $(TOP) $(SYNTH_DIR)/files.f $(SYNTH_SDC) $(SYNTH_DIR) $(THREADS) 2>&1; \
 	  echo $$? > $(SYNTH_DIR)/status; } | tee $(SYNTH_DIR)/synth.log
 	exit $$(cat $(SYNTH_DIR)/status)
 
@@ -35,8 +38,10 @@ equiv-crc-run:
 	  tools/equiv_crc.sh $(EQUIV_NETLIST)
 
 # Timestamp error of the skew test at the specification's skews and clock offsets
-# Each run is NAME:SEED:SKEW_NS:PPM, and TIMESTAMP_FLAGS adds plusargs to every run
+# Each run is NAME:SEED:SKEW_NS:PPM, and TIMESTAMP_FLAGS adds plusargs to every run;
+# TIMESTAMP_PERIOD is core_clk's period in ns
 TIMESTAMP_DIR = $(BUILD)/timestamp
+TIMESTAMP_PERIOD ?= 1
 TIMESTAMP_RUNS ?= skew0_plus100:41:0:100 skew0_minus100:42:0:-100 skew0_zero:43:0:0 \
   skew180_plus100:44:180:100 skew180_minus100:45:180:-100 skew180_zero:46:180:0 skew280_minus100:47:280:-100
 TIMESTAMP_FLAGS ?=
@@ -64,7 +69,7 @@ timestamp-run:
 	  set -- $$(echo $$run | tr : ' '); name=$$1; seed=$$2; skew=$$3; ppm=$$4; \
 	  echo "timestamp: $$name, seed $$seed, skew $$skew ns, $$ppm ppm"; \
 	  $(SIM) -f $(TIMESTAMP_DIR)/files.f --top ctx_tb --seed $$seed --threads 1 --build-threads 1 --timescale 1ns/1ps \
-	    +test=skew +seed=$$seed +skew_ns=$$skew +ppm=$$ppm +period_ns=1 +run=$$name \
+	    +test=skew +seed=$$seed +skew_ns=$$skew +ppm=$$ppm +period_ns=$(TIMESTAMP_PERIOD) +run=$$name \
 	    +report $(TIMESTAMP_FLAGS) > $(TIMESTAMP_DIR)/runs/$$name.log 2>&1; \
 	  status=$$?; \
 	  if grep -q '^TIMESTAMP REPORT ' $(TIMESTAMP_DIR)/runs/$$name.log; then \
