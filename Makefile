@@ -72,6 +72,7 @@ HANDOFF_NEEDS := eco-layout eco-timestamp
 SIGNOFF_DIR := build/signoff/$(TOP)_eco
 -include flow/handoff.mk
 include eco/eco.mk
+include grade/grade.mk
 
 # What CI runs, up to global placement
 ci: lock bench mutant-proof synth equiv place floorplan-check floorplan-check-bad early
