@@ -39,9 +39,11 @@ equiv-crc-run:
 
 # Timestamp error of the skew test at the specification's skews and clock offsets
 # Each run is NAME:SEED:SKEW_NS:PPM, and TIMESTAMP_FLAGS adds plusargs to every run;
-# TIMESTAMP_PERIOD is core_clk's period in ns
+# TIMESTAMP_PERIOD is core_clk's period in ns, and TIMESTAMP_TIMESCALE must
+# resolve half of it, since the simulator rounds each half period to its precision
 TIMESTAMP_DIR = $(BUILD)/timestamp
 TIMESTAMP_PERIOD ?= 1
+TIMESTAMP_TIMESCALE ?= 1ns/1ps
 TIMESTAMP_RUNS ?= skew0_plus100:41:0:100 skew0_minus100:42:0:-100 skew0_zero:43:0:0 \
   skew180_plus100:44:180:100 skew180_minus100:45:180:-100 skew180_zero:46:180:0 skew280_minus100:47:280:-100
 TIMESTAMP_FLAGS ?=
@@ -68,7 +70,7 @@ timestamp-run:
 	for run in $(TIMESTAMP_RUNS); do \
 	  set -- $$(echo $$run | tr : ' '); name=$$1; seed=$$2; skew=$$3; ppm=$$4; \
 	  echo "timestamp: $$name, seed $$seed, skew $$skew ns, $$ppm ppm"; \
-	  $(SIM) -f $(TIMESTAMP_DIR)/files.f --top ctx_tb --seed $$seed --threads 1 --build-threads 1 --timescale 1ns/1ps \
+	  $(SIM) -f $(TIMESTAMP_DIR)/files.f --top ctx_tb --seed $$seed --threads 1 --build-threads 1 --timescale $(TIMESTAMP_TIMESCALE) \
 	    +test=skew +seed=$$seed +skew_ns=$$skew +ppm=$$ppm +period_ns=$(TIMESTAMP_PERIOD) +run=$$name \
 	    +report $(TIMESTAMP_FLAGS) > $(TIMESTAMP_DIR)/runs/$$name.log 2>&1; \
 	  status=$$?; \
