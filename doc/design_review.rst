@@ -7,8 +7,9 @@ cases through it. Each row below is a case that failed under the plan, with
 the fix that the specification now carries and the test or run that covers
 it. R1 to R4 come from the review of the architecture, R5 to R7 from a second
 review of the plan, and R8 to R19 from the writing of the specification. R20
-to R22 were found once the RTL ran. Testbench runs are named by their
-plusargs.
+to R22 were found once the RTL ran. R23 to R37 come from the review of
+release 1.5, and R38 onward from the plan review of the 1.1 GHz grade.
+Testbench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -387,3 +388,170 @@ simulator runs are named by their plusargs.
      - OpenSTA ``report_check_types -max_slew -max_capacitance -max_fanout
        -violators`` at SS with the flow's SPEF. 14:43, 5 pins over the
        limit, all on ``eco_sdo``. 15:23, none, and ``eco_sdo`` at 126.2 ps
+
+1.1 GHz grade plan review
+-------------------------
+
+Release 1.6 lays out release 1.5's function again with core_clk and the line
+bus at 909 ps, in release 1.4's outline and pins (*The 1.1 GHz grade*). The
+review read the plan and its build files at commit 749d633. No grade layout
+exists yet, so the review worked the plan's budgets through release 1.5's
+routed layout. Its ECO database and sign-off's SS extraction from run
+rel16 were timed in OpenSTA with ``constraints/func_1100.sdc``, outside the
+flow. At 909 ps that layout has 56 failing setup endpoints (worst
+-41.0 ps, total -1,090 ps) in the deskew control's merged_select, the PTP
+edit's checksum, FCS regeneration and frame tracking, and 993 endpoints under
+100 ps. Figures with the router's coupling estimate come from ``make
+crosstalk`` on release 1.4's layout in run rel16 and from
+``runs/clock_skew_1_4.rst``, both at 1.0 GHz, and are carried to 909 ps by
+taking off 91 ps. The fixes below are for the grade's plan to take, and
+every run that covers them is still to be made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R38
+     - Input ports that are padded for hold keep little of their budget at
+       909 ps. On release 1.5's layout, line_ready reaches
+       ``u_line_out.u_scrambler.line_valid`` in 313.2 ps, 136.4 ps of it one
+       HB4xp67 hold cell, and setup takes 23.2 ps, which leaves +1.5 ps of
+       the 379 ps. The coupling estimate cost this path 79.2 ps at 1.0 GHz
+       (93.9 to 14.7 ps), so it would read about -78 ps. tod_in[53] takes
+       229.1 ps, 228.2 ps of it three hold cells, for +29.9 ps of its
+       329 ps. The plan's table gives these budgets to wire and logic.
+     - serious
+     - The budget table shows for each input the hold padding that its 0 ps
+       minimum input delay and the 8 ps port hold margin cost at SS, and
+       what is left. line_ready and tod_in are read as classes of their own
+       on the first route, with the estimate. Where they miss, the hold need
+       at FF is cut first (one delay cell sized to it, the register beside
+       its pin), and then the registers are clocked early as the west
+       registers are, within the port register bar of 45.45 ps (5% of the
+       period).
+     - Sign-off's setup at func SS on ``signoff/ctx_top_1100.toml`` and the
+       grade's crosstalk check, to be run
+   * - R39
+     - The middle segment of the pass-through is budgeted at 879 ps less
+       skew and is to be read on the first placement, but most of its cost
+       is coupling, which only a route shows. Release 1.4's layout read
+       west_q to east_q at 310.7 ps of setup slack plain and 43.0 ps with
+       the estimate, so about -48 ps at 909 ps. Release 1.5's layout has
+       +219.9 ps plain at 909 ps on west_q[47] to east_q[47], whose path
+       holds three hold cells of 257.4 ps at SS, put in for the estimate's
+       early reading at FF. With the estimate, pt_in to west read 134.4 ps,
+       so the middle segment no longer has the largest budget. The ten
+       worst setup ends with the estimate (line_valid, fcs_error,
+       merged_select, fcs_q) read 14.7 to 25.7 ps, about -76 to -65 ps at
+       909 ps.
+     - serious
+     - Budget every class of the table with the estimate, and read the
+       middle segment on the first global route with it. Repair the bus by
+       upsizing its repeaters against the estimate, which cuts both the
+       setup loss and the hold padding, and by spacing its bits where the
+       parse region's tracks allow. Moving the strips inward comes last.
+       Keep the west lead within the port register bar, which is 45.45 ps at
+       909 ps, not the 50 ps of the plan's pt_in row (T - 45 ps - 500 ps is
+       364 ps).
+     - The grade's crosstalk check (setup limit 0 ps at SS) and sign-off's
+       setup at func SS on ``ctx_top_1100.toml``, to be run
+   * - R40
+     - The grade's own checks have no recipes. At 749d633,
+       ``grade/grade.mk`` declares grade-census, grade-crosstalk,
+       grade-own-checks, grade-image and grade-equiv-crc as phony targets
+       with no rule, and GNU make then
+       prints "Nothing to be done" and exits 0 (shown on a two-target
+       makefile). ``make signoff`` runs only ctx_top and ctx_top_eco, and
+       grade-floorplan-check reads only the placed layout. The SLVT share,
+       clock skew and insertion, crossings and Gray spread, scan shift,
+       cell census and coupling would go unchecked on the grade, although
+       the plan has ``make signoff`` sign off all three layouts and the
+       floorplan and scan check read the routed layout too.
+     - serious
+     - Give each of these targets a recipe on ``build/ctx_top_1100`` that
+       fails when its input is missing, run the floorplan and scan check on
+       the routed layout as well, and have ``make signoff`` run
+       ``signoff/ctx_top_1100.toml`` and the grade's own checks after the two
+       released layouts.
+     - ``make signoff`` with the grade, to be run
+   * - R41
+     - Sign-off's power check compares the workload's clock with the
+       signed-off period (rel16: "runs core_clk at 1 ns, and the mode func
+       signs it off at 1 ns"). ``design.json`` gives core_clk 1.0 ns as
+       period and target, no bench run passes ``+period_ns``, and the bench's
+       default is 1.0 ns. With ``+period_ns=0.909`` the bench's half period of
+       454.5 ps rounds to 455 ps at the 1 ps precision, so the simulator runs
+       a 910 ps clock, as ``make grade-timestamp`` did in run ts1100
+       (``runs/timestamp_1100.rst``).
+     - serious
+     - The grade's design description of the patched copy gives core_clk
+       0.909 ns as period and target, and its workload and bench runs carry
+       ``+period_ns=0.909`` at a time precision of 100 fs or finer, where the
+       same bench gives 909.0 ps. The bench stays as it is. Since dd02d7e the
+       timestamp runs take their precision as a setting.
+     - A clock written as the bench's, in the simulator: 910.0 ps at
+       1ns/1ps, 909.0 ps at 1ns/100fs. Sign-off's power check on
+       ``ctx_top_1100.toml``, to be run
+   * - R42
+     - At 909 ps the mean residence is 2 x 1.5515 + 0.5 x 0.909 = 3.5575 ns
+       against RESIDENCE of 3.603 ns, so every timestamp is 45.5 ps early.
+       The error budget becomes -1.572 to +0.481 ns, inside +/-2 ns, but the
+       specification's statement that each timestamp-error run has its mean
+       within 0.1 ns of zero fails. skew180_plus100 has a mean of -0.113 ns
+       at 909.09 ps (run ts1100fs) against -0.045 ns at 1.0 ns (ts1000).
+       The plan counts the bias only against the +/-2 ns. The routed spread
+       term (+/-0.039 ns) was measured on the layout of run full5 (commit
+       2444616), and the plan does not measure it again.
+     - minor
+     - The plan gives the grade's own error table and its expected mean
+       (-0.045 ns), and judges each mean within 0.1 ns of that bias, as the
+       seven cases of ts1100fs are. ``scripts/timestamp_spread.tcl`` runs on
+       the grade's routed layout with its SS and FF extraction. The 0.3 ns
+       spread assumed before any measurement would still keep the total at
+       -1.683 ns.
+     - Runs ts1100 and ts1100fs (``runs/timestamp_1100.rst``).
+       ``timestamp_spread.tcl`` on the grade's layout, to be run
+   * - R43
+     - The plan gives every synchronizer about 800 ps to settle at 909 ps,
+       from pairs that sit side by side, but no check reads it. On release
+       1.5's layout at 909 ps the setup slack from sync_q[0] to sync_q[1]
+       is 749.9 ps on the 16 Gray pointer pairs, 752.4 ps on the request
+       pair, 741.4 ps on the core reset pair and 691.2 ps on the four lane
+       hold pairs (782.2 ps at 1.0 GHz). Each pair loses 91 ps, which
+       divides its MTBF by e^(91 ps / tau), and neither the plan nor the
+       specification states tau or an MTBF.
+     - minor
+     - The plan takes the measured slacks as its figures and states the MTBF
+       at 909 ps from the flip-flop's resolution time constant. The grade's
+       crossing report lists the slack of every synchronizer pair, and the
+       lane hold pairs are placed as close as the pointer pairs.
+     - The crossing script on the grade's layout, to be run
+
+The other cases worked out. The arithmetic of the plan's port table is right
+(359, 329, 379, 379 and 429 ps), and at 909 ps release 1.5's layout has
++131.6 ps on pt_out, +134.7 ps on line_data and +105.1 ps on pt_in plain.
+Its worst port register sits 31.0 ps from sign-off's mean at SS, against
+45.45 ps. Hold does not move with the period, and the crossings keep their
+800 ps. The elastic buffer's residence becomes 1.8 to 4.4 ns, so 1 to 3
+entries wait instead of 1 to 4. The rx reset needs about 6.1 ns of its 10 ns,
+TIMEOUT spans 7.3 ns, and a running lane still reads a word at least every
+three cycles. Staging drains at 2.2 G blocks/s, so line_ready must be high in
+71.0% of the cycles rather than 78.1%. If every core_clk cost rises by 10%,
+power is (78.9 - 1.35) x 1.1 + 1.35 = 86.7 mW. An SLVT cell leaks about 43
+times an RVT cell at SS (6.4 times an LVT one), not ten times. By the
+Liberty's mean over states, though, the cells leak only about 0.28 mW of the
+1.35 mW and the seven memories 0.90 mW, so 28% SLVT adds about 1.2 mW, to
+about 87.9 mW against 91 mW. With the memories held at
+the specification's 17 mW, IR drop rises from 2.42% to about 2.64%, and to at
+most 2.72% if the drop at the worst clock leaf rises with the clock and the
+leakage. The spare grid keeps off the pass-through regions by query, so strips
+moved inward take their keep-outs with them. The grade's sdo_filter register
+is an ordinary scan register that the chains take by location, and all 125
+clusters start idle. The floorplan check's placed utilization of 52 to 62%
+leaves room for about 13% more cell area than release 1.4's placement
+(56.3%).
