@@ -13,17 +13,18 @@ SDC := constraints/func.sdc constraints/shift.sdc
 FLOW_TCL := $(filter-out flow/image.tcl flow/crosstalk.tcl flow/handoff%,$(wildcard flow/*.tcl))
 TOOLS := $(filter-out tools/eco_hooks.tcl,$(wildcard tools/*))
 
-.PHONY: all ci test bench lock early synth equiv signoff own-checks timestamp equiv-crc mutant-proof census clean help
+.PHONY: all ci test bench lock early synth equiv signoff grade-signoff own-checks timestamp equiv-crc mutant-proof census clean help
 
-all: finish
+all: finish eco-layout grade-finish
 
 help:
 	@echo "make ci        what CI runs: lock, design, bench and mutants, upstream proofs, synthesis, placement, equivalence, early sign-off, floorplan check"
 	@echo "make synth     synthesis of $(TOP)"
 	@echo "make place     floorplan, scan, placement"
 	@echo "make finish    clock tree, routing, GDS"
-	@echo "make signoff   the whole sign-off of both layouts and the project's own checks"
+	@echo "make signoff   the whole sign-off of the three layouts and the project's own checks"
 	@echo "make eco-layout  release 1.5: the ECO on release 1.4's routed layout"
+	@echo "make grade     release 1.6: the 1.1 GHz grade's layout (grade-place, grade-signoff, grade-own-checks)"
 	@echo "make release-1-3  release 1.3's layout again, the clock tree check's bad input"
 
 # Sign-off of the sources
@@ -74,8 +75,8 @@ SIGNOFF_DIR := build/signoff/$(TOP)_eco
 include eco/eco.mk
 include grade/grade.mk
 
-# What CI runs, up to global placement
-ci: lock bench mutant-proof synth equiv place floorplan-check floorplan-check-bad early
+# What CI runs, up to global placement, for release 1.4 and the grade
+ci: lock bench mutant-proof synth equiv place floorplan-check floorplan-check-bad early grade-equiv grade-floorplan-check grade-early
 
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/pnr/2_placed.def --out build/signoff/early
@@ -85,10 +86,10 @@ early: place
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-# Both layouts: release 1.4's, then the ECO's. One sign-off run at a time, as
-# one takes most of the memory; release 1.4's own checks run beside the ECO's
-# sign-off, and the ECO's own checks after it.
-signoff: finish eco-layout eco-synth
+# All three layouts: release 1.4's, the ECO's and the 1.1 GHz grade's. One
+# sign-off run at a time, as one takes most of the memory; each layout's own
+# checks run beside the next layout's sign-off, and the grade's after it.
+signoff: finish eco-layout eco-synth grade-finish grade-source
 	mkdir -p build
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(TOP).log 2>&1; first=$$?; \
 	tail -n 1 build/signoff_$(TOP).log; \
@@ -96,9 +97,22 @@ signoff: finish eco-layout eco-synth
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(TOP)_eco.log 2>&1; second=$$?; \
 	tail -n 1 build/signoff_$(TOP)_eco.log; \
 	wait $$own_pid; own=$$?; tail -n 5 build/own_checks.log; \
-	$(MAKE) eco-own-checks > build/eco_own_checks.log 2>&1; eco_own=$$?; tail -n 5 build/eco_own_checks.log; \
-	echo "signoff: $(TOP) exit $$first, $(TOP)_eco exit $$second, own checks exit $$own, ECO own checks exit $$eco_own"; \
-	test $$first -eq 0 && test $$second -eq 0 && test $$own -eq 0 && test $$eco_own -eq 0
+	$(MAKE) eco-own-checks > build/eco_own_checks.log 2>&1 & eco_own_pid=$$!; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(GRADE).log 2>&1; third=$$?; \
+	tail -n 1 build/signoff_$(GRADE).log; \
+	wait $$eco_own_pid; eco_own=$$?; tail -n 5 build/eco_own_checks.log; \
+	$(MAKE) grade-own-checks > build/grade_own_checks.log 2>&1; grade_own=$$?; tail -n 5 build/grade_own_checks.log; \
+	echo "signoff: $(TOP) exit $$first, $(TOP)_eco exit $$second, $(GRADE) exit $$third, own checks exit $$own, ECO own checks exit $$eco_own, grade own checks exit $$grade_own"; \
+	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$own -eq 0 && test $$eco_own -eq 0 && test $$grade_own -eq 0
+
+# The grade's sign-off alone, then its own checks
+grade-signoff: finish grade-finish grade-source
+	mkdir -p build
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(GRADE).log 2>&1; third=$$?; \
+	tail -n 1 build/signoff_$(GRADE).log; \
+	$(MAKE) grade-own-checks > build/grade_own_checks.log 2>&1; grade_own=$$?; tail -n 5 build/grade_own_checks.log; \
+	echo "signoff: $(GRADE) exit $$third, grade own checks exit $$grade_own"; \
+	test $$third -eq 0 && test $$grade_own -eq 0
 
 # Targets that the sign-off command does not measure, on the routed layout
 OWN_ENV := DEF=$(BUILD)/pnr/final.def \

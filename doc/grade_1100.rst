@@ -31,6 +31,10 @@ What the grade changes
   and ECO in ``build/ctx_top_1100``, each stage saving a database. The
   layout scripts are the flow with ``grade/flow.patch``, applied to a copy in
   the build folder, so that the flow itself stays as released.
+* Its own design description, release 1.5's with core_clk at 0.909 ns as
+  period and target and the bench at a time precision of 100 fs, so that
+  sign-off's bench and workload run core_clk at 909.0 ps. The bench itself
+  does not change.
 * Its own sign-off configuration, ``signoff/ctx_top_1100.toml``, with the
   grade's limits, power at most 91 mW (release 1.5's 78.9 mW scaled to
   1.1 GHz plus 5% for upsized and swapped cells) and the pins held to release
@@ -40,7 +44,13 @@ Budgets at 909 ps
 =================
 
 The budgets count from the mean clock arrival at the registers, with 30 ps
-of setup uncertainty, as in the specification's port budgets.
+of setup uncertainty, as in the specification's port budgets. Sign-off holds
+each port register within 5% of the period of that mean, 45.45 ps at 909 ps,
+so the early west registers lose up to 45 ps of the pt_in budget. The inputs
+have a minimum input delay of 0 ps, so the hold cells that pad them at FF
+take part of each input's budget at SS, and the router's crosstalk estimate
+takes more. Both are read by class on the grade's routed layout
+(``runs/grade_1100.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -50,14 +60,15 @@ of setup uncertainty, as in the specification's port budgets.
      - Budget
      - Make-up
    * - pt_in to the west pass-through register
-     - 359 ps
-     - T - 50 ps - 500 ps input delay, for wire and setup
+     - 364 ps
+     - T - 45 ps - 500 ps input delay, for wire, hold padding and setup
    * - tod_in to its first register
      - 329 ps
-     - T - 30 ps - 550 ps
+     - T - 30 ps - 550 ps, for wire, hold padding and setup
    * - line_ready to the 258 line port registers
      - 379 ps
-     - T - 30 ps - 500 ps, for the buffer tree and the enable logic
+     - T - 30 ps - 500 ps, for the buffer tree, the enable logic and hold
+       padding
    * - pt_out from the east pass-through register
      - 379 ps
      - T - 30 ps - 500 ps, for clock to output and wire
@@ -66,7 +77,8 @@ of setup uncertainty, as in the specification's port budgets.
      - T - 30 ps - 450 ps
    * - West to east pass-through registers
      - 879 ps less skew
-     - one core cycle across about 290 um
+     - one core cycle across about 290 um, of which coupling on the bus
+       took about 268 ps of setup at SS in release 1.4's layout
 
 Pass-through
 ============
@@ -85,31 +97,42 @@ Synchronizers
 =============
 
 Every crossing keeps its two-stage synchronizer. At 909 ps the first stage's
-output has one core cycle less the clock to output, the wire to the second
-stage and its setup to settle. The synchronizer pairs sit side by side, so
-that time is about 800 ps at SS against about 890 ps at 1.0 GHz. The
-crossings themselves stay bounded at 800 ps from launch to capture, and
-each Gray pointer's bits within 200 ps of each other.
+output has one core cycle, less the clock to output, the wire to the second
+stage and its setup, to settle. On release 1.5's layout timed at 909 ps that
+time is 749.9 ps on the Gray pointer pairs, 752.4 ps on the request pair,
+741.4 ps on the core reset pair and 691.2 ps on the lane hold pairs, each
+91 ps less than at 1.0 GHz. The kit states no resolution time constant for
+its flip-flops, so no MTBF is claimed. The crossings stay bounded at 800 ps
+from launch to capture, and each Gray pointer's bits within 200 ps of each
+other.
 
 Timestamp
 =========
 
-RESIDENCE (3.603 ns) is two rx cycles, plus 2.5 core cycles of synchronizer
-and read, less two core cycles of tod_in registers, so half a core cycle of
-it depends on the clock. At 909 ps that half cycle is 454.5 ps, not 500 ps,
-and the mean residence is 45.5 ps shorter. The grade keeps RESIDENCE at its
-1.0 GHz value, because the grade changes no RTL and 45.5 ps fits the margin;
-the error budget counts it as a bias. The synchronizer phase term becomes
-+/-0.455 ns. ``make grade-timestamp`` runs the timestamp-error cases with
-core_clk at 909.09 ps on the patched copy.
+RESIDENCE (236,128 units, 3.603 ns) is two rx cycles, plus 2.5 core cycles
+of synchronizer and read, less the two core cycles of tod_in registers. Half
+a core cycle of it therefore depends on the clock. At 909.09 ps the mean
+residence is 45.5 ps shorter than RESIDENCE, and every timestamp is 45.5 ps
+early. The grade keeps RESIDENCE, because it is a constant of the RTL, which
+the grade does not change. The bias costs no margin, since the synchronizer
+phase narrows to +/-0.455 ns at the same time and the two together still
+reach -0.500 ns. The budget for the grade is given in the specification
+(Ingress timestamp, Error budget) and comes to -1.572 to +0.482 ns against
++/-2 ns. Each run's mean error is judged against the -0.045 ns bias.
+
+``make grade-timestamp`` runs the seven timestamp-error cases on the patched
+copy with core_clk at 909.09 ps, at a time precision of 1 fs. At 1 ps the
+simulator rounds each half period and runs core_clk at 910 ps. The routed
+lane spread is measured again on the grade's routed layout.
 
 Power and IR drop
 =================
 
 Dynamic power scales with the clock, so release 1.5's 78.9 mW becomes about
 86.8 mW at the same cells. Cells that repair upsizes or swaps to a lower
-threshold voltage add dynamic power and leakage, the super-low threshold
-cells about ten times the leakage of the regular ones. The goal is 91 mW.
+threshold voltage add dynamic power and leakage. An SLVT cell leaks about 43
+times an RVT cell at SS, but the cells leak only about 0.28 mW of release
+1.5's 1.35 mW and the memories 0.90 mW, so 28% SLVT would add about 1.2 mW. The goal is 91 mW.
 Static IR drop scales with the current, from 2.42% to about 2.7% against
 3%. SLVT is used where a path needs it, limited to 28% of cells.
 

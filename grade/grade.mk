@@ -18,16 +18,23 @@ GRADE_SIGNOFF_DIR := build/signoff/$(GRADE)
 
 grade_logged = mkdir -p $(GRADE_LOGS) && { $(2) > $(GRADE_LOGS)/$(1).log 2>&1 || { tail -n 40 $(GRADE_LOGS)/$(1).log; exit 1; }; }
 
-.PHONY: grade grade-flow grade-synth grade-equiv grade-floorplan grade-place grade-cts grade-route grade-eco grade-finish \
-  grade-floorplan-check grade-early grade-census grade-timestamp grade-crosstalk grade-own-checks grade-image grade-equiv-crc
+.PHONY: grade grade-source grade-flow grade-synth grade-equiv grade-floorplan grade-place grade-cts grade-route grade-eco grade-finish \
+  grade-floorplan-check grade-early grade-census grade-timestamp grade-crosstalk grade-own-checks grade-image grade-equiv-crc \
+  grade-classes
 
-grade: grade-finish
+grade: grade-finish grade-source
 
 # The layout scripts: the flow with the grade's patch
 grade-flow:
 	$(STAGE) grade_flow $(wildcard flow/*.tcl) $(GRADE_PATCH) -- \
 	  sh -c 'rm -rf $(GRADE_FLOW) && mkdir -p $(GRADE_DIR) && cp -r flow $(GRADE_FLOW) && \
 	  patch -p1 --no-backup-if-mismatch -d $(GRADE_DIR) -i $(CURDIR)/$(GRADE_PATCH)'
+
+# Release 1.5's design description with core_clk at the grade's period, for
+# sign-off's bench, workload and power
+grade-source: eco-source
+	$(STAGE) grade_source $(ECO_SRC)/design.json grade/design.py -- \
+	  python3 grade/design.py --source $(ECO_SRC)/design.json --out $(GRADE_DIR)/design.json
 
 # Synthesis of release 1.5's patched copy at the grade's period
 grade-synth: eco-source
@@ -76,10 +83,76 @@ grade-finish: grade-eco
 grade-floorplan-check: grade-place
 	PNR_DIR=$(GRADE_PNR) $(OPENROAD) scripts/check_floorplan.tcl
 
-grade-early: grade-place
+grade-early: grade-place grade-source
 	signoff run $(GRADE_CONFIG) --early $(GRADE_PNR)/2_placed.def --out build/signoff/grade_early
 
-# Timestamp error of the patched copy with core_clk at 909.09 ps
+# Timestamp error of the patched copy with core_clk at 909.09 ps, timed to
+# the femtosecond so that the half period is not rounded to 455 ps
 grade-timestamp: eco-source
 	DESIGN=$(ECO_SRC)/design.json $(MAKE) -f tools/tools.mk timestamp-run TOP=$(TOP) BUILD=$(GRADE_DIR) \
-	  TIMESTAMP_PERIOD=0.90909
+	  TIMESTAMP_PERIOD=0.90909 TIMESTAMP_TIMESCALE=1ns/1fs
+
+# Setup ends by class at SS, on the placed database by the placement
+# estimate and on the routed one by the flow's extraction
+grade-classes: grade-finish
+	mkdir -p $(GRADE_DIR)/classes
+	ODB=$(GRADE_PNR)/2_placed.odb OUT=$(GRADE_DIR)/classes/placed.tsv $(GRADE_ENV) $(PNR) grade/classes.tcl \
+	  > $(GRADE_DIR)/classes/placed.log 2>&1 || { tail -n 20 $(GRADE_DIR)/classes/placed.log; exit 1; }
+	ODB=$(GRADE_PNR)/5_final.odb SPEF=$(GRADE_PNR)/5_final.spef OUT=$(GRADE_DIR)/classes/routed.tsv $(GRADE_ENV) \
+	  $(PNR) grade/classes.tcl > $(GRADE_DIR)/classes/routed.log 2>&1 || { tail -n 20 $(GRADE_DIR)/classes/routed.log; exit 1; }
+	python3 grade/classes.py $(GRADE_DIR)/classes/placed.tsv
+	python3 grade/classes.py $(GRADE_DIR)/classes/routed.tsv
+
+# Crosstalk estimate on the grade, one session per corner, on sign-off's
+# extraction where a sign-off run left one
+GRADE_CROSSTALK_DIR := $(GRADE_DIR)/crosstalk
+GRADE_SPEF = $(firstword $(wildcard $(GRADE_SIGNOFF_DIR)/parasitics/$(1).spef) $(GRADE_PNR)/5_final.spef)
+
+grade-crosstalk: grade-finish
+	rm -rf $(GRADE_CROSSTALK_DIR)
+	mkdir -p $(GRADE_CROSSTALK_DIR)
+	for corner in SS TT FF; do \
+	  case $$corner in SS) spef=$(call GRADE_SPEF,SS);; TT) spef=$(call GRADE_SPEF,TT);; FF) spef=$(call GRADE_SPEF,FF);; esac; \
+	  CORNER=$$corner ODB=$(GRADE_PNR)/5_final.odb SPEF=$$spef REPORT_DIR=$(GRADE_CROSSTALK_DIR) $(GRADE_ENV) \
+	    $(PNR) $(GRADE_FLOW)/crosstalk.tcl > $(GRADE_CROSSTALK_DIR)/$$corner.log 2>&1 || { tail -n 20 $(GRADE_CROSSTALK_DIR)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/crosstalk_report.py $(GRADE_CROSSTALK_DIR) --spef-SS $(call GRADE_SPEF,SS) \
+	  --spef-TT $(call GRADE_SPEF,TT) --spef-FF $(call GRADE_SPEF,FF)
+
+# Cell census and spare cells against the grade's placed layout
+grade-census: grade-finish
+	python3 scripts/cell_census.py --def $(GRADE_PNR)/final.def --placed $(GRADE_PNR)/2_placed.def --out $(GRADE_DIR)/census
+
+# Register-by-register proof of the CRC, FCS and scrambler registers on the
+# routed netlist that sign-off writes
+GRADE_EQUIV_NETLIST ?= $(GRADE_SIGNOFF_DIR)/layout/final.v
+
+grade-equiv-crc: grade-synth
+	env DESIGN=$(ECO_SRC)/design.json $(MAKE) -f tools/tools.mk equiv-crc-run TOP=$(TOP) BUILD=$(GRADE_DIR) \
+	  EQUIV_NETLIST=$(GRADE_EQUIV_NETLIST)
+
+# The project's own checks on the grade's layout
+GRADE_OWN_ENV := DEF=$(GRADE_PNR)/final.def SDC=$(GRADE_SDC) \
+  $(if $(wildcard $(GRADE_SIGNOFF_DIR)/parasitics/SS.spef),SPEF_SS=$(GRADE_SIGNOFF_DIR)/parasitics/SS.spef) \
+  $(if $(wildcard $(GRADE_SIGNOFF_DIR)/parasitics/FF.spef),SPEF_FF=$(GRADE_SIGNOFF_DIR)/parasitics/FF.spef)
+
+grade-own-checks: grade-finish
+	mkdir -p $(GRADE_DIR)/own
+	$(GRADE_OWN_ENV) DEF= ODB=$(GRADE_PNR)/5_final.odb REPORT_DIR=$(GRADE_DIR)/own $(PNR) signoff/scripts/crossings.tcl
+	$(GRADE_OWN_ENV) openroad -no_init -exit signoff/scripts/clock_tree.tcl
+	python3 signoff/scripts/vt_share.py $(GRADE_PNR)/final.def
+	python3 signoff/scripts/scan_shift.py --def $(GRADE_PNR)/final.def --chains $(GRADE_PNR)/scan_chains.txt \
+	  --work $(GRADE_DIR)/scan_shift
+	python3 signoff/scripts/xprop.py --netlist $(GRADE_DIR)/synth/synth.v --work $(GRADE_DIR)/xprop
+	$(MAKE) grade-census
+	PNR_DIR=$(GRADE_PNR) PLACED_DEF=$(GRADE_PNR)/final.def $(OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) grade-timestamp
+	$(MAKE) grade-crosstalk
+
+# Layout picture of the grade, for the README
+grade-image: grade-finish
+	$(STAGE) grade_image $(GRADE_PNR)/5_final.def flow/image.tcl flow/common.tcl flow/settings.tcl -- \
+	  sh -c '$(call grade_logged,image,QT_QPA_PLATFORM=offscreen PNR_DIR=$(GRADE_PNR) $(OPENROAD) -gui flow/image.tcl) && \
+	  magick $(GRADE_PNR)/reports/layout.png -alpha off -colors 64 -define png:exclude-chunks=date,time \
+	  -set comment "Generated by flow/image.tcl (make grade-image) from $(GRADE_PNR)/5_final.def at commit $$(git rev-parse --short HEAD)" \
+	  PNG8:runs/layout.png'
