@@ -89,7 +89,7 @@ eco-own-checks: eco-layout
 	mkdir -p $(ECO_DIR)/own
 	$(ECO_OWN_ENV) DEF= ODB=$(ECO_PNR)/eco_3_final.odb REPORT_DIR=$(ECO_DIR)/own $(PNR) signoff/scripts/crossings.tcl
 	$(ECO_OWN_ENV) openroad -no_init -exit signoff/scripts/clock_tree.tcl
-	$(ECO_OWN_ENV) python3 signoff/scripts/vt_share.py
+	python3 signoff/scripts/vt_share.py $(ECO_PNR)/final.def
 	python3 signoff/scripts/scan_shift.py --netlist $(ECO_PNR)/final.v --chains $(ECO_PNR)/scan_chains.txt --work $(ECO_DIR)/scan_shift
 	python3 signoff/scripts/xprop.py --netlist $(ECO_PNR)/final.v --work $(ECO_DIR)/xprop
 	python3 scripts/cell_census.py --def $(ECO_PNR)/final.def --placed $(PNR_DIR)/2_placed.def \
