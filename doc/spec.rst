@@ -663,6 +663,47 @@ at the pins exactly 180 ns apart, and as close together as the lanes allow
 more run places them 280 ns apart at -100 ppm. Every run has start blocks on
 every PCS lane and two lanes' markers together at the latest end.
 
+The 1.1 GHz grade
+-----------------
+
+With core_clk at 909.09 ps the synchronizer phase spans one core cycle of
+909.09 ps. RESIDENCE keeps its 1.0 GHz value, which is 45.5 ps more than the
+mean residence at that clock, so every timestamp is 45.5 ps early. The
+choice of the reference lane is bounded by one core cycle (0.909 ns), and
+the table keeps the 1.000 ns of 1.0 GHz for it. The other terms are those
+above.
+
+.. list-table:: Timestamp error of the 1.1 GHz grade
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Term
+     - Bound
+   * - Synchronizer phase, uniform over one core cycle after the mean is
+       removed
+     - +/-0.455 ns
+   * - RESIDENCE above the mean residence at 909.09 ps
+     - -0.045 ns
+   * - Choice of the reference lane
+     - 0 to -1.000 ns
+   * - Lane-to-lane spread in the routed design (release 1.4's layout)
+     - +/-0.039 ns
+   * - BLOCK_TIME at +/-100 ppm
+     - +/-0.032 ns
+   * - Rounding of the time constants and UI at +/-100 ppm
+     - 0.0014 ns
+   * - Total
+     - -1.572 to +0.482 ns
+
+The total stays within the +/-2 ns target with 0.43 ns of margin, as at
+1.0 GHz. In RTL simulation the bound is -1.533 to +0.443 ns, and the mean
+error of each timestamp-error run (``make grade-timestamp``, core_clk at
+909.09 ps) lies within 0.1 ns of -0.045 ns. On the grade's routed layout
+``scripts/timestamp_spread.tcl`` reads a spread of 28.0 ps in rx insertion
+over the lanes' registers and 41.9 ps in the Gray path at SS (17.7 and
+18.2 ps at FF, with the extraction of sign-off run t0 of the same layout).
+Added, they come to +/-0.035 ns, inside the table's +/-0.039 ns.
+
 Special cases
 =============
 
