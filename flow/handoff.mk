@@ -3,10 +3,11 @@
 HANDOFF_BUILD ?= $(BUILD)
 HANDOFF_PNR ?= $(PNR_DIR)
 HANDOFF_NEEDS ?= finish timestamp
+HANDOFF_FUNC_SDC ?= constraints/func.sdc
 HANDOFF_DIR := $(HANDOFF_BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_ENV := PNR_DIR=$(HANDOFF_PNR) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_ENV := PNR_DIR=$(HANDOFF_PNR) HANDOFF_DIR=$(HANDOFF_DIR) SDC=$(HANDOFF_FUNC_SDC)
 TIMESTAMP_REPORT := $(HANDOFF_BUILD)/timestamp/timestamp_error.rpt
 SIGNOFF_DIR ?= build/signoff/$(TOP)
 HANDOFF_TIMED := func_SS func_TT func_FF shift_SS shift_TT shift_FF
@@ -42,7 +43,7 @@ handoff: $(HANDOFF_NEEDS)
 	  $(HANDOFF_WORK)/$(TOP)_extracted.spef $(HANDOFF_DIR) --top $(TOP)
 
 	# Timing models, one session per corner
-	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF_WORK)/func_model.sdc
+	grep -v set_driving_cell $(HANDOFF_FUNC_SDC) > $(HANDOFF_WORK)/func_model.sdc
 	$(call handoff_logged,timing_SS,CORNER=SS $(HANDOFF_ENV) $(PNR) flow/handoff_timing.tcl)
 	$(call handoff_logged,timing_FF,CORNER=FF $(HANDOFF_ENV) $(PNR) flow/handoff_timing.tcl)
 	grep "^handoff:" $(HANDOFF_LOGS)/timing_SS.log $(HANDOFF_LOGS)/timing_FF.log
@@ -60,12 +61,13 @@ handoff: $(HANDOFF_NEEDS)
 	# Stand-alone constraints, one file per mode and corner
 	for view in $(HANDOFF_TIMED); do \
 	  mode=$${view%_*}; corner=$${view#*_}; \
-	  TOP=$(TOP) tclsh scripts/handoff_sdc.tcl constraints/$$mode.sdc $(HANDOFF_WORK)/arrival_$$view.txt \
+	  sdc=constraints/shift.sdc; [ $$mode = func ] && sdc=$(HANDOFF_FUNC_SDC); \
+	  TOP=$(TOP) tclsh scripts/handoff_sdc.tcl $$sdc $(HANDOFF_WORK)/arrival_$$view.txt \
 	    $(HANDOFF_DIR)/$(TOP)_$$view.sdc $$mode $$corner || exit 1; \
 	done
 
 	# Crossing and Gray pointer report from the routed database
-	ODB=$(HANDOFF_DIR)/$(TOP).odb SPEF_SS=$(HANDOFF_DIR)/$(TOP)_SS.spef SPEF_FF=$(HANDOFF_DIR)/$(TOP)_FF.spef \
+	ODB=$(HANDOFF_DIR)/$(TOP).odb SPEF_SS=$(HANDOFF_DIR)/$(TOP)_SS.spef SPEF_FF=$(HANDOFF_DIR)/$(TOP)_FF.spef SDC=$(HANDOFF_FUNC_SDC) \
 	  REPORT_DIR=$(HANDOFF_WORK) $(PNR) signoff/scripts/crossings.tcl > $(HANDOFF_LOGS)/crossings.log 2>&1; \
 	  status=$$?; grep -v "^\[INFO" $(HANDOFF_LOGS)/crossings.log > $(HANDOFF_DIR)/crossings.rpt; \
 	  tail -n 3 $(HANDOFF_DIR)/crossings.rpt; exit $$status

@@ -30,7 +30,7 @@ read_spef $spef_file
 # The SPEF is read again after them because the helper's arrivals leave the
 # reduced wire models of the first reading in place.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [dict get [list func $sdc_file shift $shift_sdc_file] $mode]
 read_spef $spef_file
 
 # Record each clock's reference register and its early and late arrival
