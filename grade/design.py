@@ -12,6 +12,7 @@ parser.add_argument("--out", default="build/ctx_top_1100/design.json")
 parser.add_argument("--clock", default="core_clk")
 parser.add_argument("--period", type=float, default=0.909)
 parser.add_argument("--timescale", default="1ns/100fs")
+parser.add_argument("--sdc", default="constraints/func_1100.sdc")
 args = parser.parse_args()
 
 # Start from release 1.5's patched copy
@@ -24,9 +25,12 @@ if len(clocks) != 1:
 clocks[0]["period_ns"] = args.period
 clocks[0]["target_ns"] = args.period
 
+# Name the grade's functional constraints as the flow's
+design["flow"]["sdc"] = [args.sdc]
+
 # Resolve half the period, which the bench's clock toggles on
 design["bench"]["timescale"] = args.timescale
 
 Path(args.out).parent.mkdir(parents=True, exist_ok=True)
 Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
-print(f"grade design: {args.out} with {args.clock} at {args.period} ns, bench at {args.timescale}")
+print(f"grade design: {args.out} with {args.clock} at {args.period} ns, bench at {args.timescale}, constraints {args.sdc}")
