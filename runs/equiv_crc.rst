@@ -78,6 +78,18 @@ before the cut (commit 9da15ab, ``tools/equiv_crc.sh``), and
 bits with 1,052 inputs free; the checker took 2 s. The rtl check of rel15r
 left 147 points on simulation.
 
+Release 1.5's ECO netlist (run rel16, ``layout/final.v`` of
+``ctx_top_eco``, sha256 61119baf) was proved against the patched copy's
+synthesis with ``env DESIGN=build/eco/src/design.json make -f tools/tools.mk
+equiv-crc-run BUILD=build/eco EQUIV_NETLIST=...`` at commit 893aa8b: 475 of
+475 next-state bits, 1,052 inputs free, in 3 s.
+
+The 1.1 GHz grade's routed netlist (run rel17r, ``layout/final.v`` of
+``ctx_top_1100``, sha256 871f8272, the same file as run t0's) was proved by
+``make grade-equiv-crc GRADE_EQUIV_NETLIST=...`` at commit 893aa8b: 475 of
+475 next-state bits, 1,053 inputs free. The rtl check of rel17r left 138
+points on simulation.
+
 .. list-table::
    :header-rows: 1
 
