@@ -21,6 +21,8 @@ set chain_targets {
   mgmt_clk {20 20}
 }
 set memory_counts {fakeregfile_128x64 4 fakeram_256x128 2 fakeram7_256x32 1}
+set spare_clusters 125
+set spare_cells 2250
 
 set repo_dir [file dirname [file dirname [file normalize [info script]]]]
 source $repo_dir/flow/common.tcl
@@ -606,6 +608,7 @@ set plain_names [lmap {plain twin} $scan_flop_twins {set plain}]
 set off_chain 0
 set spares 0
 set used_spares 0
+set renamed 0
 set used_off_chain {}
 set unscanned {}
 foreach inst [$block getInsts] {
@@ -620,6 +623,9 @@ foreach inst [$block getInsts] {
               && [dict exists $clocks $inst] && [dict get $clocks $inst] eq "core_clk"} {
       # A spare in use keeps its name, or takes the name of the RTL's register
       incr used_spares
+      if {![string match spare_* [$inst getName]]} {
+        incr renamed
+      }
       if {![dict exists $chained $inst]} {
         lappend used_off_chain [$inst getName]
       }
@@ -635,6 +641,21 @@ if {$used_spares > 0} {
     "$used_spares spare flip-flops in use on core_clk, [llength $used_off_chain] of them on no chain [lrange $used_off_chain 0 2]"
 }
 verdict chains [expr {[llength $unscanned] == 0}] "[llength $unscanned] plain registers outside the synchronizers and spares [lrange $unscanned 0 2]"
+
+# The spare plan: every cluster's tie cell, and its cells by name or in use
+set ties 0
+set named_spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_tie_* [$inst getName]]} {
+    incr ties
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr named_spares
+  }
+}
+set spare_total [expr {$named_spares + $renamed}]
+verdict spares [expr {$ties == $spare_clusters && $spare_total == $spare_cells}] \
+  "$ties spare clusters and $spare_total spare cells ($spare_clusters and $spare_cells planned), $renamed of them renamed in use"
 
 # Scan enable reaches every scan register through a buffer tree
 set enable [$block findBTerm $scan_enable_port]
