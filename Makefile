@@ -86,23 +86,24 @@ early: place
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-# All three layouts: release 1.4's, the ECO's and the 1.1 GHz grade's. One
-# sign-off run at a time, as one takes most of the memory; each layout's own
-# checks run beside the next layout's sign-off, and the grade's after it.
+# All three layouts: the 1.1 GHz grade's first, then release 1.4's and the
+# ECO's. One sign-off run at a time, as one takes most of the memory; each
+# layout's own checks run beside the next layout's sign-off, and the ECO's
+# after it.
 signoff: finish eco-layout eco-synth grade-finish grade-source
 	mkdir -p build
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(GRADE).log 2>&1; third=$$?; \
+	tail -n 1 build/signoff_$(GRADE).log; \
+	$(MAKE) grade-own-checks > build/grade_own_checks.log 2>&1 & grade_own_pid=$$!; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(TOP).log 2>&1; first=$$?; \
 	tail -n 1 build/signoff_$(TOP).log; \
+	wait $$grade_own_pid; grade_own=$$?; tail -n 5 build/grade_own_checks.log; \
 	$(MAKE) own-checks > build/own_checks.log 2>&1 & own_pid=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(TOP)_eco.log 2>&1; second=$$?; \
 	tail -n 1 build/signoff_$(TOP)_eco.log; \
 	wait $$own_pid; own=$$?; tail -n 5 build/own_checks.log; \
-	$(MAKE) eco-own-checks > build/eco_own_checks.log 2>&1 & eco_own_pid=$$!; \
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(GRADE).log 2>&1; third=$$?; \
-	tail -n 1 build/signoff_$(GRADE).log; \
-	wait $$eco_own_pid; eco_own=$$?; tail -n 5 build/eco_own_checks.log; \
-	$(MAKE) grade-own-checks > build/grade_own_checks.log 2>&1; grade_own=$$?; tail -n 5 build/grade_own_checks.log; \
-	echo "signoff: $(TOP) exit $$first, $(TOP)_eco exit $$second, $(GRADE) exit $$third, own checks exit $$own, ECO own checks exit $$eco_own, grade own checks exit $$grade_own"; \
+	$(MAKE) eco-own-checks > build/eco_own_checks.log 2>&1; eco_own=$$?; tail -n 5 build/eco_own_checks.log; \
+	echo "signoff: $(GRADE) exit $$third, $(TOP) exit $$first, $(TOP)_eco exit $$second, grade own checks exit $$grade_own, own checks exit $$own, ECO own checks exit $$eco_own"; \
 	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$own -eq 0 && test $$eco_own -eq 0 && test $$grade_own -eq 0
 
 # The grade's sign-off alone, then its own checks
