@@ -139,12 +139,18 @@ Static IR drop scales with the current, from 2.42% to about 2.7% against
 Spares and scan
 ===============
 
-The spare cells are placed by the same script on the same grid after the
-grade's own timing-driven placement, and the scan chains are stitched by
-location on that placement. The floorplan and scan check runs on the grade's
-placed and routed layouts, and release 1.5's spare plan stays as designed:
-release 1.5's ECO used 88 spares of release 1.4's layout, which the grade
-does not inherit.
+The spare clusters are placed by the same script after the grade's own
+timing-driven placement. The 20 um grid over the core depends only on the
+core and its keep-outs, which the grade shares with release 1.4. The denser
+grids cover five unit areas (PTP parse, PTP edit, register port, registers
+and deskew control), which the script takes from the units' placed cells.
+The grade fixes those areas at release 1.4's in its settings, so that it
+places the same 125 clusters of 2,250 cells under the same names, all tied
+and idle, within a few microns of release 1.4's places. The grade does not
+inherit the 88 spares that release 1.5's ECO used. The scan chains are
+stitched by location on the grade's placement, 21 chains as before. The
+floorplan and scan check runs on the grade's placed and routed layouts and
+counts the clusters and cells against the plan.
 
 Closure plan
 ============
