@@ -698,11 +698,12 @@ above.
 The total stays within the +/-2 ns target with 0.43 ns of margin, as at
 1.0 GHz. In RTL simulation the bound is -1.533 to +0.443 ns, and the mean
 error of each timestamp-error run (``make grade-timestamp``, core_clk at
-909.09 ps) lies within 0.1 ns of -0.045 ns. On the grade's routed layout
-``scripts/timestamp_spread.tcl`` reads a spread of 28.0 ps in rx insertion
-over the lanes' registers and 41.9 ps in the Gray path at SS (17.7 and
-18.2 ps at FF, with the extraction of sign-off run t0 of the same layout).
-Added, they come to +/-0.035 ns, inside the table's +/-0.039 ns.
+909.09 ps) lies within 0.1 ns of -0.045 ns. On the grade's release layout
+``scripts/timestamp_spread.tcl`` reads a spread of 38.5 ps in rx insertion
+over the lanes' registers and 36.6 ps in the Gray path at SS (24.8 and
+15.8 ps at FF), with the extraction of a sign-off slack run of the same
+layout (DEF MD5 ce5d8501). Added, they come to +/-0.038 ns, inside the
+table's +/-0.039 ns.
 
 Special cases
 =============
