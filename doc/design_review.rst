@@ -434,8 +434,11 @@ every run that covers them is still to be made.
        its pin), and then the registers are clocked early as the west
        registers are, within the port register bar of 45.45 ps (5% of the
        period).
-     - Sign-off's setup at func SS on ``signoff/ctx_top_1100.toml`` and the
-       grade's crosstalk check, to be run
+     - Resolved without a change: neither class missed. On the grade's
+       release layout (attempt 3) the crosstalk check reads tod_in at
+       +8.5 ps and line_ready to line_valid at +22.6 ps with the estimate
+       at SS (``runs/grade_1100.rst``), and sign-off's setup at func SS
+       passes (run rel19)
    * - R39
      - The middle segment of the pass-through is budgeted at 879 ps less
        skew and is to be read on the first placement, but most of its cost
@@ -458,8 +461,11 @@ every run that covers them is still to be made.
        Keep the west lead within the port register bar, which is 45.45 ps at
        909 ps, not the 50 ps of the plan's pt_in row (T - 45 ps - 500 ps is
        364 ps).
-     - The grade's crosstalk check (setup limit 0 ps at SS) and sign-off's
-       setup at func SS on ``ctx_top_1100.toml``, to be run
+     - Resolved without moving the strips: on the release layout the
+       middle segment reads +29.0 ps with the estimate at SS and the pt_in
+       and pt_out segments more than +30 ps; the west registers lead the
+       mean by 33 ps, inside the 45.45 ps bar (``runs/grade_1100.rst``,
+       run rel19)
    * - R40
      - The grade's own checks have no recipes. At 749d633,
        ``grade/grade.mk`` declares grade-census, grade-crosstalk,
@@ -478,7 +484,9 @@ every run that covers them is still to be made.
        the routed layout as well, and have ``make signoff`` run
        ``signoff/ctx_top_1100.toml`` and the grade's own checks after the two
        released layouts.
-     - ``make signoff`` with the grade, to be run
+     - Resolved in c746dab: each target has its recipe, the floorplan and
+       scan check runs on the routed layout in ``make grade-own-checks``,
+       and ``make signoff`` signs off the three layouts (run rel19)
    * - R41
      - Sign-off's power check compares the workload's clock with the
        signed-off period (rel16: "runs core_clk at 1 ns, and the mode func
@@ -494,9 +502,11 @@ every run that covers them is still to be made.
        ``+period_ns=0.909`` at a time precision of 100 fs or finer, where the
        same bench gives 909.0 ps. The bench stays as it is. Since dd02d7e the
        timestamp runs take their precision as a setting.
-     - A clock written as the bench's, in the simulator: 910.0 ps at
-       1ns/1ps, 909.0 ps at 1ns/100fs. Sign-off's power check on
-       ``ctx_top_1100.toml``, to be run
+     - Resolved in c746dab: ``grade/design.py`` writes the grade's design
+       description with core_clk at 0.909 ns and the bench at 1ns/100fs.
+       A clock written as the bench's runs at 910.0 ps at 1ns/1ps and
+       909.0 ps at 1ns/100fs. Sign-off's bench, workload and power on
+       ``ctx_top_1100.toml`` pass (runs rel17r and rel19)
    * - R42
      - At 909 ps the mean residence is 2 x 1.5515 + 0.5 x 0.909 = 3.5575 ns
        against RESIDENCE of 3.603 ns, so every timestamp is 45.5 ps early.
@@ -514,8 +524,11 @@ every run that covers them is still to be made.
        the grade's routed layout with its SS and FF extraction. The 0.3 ns
        spread assumed before any measurement would still keep the total at
        -1.683 ns.
-     - Runs ts1100 and ts1100fs (``runs/timestamp_1100.rst``).
-       ``timestamp_spread.tcl`` on the grade's layout, to be run
+     - Runs ts1100 and ts1100fs (``runs/timestamp_1100.rst``) and
+       ``make grade-timestamp`` in the grade's own checks. The
+       specification gives the grade's budget and expected mean, and
+       ``timestamp_spread.tcl`` read 38.5 and 36.6 ps at SS on the grade's
+       release layout
    * - R43
      - The plan gives every synchronizer about 800 ps to settle at 909 ps,
        from pairs that sit side by side, but no check reads it. On release
@@ -530,7 +543,10 @@ every run that covers them is still to be made.
        at 909 ps from the flip-flop's resolution time constant. The grade's
        crossing report lists the slack of every synchronizer pair, and the
        lane hold pairs are placed as close as the pointer pairs.
-     - The crossing script on the grade's layout, to be run
+     - Open: the crossing report gives each crossing's delay and the Gray
+       spread, not each pair's settling slack, and the kit states no
+       resolution time constant, so no MTBF is given
+       (``doc/open_items.rst``)
 
 The other cases worked out. The arithmetic of the plan's port table is right
 (359, 329, 379, 379 and 429 ps), and at 909 ps release 1.5's layout has
