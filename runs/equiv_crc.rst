@@ -88,7 +88,10 @@ The 1.1 GHz grade's routed netlist (run rel17r, ``layout/final.v`` of
 ``ctx_top_1100``, sha256 871f8272, the same file as run t0's) was proved by
 ``make grade-equiv-crc GRADE_EQUIV_NETLIST=...`` at commit 893aa8b: 475 of
 475 next-state bits, 1,053 inputs free. The rtl check of rel17r left 138
-points on simulation.
+points on simulation. The release layout of the grade (attempt 3, run
+rel19, ``layout/final.v`` sha256 9073bc81) was proved the same way by
+``make grade-equiv-crc THREADS=8`` in the rel19 clone of 61a0ea2: 475 of 475
+next-state bits, 1,057 inputs free.
 
 .. list-table::
    :header-rows: 1
