@@ -44,6 +44,43 @@ same core_clk skew and insertion (55.3 and 288.9 ps at SS), 78.9 mW and an
 IR drop of 2.42 %, and the crosstalk check +13.3 ps of setup at SS (release
 1.4: +14.7 ps) with the same hold margins.
 
+The 1.1 GHz grade (release 1.6)
+===============================
+
+Release 1.6 is a second grade of release 1.5's function for a chip that runs
+core_clk and the line FEC's 544-bit bus at 1.1 GHz. It drops into the place
+that release 1.5 takes: the outline (302.40 x 120.96 um), the pins, their
+positions and layers, and the pin order are release 1.4's, and sign-off's
+frozen check holds them to release 1.4's routed DEF. The function and the
+registers are release 1.5's. The layout is new, so every mask differs from
+release 1.5's.
+
+What changes for the chip:
+
+* Constraints. Use the grade's hand-off SDC files, which come from
+  ``constraints/func_1100.sdc``. core_clk has a period of 909 ps, and the
+  port delays stay at the same nanoseconds as at 1.0 GHz, so each core_clk
+  port has 91 ps less of the cycle: 379 ps for pt_out and line_ready, 429 ps
+  for line_data and line_valid, 329 ps for tod_in and 364 ps for pt_in, each
+  counted from the mean clock arrival. The scan ports' budgets on core_clk
+  are 30% of the period (272.7 ps). The rx_clk, mgmt_clk and shift budgets
+  and the 800 ps bound on every crossing are as before.
+* Drain rate. Staging drains two blocks per core cycle, 2.2 G blocks/s at
+  1.1 GHz, so line_ready must be high in about 71% of the cycles to keep up
+  with the client, against 78% at 1.0 GHz.
+* Timestamp. RESIDENCE keeps its 1.0 GHz value, so every ingress timestamp
+  is about 45 ps early at 1.1 GHz. The error stays within +/-2 ns
+  (*Crabapple-CTX specification*, Ingress timestamp).
+* Power and IR drop. Sign-off of run rel19 read 85.5 mW at the sustained
+  workload (release 1.5: 78.9 mW), 1.80 mW of it leakage at SS, and a
+  static drop of 1.95% on VDD against 3%. The grade uses more SLVT cells
+  (8.07% against 2.02%), mostly in FCS regeneration and on the pass-through
+  bus.
+* Hand-off. The grade's views are built by ``make grade-handoff`` into
+  ``build/ctx_top_1100/handoff``, with the same 21 files as release 1.5's.
+  Its port tables are in ``doc/port_timing_1100.rst``. The pin order is
+  release 1.5's (``doc/pin_order.rst``).
+
 Hand-off views
 ==============
 
