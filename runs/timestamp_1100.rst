@@ -214,3 +214,13 @@ Not checked
   ``make timestamp`` are not affected.
 * The cases ran in the simulator only, with one seed each. The other
   simulator and a gate-level run were not made.
+
+Runs at 909.09 ps in make
+-------------------------
+
+Since commit dd02d7e ``make grade-timestamp`` runs the seven cases at a time
+precision of 1 fs (``TIMESTAMP_TIMESCALE=1ns/1fs``), so core_clk runs at
+909.09 ps. In release run rel19 (commit 61a0ea2, the grade's own checks) all
+seven passed, with errors from -0.550 to +0.409 ns and means from -0.113 to
++0.006 ns, each within 0.1 ns of the -0.045 ns bias. These are the figures
+of the hand run at 1 fs above.
