@@ -59,9 +59,9 @@ to leave a margin.
 Draws
 -----
 
-Thirteen draws finished, two at a time beside the release run and other
+Fourteen draws finished, two at a time beside the release run and other
 sign-off runs. A draw was started only with 16 GB of memory available, and
-none had to be stopped for memory. All thirteen passed with no marker outside
+none had to be stopped for memory. All fourteen passed with no marker outside
 the stock rules. Every marker of a draw lies in one of its 81 windows or the
 next cell of the grid.
 
@@ -188,6 +188,14 @@ next cell of the grid.
      - 16
      - 975
      - 5
+   * - seed43
+     - 43
+     - PASS
+     - 0
+     - 38,149
+     - 16
+     - 997
+     - 4
 
 Each draw ran the deck on 81 windows. The new windows are counted in the
 order of the table. The markers that the check does not judge lie in these
@@ -199,16 +207,14 @@ V5.M6.AUX.2 and V7.M8.AUX.2.
 Coverage
 --------
 
-``scripts/drc_windows.py cover`` over seed 0's list and the thirteen draws'
-own lists counts 367 of the 403 windows (91%). That passes the 364 windows
+``scripts/drc_windows.py cover`` over seed 0's list and the fourteen draws'
+own lists counts 371 of the 403 windows (92%). That passes the 364 windows
 that release 1.4 reached.
 
-The draw of seed 43, which the probe puts at 4 more windows (371), was still
-running when this record was written and is not counted. No other seed was
-drawn. The probed seeds 37, 5, 16, 33, 41 and 63 would take the count to 384,
-and 19 windows were drawn by no probed seed.
+No other seed was drawn. The probed seeds 37, 5, 16, 33, 41 and 63 would
+take the count to 384, and 19 windows were drawn by no probed seed.
 
-The 36 windows that no finished draw reached are listed below by column and
+The 32 windows that no draw reached are listed below by column and
 row. A window is counted as over a memory when its grid cell overlaps the
 memory's LEF outline, and as beside one within one cell of it.
 
@@ -219,18 +225,18 @@ memory's LEF outline, and as beside one within one cell of it.
      - Windows
      - Cells
    * - over a memory
-     - 19
+     - 18
      - 4,0 4,1 4,2 5,3 14,0 14,3 19,1 19,2 19,3 25,5 25,8 27,1 27,4 27,5 27,6
-       27,8 28,1 28,2 28,4
+       28,1 28,2 28,4
    * - beside a memory
      - 7
      - 19,4 26,0 26,2 26,4 26,5 26,6 28,10
    * - elsewhere
-     - 10
-     - 2,11 6,12 17,12 19,10 20,5 20,12 21,5 28,12 30,11 30,12
+     - 7
+     - 2,11 17,12 19,10 20,12 28,12 30,11 30,12
 
 Most of them lie over the payload memories in columns 24 to 28 and between
-them, or over the register files of lanes 0, 2 and 3 at the south edge. Five
+them, or over the register files of lanes 0, 2 and 3 at the south edge. Four
 lie in the north row. These windows were not run. The memories have no
 layout and are taken as their LEF pins, as in every drc run.
 
