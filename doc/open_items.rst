@@ -2,10 +2,44 @@
 Crabapple-CTX open items
 ========================
 
-Release 1.5 of Crabapple-CTX (commit c4d2174, run rel16) is the current
-release: release 1.4's layout with a metal-only ECO that adds CONTROL bit 1,
-sdo_filter. The points below stay open or weak in it, and each section says
-what was checked and what was not.
+Release 1.6 of Crabapple-CTX (commit 61a0ea2, run rel19) is the current
+release. It adds the 1.1 GHz grade of release 1.5's function, a new layout
+in release 1.4's outline and pins, and keeps releases 1.4 and 1.5 as they
+were. The points below stay open or weak, and each section says what was
+checked and what was not.
+
+Record rows of the grade
+========================
+
+``runs/signoff.csv``'s ctx_top_1100 rows were written by run rel17r, a
+``--record`` sign-off of the grade's first layout (attempt 1), which placed
+115 spare clusters instead of 125 and padded the input ports to 8 ps. The
+release layout is attempt 3 (`runs/grade_1100.rst
+<../runs/grade_1100.rst>`__), and run rel19 compared its figures with those
+rows (18 of 18 within 2%). No ``--record`` run of attempt 3 was made, and
+the ctx_top and ctx_top_eco rows were not recorded again in release 1.6
+(they come from runs rel15r and eco_record), for time: each whole sign-off
+takes about an hour, and the release run takes three.
+
+Thin margins of the grade
+=========================
+
+The grade meets every target, some with little to spare. On the extraction
+of its sign-off (run rel19) the crosstalk check reads +8.5 ps of setup at SS
+with the estimate, on the tod_in inputs, whose registers sit in the early
+west tree and whose paths are mostly the hold cells that keep their input
+hold at FF. Hold with the estimate is +1.7 ps on a payload memory's write
+data (release 1.5: +3.5 ps), and the input-port hold +8.6 ps against 6 ps.
+The margins are the router's estimate, as below.
+
+Synchronizers at 1.1 GHz
+========================
+
+Each synchronizer's first stage has one core cycle, less the clock to output,
+the wire and the setup of the second stage, to settle: about 91 ps less at
+909 ps than at 1.0 GHz (review finding R43). The kit states no resolution
+time constant for its flip-flops, so no MTBF is given, and the crossing
+report does not list the settling slack of each pair.
 
 Renamed spare and the frozen figures
 ====================================
@@ -93,14 +127,13 @@ CRC, FCS and scrambler compare points
 
 The compare points that sign-off's rtl check leaves on simulation (the CRC,
 FCS and scrambler registers of ``u_fcs_regen``, ``u_scrambler`` and
-``u_fcs_check``, 147 in release 1.4 and 143 on release 1.5's ECO) are proved register by register by
-``make equiv-crc``, 475 of 475 next-state bits, on the synthesized netlist
-and on the routed netlists of full5, releases 1.1 and 1.2, and release 1.4
-(rel15r) (`runs/equiv_crc.rst <../runs/equiv_crc.rst>`__). That proof takes
-the registers feeding those cones as paired by name, which the whole-design
-equivalence step covers. It was not run on release 1.3's routed netlist,
-nor on release 1.5's ECO netlist, whose change does not touch those
-registers.
+``u_fcs_check``, 147 in release 1.4, 143 on release 1.5's ECO and about 138
+on the grade) are proved register by register by ``make equiv-crc``, 475 of
+475 next-state bits, on the synthesized netlist and on the routed netlists
+of full5, releases 1.1, 1.2 and 1.4, release 1.5's ECO and the grade
+(`runs/equiv_crc.rst <../runs/equiv_crc.rst>`__). That proof takes the
+registers feeding those cones as paired by name, which the whole-design
+equivalence step covers. It was not run on release 1.3's routed netlist.
 
 Flow timing against sign-off
 ============================
@@ -144,19 +177,26 @@ their worst slack only, not endpoint by endpoint.
 DRC coverage
 ============
 
-On release 1.5's ECO layout sign-off's deck ran on 313 of the 403 windows, in
-eight draws: rel16's own (seed 0) and seeds 47, 19, 11, 14, 26, 15 and 62,
-each with no marker outside the rules that stock blocks break too
-(`runs/eco_1_5.rst <../runs/eco_1_5.rst>`__). Those draws were chosen to
-cover the 50 windows that hold ECO wiring, and cover all of them. The other
-90 windows of the ECO layout were not run; release 1.4's layout, whose base
-layers and upper metal the ECO keeps, ran on 364 windows in fourteen draws
-(`runs/drc_seeds.rst <../runs/drc_seeds.rst>`__). A draw takes about 16
+On the grade's release layout sign-off's deck ran on 371 of the 403
+windows, in fourteen draws (`runs/drc_1100.rst <../runs/drc_1100.rst>`__), each draw with no
+marker outside the rules that stock blocks break too. Draws on the grade's
+two earlier layouts do not count for it. The 32 windows not run lie mostly
+over or beside the payload memories and the register files, and the draws'
+GDS was merged in another checkout from the same DEF as rel19's, so the two
+files were not compared byte for byte. On release 1.5's ECO layout the deck
+ran on 313 windows in eight draws, covering the 50 that hold ECO wiring
+(`runs/eco_1_5.rst <../runs/eco_1_5.rst>`__), and on release 1.4's layout on
+364 (`runs/drc_seeds.rst <../runs/drc_seeds.rst>`__). A draw takes about 16
 minutes at ``-j 3``, and the draw is weighted against windows over the
 memories.
 
 Spare cells
 ===========
+
+The grade places release 1.4's 125 clusters and 2,250 spare cells, all tied
+and idle, within a few microns of release 1.4's places; its dense grids take
+release 1.4's unit areas from the grade's settings. A fix to the grade would
+find the spares where release 1.4 had them, not the 88 that release 1.5 used.
 
 Release 1.5 uses 88 of the 2,125 spare gates and flip-flops
 (`runs/eco_1_5.rst <../runs/eco_1_5.rst>`__). The nibble test of 16 lanes took
