@@ -4,9 +4,61 @@ Crabapple-CTX releases
 
 A release of Crabapple-CTX is a commit that a run from a clean clone took
 through ``make signoff`` with ``SIGNOFF_FLAGS=--release`` to SIGNOFF PASS,
-since release 1.5 on both sign-off configurations. The
+on both sign-off configurations in release 1.5 and on all three since
+release 1.6. The
 run's record in ``runs/`` holds its log lines and figures, and the README's
 targets table gives the figures of the newest release.
+
+Release 1.6 (61a0ea2)
+=====================
+
+Release 1.6 is commit 61a0ea2 (run rel17). The run took it from a clean clone
+beside the locked limits through
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release``, which
+signs off the three layouts one after the other, then
+``make grade-handoff THREADS=8 HANDOFF_RUN=rel17`` and
+``make handoff THREADS=8 HANDOFF_RUN=rel17``.
+``signoff/ctx_top_1100.toml``, on the grade's layout (attempt 3, routed DEF
+MD5 ce5d85017477719f9a51ef1eea330d0f), ended in SIGNOFF PASS with 30 checks
+and nothing open: frozen (the pins, pin order and outline of release 1.4's
+routed DEF, 3 of 3), equiv, rtl, bench, gatesim, coverage and mutants on
+release 1.5's patched copy at 909 ps, power 85.5 mW against the 91 mW goal,
+and the record comparison 18 of 18. ``signoff/ctx_top.toml`` on release
+1.4's layout (MD5 6baf844641a5cafe09aa641cc3e1d12a) ended in SIGNOFF PASS
+with 29 checks, the locked testbench unchanged, and
+``signoff/ctx_top_eco.toml`` on release 1.5's ECO (MD5
+e3349c2a7144152675d3a3dedddf74ad) in SIGNOFF PASS with 30 checks, each
+record 18 of 18. The project's own checks passed on the three layouts, and
+the hand-off built and read back all 21 views of the grade and of release
+1.5's ECO (`runs/signoff_rel19.rst <../runs/signoff_rel19.rst>`__). Dry
+runs of ``.ci/run`` with an empty HOME passed on clean clones of 902e82d
+(604 s) and f4bd504 (815 s). The grade's record rows come from run rel17r
+on its first layout (`doc/open_items.rst <open_items.rst>`__).
+
+Changes since release 1.5
+-------------------------
+
+* A second grade of release 1.5's function with core_clk at 909 ps
+  (1.1 GHz), signed off by ``signoff/ctx_top_1100.toml`` against the locked
+  ``signoff/ctx_top_1100.limits.toml``. Its layout is new, in release 1.4's
+  outline, with the pins, their positions and layers and the pin order held
+  to release 1.4's routed DEF by sign-off's frozen check.
+* The grade changes no RTL and no testbench. Its source is release 1.5's
+  patched copy, its design description sets core_clk at 0.909 ns, its
+  functional constraints are ``constraints/func_1100.sdc`` (the 1.0 GHz file
+  with the period and the scan budgets that derive from it changed), and its
+  layout scripts are the flow with ``grade/flow.patch``, which fixes the core
+  at release 1.4's size. ``make grade`` builds it into
+  ``build/ctx_top_1100``, and the closure is recorded in
+  `runs/grade_1100.rst <../runs/grade_1100.rst>`__.
+* Releases 1.4 and 1.5 are unchanged, and ``make signoff`` still rebuilds
+  and signs them off.
+* Synthesis and the timestamp runs take the constraints, threshold voltages,
+  period and time precision from the make call (``tools/``). The hand-off
+  takes the functional constraints as a setting, and
+  ``make grade-handoff`` builds the grade's 21 views.
+* Release 1.5's own checks now read the SLVT share from the ECO's DEF. They
+  read release 1.4's before, which gives the same 2.02%.
 
 Release 1.5 (c4d2174)
 =====================
