@@ -341,21 +341,25 @@ Resets at the ports
      - What you see
    * - core_rst_n
      - line_valid falls without a transfer and stays low until new traffic
-       has passed staging. Every lane goes down and STATUS reads 0. Counters
-       read 0 and RW registers read their reset values. The register port
-       takes no new request until the core domain is out of reset. A request
-       already taken is acknowledged exactly once (see Where requests meet).
+       has passed staging. Every lane goes down and comes up again a few core
+       cycles after the reset ends, and STATUS shows aligned (bit 4) at 0 until
+       the next alignment. Counters read 0 and RW registers read their reset
+       values. The register port takes no new request until the core domain
+       is out of reset. A request already taken is acknowledged exactly once
+       (see Where requests meet).
    * - rx_rst_nN
      - Lane N goes down and LANE_DOWNS counts once. If the unit was aligned,
        ALIGN_LOSSES counts once and the frame in flight leaves on the line
        port ended by error blocks. Other registers are not affected. The lane
        comes up when the reset ends, and alignment returns within three
-       marker periods after block lock.
+       marker periods and the lane skew after block lock.
    * - mgmt_rst_n
-     - mgmt_ack falls with the reset, and a transfer under way is never
-       acknowledged. If you hold mgmt_req high across the reset, it is served
-       as a new request after it. The data path and the registers are not
-       affected.
+     - mgmt_ack falls at the third or fourth mgmt_clk edge after mgmt_rst_n
+       falls, and a transfer not acknowledged before that edge is never
+       acknowledged. You may drop mgmt_req while mgmt_rst_n is low, and the
+       access is then performed once or not at all. If you hold mgmt_req high
+       across the reset, it is served as a new request after it. The data path
+       and the registers are not affected.
 
 Where requests meet
 ===================
@@ -376,10 +380,15 @@ Where requests meet
    * - An event of a counter at its maximum
      - The counter stays at its maximum.
    * - A write to AM_PERIOD while virtual lanes are searching or locked
-     - A virtual lane takes AM_PERIOD when it starts a marker search and keeps
-       that value until it loses marker lock. Locked lanes are not affected.
-       The new value applies at each lane's next search, and a value that does
-       not match the client's period then prevents marker lock.
+     - A virtual lane takes AM_PERIOD at the marker that ends its search and
+       keeps that value until it returns to the search, so locked lanes are
+       not affected. A value that is not a multiple of the client's period
+       prevents marker lock. A multiple gives marker lock at that multiple,
+       but the virtual lanes then lock on markers of different rounds and the
+       unit does not align. ALIGN_LOSSES does not count these attempts. A lane
+       locked on a multiple never misses a marker, so it keeps that value
+       after the right one is written. After you correct AM_PERIOD, reset the
+       lanes (rx_rst_nN) so that they search with the new value.
    * - A write to CONTROL.edit_enable during a frame
      - A frame uses the value that edit_enable has when the parser has
        completed the message's correctionField, in the next cycle in which

@@ -77,8 +77,8 @@ from its read pointer, at most one word per core cycle and never ahead of the
 synchronized pointer. The word goes to the lane's demux together with its
 arrival time (see Ingress timestamp). The core side checks the occupancy that
 it sees (synchronized write pointer minus read pointer). If that is ever above
-EB_DEPTH-1, it counts an elastic buffer error (EB_ERRORS). In normal operation
-the seen occupancy is 0 or 1.
+EB_DEPTH-1 while the lane is up, it counts an elastic buffer error
+(EB_ERRORS). In normal operation the seen occupancy is 0 or 1.
 
 The depth follows from the residence of a word. The pointer path is at most
 0.8 ns (the crossing budget). The first synchronizer stage samples at the next
@@ -501,8 +501,9 @@ named runs. You must keep the clocks running for that time.
      - 10 ns
      - rx_clkN, core_clk
    * - mgmt_rst_n
-     - Resets the register port's front end. mgmt_ack falls with the reset,
-       and a transfer under way is never acknowledged. An access that the
+     - Resets the register port's front end. mgmt_ack falls at the third or
+       fourth mgmt_clk edge after the pin falls, and a transfer not
+       acknowledged before that edge is never acknowledged. An access that the
        core side had started is finished. The registers keep their values.
      - 80 ns
      - mgmt_clk, core_clk
@@ -716,9 +717,11 @@ overflow event begins.
 
 * The entry is dropped, and OVERFLOWS counts the event once.
 * If the last entry written left a frame open, the reserved entry is written
-  with four error blocks and no FCS mark. The frame cut by the drop is
-  therefore ended as errored, and FCS regeneration cannot make it valid. If no
-  frame was open, nothing is written.
+  with four error blocks and no FCS mark. Where the FCS of the entry before
+  runs into it, FCS regeneration writes those FCS bytes (up to three) into its
+  first block from payload byte 1, and that block stays a control block. The
+  frame cut by the drop therefore ends as errored, and FCS regeneration
+  cannot make it valid. If no frame was open, nothing is written.
 * Every following entry is dropped until one arrives that holds a start block
   while staging has room for it (two free entries). That entry is written
   with the blocks before its start block replaced by idle blocks, and its tag
@@ -745,6 +748,10 @@ lane going down). Then:
 The error pair leaves in the same cycle as the align_loss pulse, after any
 pairs already in flight, and carries the last pair's ds_time. The aligned
 flag falls in that cycle.
+
+Whether a message whose correctionField was completed in the last pair before
+the loss is edited, and counted in PTP_EDITS, is free. Its frame ends as
+errored either way.
 
 Parameters
 ==========
@@ -829,11 +836,12 @@ Regions
      - die center
      - delineation, parser, FCS check, edit, write queue control
    * - Staging
-     - north edge of the eastern part, against the east strip
-     - write queue on its west side, the tag SRAM, the two payload SRAMs
-       facing a shared channel with the staging control in it
+     - south edge of the eastern part, against the east strip
+     - the tag SRAM, and the two payload SRAMs facing a shared channel with
+       the staging control in it
    * - Line output
-     - under the staging SRAMs and the southern half of the east strip
+     - south edge between the lane strip and the tag SRAM, and the southern
+       half of the east strip
      - FCS regeneration, transcoder, scrambler, line port registers
    * - Pass-through
      - west and east edges, northern half
@@ -843,10 +851,10 @@ Regions
      - west edge, north of the lane strip
      - mgmt_clk front end and the core-side registers
 
-The 544 wires take horizontal tracks across the parse region, as the known
-risk says, and cross the staging SRAMs on M6, since the SRAMs block M1 to M4.
-Over the SRAMs' northern half (about 50 um) M6 has about 780 tracks, so the
-bus takes about 70% of them there.
+The 544 wires run along the north side, over the parse region and the band
+above the staging SRAMs, on the horizontal signal layers (M2, M4 and M6) with
+repeaters. The SRAMs block M1 to M4, so they stand at the south edge, which
+leaves that band free for the bus.
 
 Macros
 ------
@@ -868,20 +876,21 @@ buffers. A 1.08 um halo surrounds every macro.
        pin edge faces the lane's logic to the west
    * - fakeram_256x128, east
      - 16.72 x 84.0
-     - at the north core edge, 17.28 um (the east strip) from the east core
+     - on the south core edge, 17.28 um (the east strip) from the east core
        edge, R0, pins to the west
    * - fakeram_256x128, west
      - 16.72 x 84.0
-     - at the north core edge, 12.96 um west of the east one, MY, pins to the
+     - on the south core edge, 12.96 um west of the east one, MY, pins to the
        east, so both pin edges face the shared channel (two 6 um channels)
    * - fakeram7_256x32
      - 8.36 x 42.0
-     - at the north core edge against the west payload SRAM, R0, pins to the
-       west facing the write queue
+     - on the south core edge against the west payload SRAM, R0, pins to the
+       west
 
 The shared channel holds the staging control at a density of at most 50%. The
-band under the staging SRAMs is about 30 um tall, enough for tap cells and
-for the line output.
+band over the staging SRAMs is about 30 um tall and carries the pass-through
+bus and its repeaters. It must stay at least 14 um tall, so that its rows get
+tap cells.
 
 Pins
 ----
@@ -911,14 +920,18 @@ Power grid
 ----------
 
 The cell rails are on M1 and M2 (0.018 um wide) along every row. The block's
-supply pins are its M9 straps. VDD and VSS straps of 1.6 um, 3.2 um apart,
-stand in pairs no more than 20 um apart, with a pair centered over every
-macro, because a macro narrower than the pitch could otherwise miss one of its
-nets. The straps reach the rails through via stacks from M2 to M9 with two
-columns of cuts, which leave most signal tracks under a strap free. Over each
-macro, M5 straps of 0.12 um at a pitch of 2.16 um join its M4 supply pins, and
-M8 straps of 0.8 um at a pitch of 5.4 um join those to the M9 pair above. M8
-and M9 carry nothing else.
+supply pins are its M9 straps. VDD and VSS straps of 1.6 um, 6.0 um apart
+center to center, stand in pairs no more than 20 um apart. A pair stands over
+every macro, because a macro narrower than the pitch could otherwise miss one
+of its nets. Another pair stands 6 um outside each side of a macro, where the
+rows end, unless a pair placed for a macro lies within 9 um, so that no rail
+that ends at a macro is fed from one side only. The straps reach the rails
+through via stacks from M2 to M9 with two columns of cuts, which leave most
+signal tracks under a strap free. Over each macro, M5 straps of 0.12 um at a
+pitch of 2.16 um join its M4 supply pins, and M8 straps of 0.544 um at a pitch
+of 5.4 um join those to the M9 pair above. The M8 straps are that narrow
+because their via stacks leave M6 pads as tall as the strap is wide, and the
+rules allow M6 shapes at most 0.64 um tall. M8 and M9 carry nothing else.
 
 The static drop must stay under 3% of 0.63 V, 18.9 mV, on each of VDD and
 VSS at the slow corner. The macros are taken at 3 mW for each single-port
@@ -926,8 +939,8 @@ macro (4.8 mA) and 2 mW for each two-port macro (3.2 mA), 17 mW in all, and
 the cells at the activity of the sustained workload. An estimate by hand
 gives about 11 mV with strap pairs 40 um apart, and the 20 um pitch lowers the
 straps' share of it. Most of the remaining drop is in the rails and via
-stacks. The figure is an estimate until the sign-off run measures it, and it
-rests on macro powers rather than SRAM models.
+stacks. Sign-off measures the drop with these macro powers rather than SRAM
+models.
 
 Routing layers
 --------------
