@@ -71,7 +71,8 @@ if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.findings"; t
   echo "equiv: the reference holds unknown values, so they may take any value"
 fi
 
-# Job file
+# Job file. no_guess makes the checker refuse a cell that no library
+# defines rather than drop it, so a tap or an unknown cell cannot pass unseen.
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<EOF
 input_paths:
@@ -85,6 +86,7 @@ golden_x: $golden_x
 coarse_cells: true
 clock: [core_clk, rx_clk0, rx_clk1, rx_clk2, rx_clk3, mgmt_clk]
 control_rule: off
+no_guess: true
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: $threads
