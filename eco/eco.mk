@@ -19,8 +19,8 @@ eco-layout: eco-finish
 
 # Patched copy of the RTL, the testbench and the design description
 eco-source:
-	$(STAGE) eco_source $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) design.json $(ECO_PATCHES) eco/design.json.patch eco/source.py -- \
-	  python3 eco/source.py --out $(ECO_SRC) $(addprefix --patch ,$(ECO_PATCHES))
+	$(STAGE) eco_source $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) design.json $(ECO_PATCHES) eco/design.json.patch scripts/source.py -- \
+	  python3 scripts/source.py --out $(ECO_SRC) $(addprefix --patch ,$(ECO_PATCHES)) --design-patch eco/design.json.patch
 
 # Synthesis of the patched RTL, the reference of the equivalence check
 eco-synth: eco-source

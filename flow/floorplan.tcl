@@ -42,6 +42,10 @@ if {$core_height < $core_height_min} {
 }
 set die_height [expr {$core_height + 2.0 * $core_margin}]
 set core_width [expr {round(($die_aspect * $die_height - 2.0 * $core_margin) / $floorplan_grid) * $floorplan_grid}]
+# Release 1.4's core from the settings
+lassign $core_fixed core_width core_height
+set die_height [expr {$core_height + 2.0 * $core_margin}]
+puts "floorplan: core fixed at $core_width x $core_height um"
 set die_width [expr {$core_width + 2.0 * $core_margin}]
 
 puts [format "floorplan: cells %.1f um2, scan twins %.1f um2, macros %.1f um2" $cell_area $scan_area $macro_area]

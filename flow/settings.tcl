@@ -13,6 +13,21 @@ set core_margin 2.16
 set floorplan_grid 2.16
 set core_height_min 95.0
 
+# Keep release 1.4's core, whatever the netlist's area, so that later
+# releases take the same place in the chip with the same pins
+set core_fixed {298.08 116.64}
+
+# The dense spare grids cover these unit areas, in database units, which
+# release 1.4's timing-driven placement gave, so that every release keeps
+# its 125 spare clusters in the same places
+set spare_unit_boxes {
+  ptp_parse {187228 75639 222389 118800}
+  ptp_edit {123879 64632 234671 118559}
+  mgmt_port {2312 41459 49928 57822}
+  regs {9544 39506 83886 69316}
+  deskew_control {83308 56253 128312 98043}
+}
+
 # Macro masters
 set regfile_master fakeregfile_128x64
 set payload_master fakeram_256x128

@@ -37,9 +37,15 @@ set core [$block getCoreArea]
 set pitch [expr {round($spare_pitch * $micron)}]
 set half [expr {$pitch / 2}]
 
-# Find each unit's area from its placed cells
+# Find each unit's area from its placed cells, unless the settings fix it
 set unit_boxes [dict create]
 foreach {unit prefix} $spare_units {
+  if {[info exists spare_unit_boxes] && [dict exists $spare_unit_boxes $unit]} {
+    dict set unit_boxes $unit [dict get $spare_unit_boxes $unit]
+    puts [format "spares: %s fixed at %.1f %.1f to %.1f %.1f um" $unit \
+      {*}[lmap value [dict get $spare_unit_boxes $unit] {expr {$value / double($micron)}}]]
+    continue
+  }
   set box {}
   foreach inst [$block getInsts] {
     if {[string first $prefix [$inst getName]] != 0} {

@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--source", default="build/eco/src/design.json")
+parser.add_argument("--source", default="build/src/design.json")
 parser.add_argument("--out", default="build/ctx_top_1100/design.json")
 parser.add_argument("--clock", default="core_clk")
 parser.add_argument("--period", type=float, default=0.909)
@@ -15,7 +15,7 @@ parser.add_argument("--timescale", default="1ns/100fs")
 parser.add_argument("--sdc", default="constraints/func_1100.sdc")
 args = parser.parse_args()
 
-# Start from release 1.5's patched copy
+# Start from the source's description
 design = json.loads(Path(args.source).read_text())
 
 # Set the core clock's period and target

@@ -1,6 +1,5 @@
-# Release 1.6: the 1.1 GHz grade of release 1.5's function, in release 1.4's
-# outline and pins. Its source is release 1.5's patched copy, its layout
-# scripts a patched copy of the flow.
+# The 1.1 GHz grade of the same source, in the 1.0 GHz layout's outline and
+# pins. Its layout scripts are a patched copy of the flow.
 
 GRADE := $(TOP)_1100
 GRADE_DIR := build/$(GRADE)
@@ -18,7 +17,7 @@ GRADE_SIGNOFF_DIR := build/signoff/$(GRADE)
 
 grade_logged = mkdir -p $(GRADE_LOGS) && { $(2) > $(GRADE_LOGS)/$(1).log 2>&1 || { tail -n 40 $(GRADE_LOGS)/$(1).log; exit 1; }; }
 
-.PHONY: grade grade-source grade-flow grade-synth grade-equiv grade-floorplan grade-place grade-cts grade-route grade-eco grade-finish \
+.PHONY: grade grade-source grade-flow grade-synth grade-equiv grade-equiv-placed grade-floorplan grade-place grade-cts grade-route grade-eco grade-finish \
   grade-floorplan-check grade-early grade-census grade-timestamp grade-crosstalk grade-own-checks grade-image grade-equiv-crc \
   grade-classes grade-handoff grade-port-timing
 
@@ -30,21 +29,29 @@ grade-flow:
 	  sh -c 'rm -rf $(GRADE_FLOW) && mkdir -p $(GRADE_DIR) && cp -r flow $(GRADE_FLOW) && \
 	  patch -p1 --no-backup-if-mismatch -d $(GRADE_DIR) -i $(CURDIR)/$(GRADE_PATCH)'
 
-# Release 1.5's design description with core_clk at the grade's period, for
+# The design description with core_clk at the grade's period, for
 # sign-off's bench, workload and power
-grade-source: eco-source
-	$(STAGE) grade_source $(ECO_SRC)/design.json grade/design.py -- \
-	  python3 grade/design.py --source $(ECO_SRC)/design.json --out $(GRADE_DIR)/design.json
+grade-source: source
+	$(STAGE) grade_source $(SRC)/design.json grade/design.py -- \
+	  python3 grade/design.py --source $(SRC)/design.json --out $(GRADE_DIR)/design.json
 
-# Synthesis of release 1.5's patched copy at the grade's period
-grade-synth: eco-source
-	$(STAGE) grade_synth $(ECO_SRC)/design.json $(wildcard $(ECO_SRC)/rtl/*.sv) $(GRADE_SDC) $(TOOLS) -- \
-	  env DESIGN=$(ECO_SRC)/design.json $(MAKE) -f tools/tools.mk synth-run TOP=$(TOP) BUILD=$(GRADE_DIR) \
+# Synthesis at the grade's period
+grade-synth: source
+	$(STAGE) grade_synth $(SRC)/design.json $(RTL) $(GRADE_SDC) $(TOOLS) -- \
+	  env DESIGN=$(SRC)/design.json $(MAKE) -f tools/tools.mk synth-run TOP=$(TOP) BUILD=$(GRADE_DIR) \
 	  SYNTH_SDC=$(GRADE_SDC) SYNTH_FLAVORS="$(GRADE_SYNTH_FLAVORS)"
 
 grade-equiv: grade-synth
-	$(STAGE) grade_equiv $(GRADE_DIR)/synth/synth.v $(wildcard $(ECO_SRC)/rtl/*.sv) $(TOOLS) -- \
-	  env DESIGN=$(ECO_SRC)/design.json $(MAKE) -f tools/tools.mk equiv-run TOP=$(TOP) BUILD=$(GRADE_DIR)
+	$(STAGE) grade_equiv $(GRADE_DIR)/synth/synth.v $(RTL) $(TOOLS) -- \
+	  env DESIGN=$(SRC)/design.json $(MAKE) -f tools/tools.mk equiv-run TOP=$(TOP) BUILD=$(GRADE_DIR)
+
+# Netlist of the grade's placed database against the RTL
+grade-equiv-placed: grade-place
+	$(STAGE) grade_placed_netlist $(GRADE_PNR)/2_placed.odb scripts/placed_netlist.tcl -- \
+	  sh -c '$(call grade_logged,placed_netlist,PNR_DIR=$(GRADE_PNR) $(PNR) scripts/placed_netlist.tcl)'
+	$(STAGE) grade_equiv_placed $(GRADE_PNR)/2_placed.v $(GRADE_DIR)/synth/synth.v $(RTL) $(TOOLS) -- \
+	  env DESIGN=$(SRC)/design.json $(MAKE) -f tools/tools.mk equiv-run TOP=$(TOP) BUILD=$(GRADE_DIR) \
+	  EQUIV_NETLIST=$(GRADE_PNR)/2_placed.v
 
 # Release 1.4's core and pins, macros, taps, grid and scan twins
 grade-floorplan: grade-flow grade-synth
@@ -88,8 +95,8 @@ grade-early: grade-place grade-source
 
 # Timestamp error of the patched copy with core_clk at 909.09 ps, timed to
 # the femtosecond so that the half period is not rounded to 455 ps
-grade-timestamp: eco-source
-	DESIGN=$(ECO_SRC)/design.json $(MAKE) -f tools/tools.mk timestamp-run TOP=$(TOP) BUILD=$(GRADE_DIR) \
+grade-timestamp: source
+	DESIGN=$(SRC)/design.json $(MAKE) -f tools/tools.mk timestamp-run TOP=$(TOP) BUILD=$(GRADE_DIR) \
 	  TIMESTAMP_PERIOD=0.90909 TIMESTAMP_TIMESCALE=1ns/1fs
 
 # Setup ends by class at SS, on the placed database by the placement
@@ -128,7 +135,7 @@ grade-census: grade-finish
 GRADE_EQUIV_NETLIST ?= $(GRADE_SIGNOFF_DIR)/layout/final.v
 
 grade-equiv-crc: grade-synth
-	env DESIGN=$(ECO_SRC)/design.json $(MAKE) -f tools/tools.mk equiv-crc-run TOP=$(TOP) BUILD=$(GRADE_DIR) \
+	env DESIGN=$(SRC)/design.json $(MAKE) -f tools/tools.mk equiv-crc-run TOP=$(TOP) BUILD=$(GRADE_DIR) \
 	  EQUIV_NETLIST=$(GRADE_EQUIV_NETLIST)
 
 # The project's own checks on the grade's layout

@@ -1,7 +1,7 @@
-# Crabapple-CTX sign-off configuration
+# Crabapple-CTX sign-off configuration, the 1.0 GHz layout
 
 include = "signoff/ctx_top.limits.toml"
-design = "design.json"
+design = "build/src/design.json"
 patience = 3
 
 [files]
@@ -27,7 +27,7 @@ name = "fakeram7_256x32"
 # The kit's model of the register file lacks the LEF's pins
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.sv"]
+model = ["build/src/tb/models/fakeregfile_128x64.sv"]
 
 # Scan
 [[inserted]]

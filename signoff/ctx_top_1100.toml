@@ -1,4 +1,4 @@
-# Crabapple-CTX release 1.6 sign-off configuration, the 1.1 GHz grade of release 1.5's function
+# Crabapple-CTX sign-off configuration, the 1.1 GHz grade
 
 include = "signoff/ctx_top_1100.limits.toml"
 design = "build/ctx_top_1100/design.json"
@@ -9,7 +9,7 @@ synth = "build/ctx_top_1100/synth/synth.v"
 def = "build/ctx_top_1100/pnr/final.def"
 gds = "build/ctx_top_1100/pnr/final.gds"
 
-# A new layout that must drop into release 1.4's place in the chip
+# A layout that must drop into the 1.0 GHz layout's place in the chip
 [frozen]
 start = "build/ctx_top/pnr/final.def"
 keep = ["pins", "pin_order", "outline"]
@@ -32,7 +32,7 @@ name = "fakeram7_256x32"
 # The kit's model of the register file lacks the LEF's pins
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/eco/src/tb/models/fakeregfile_128x64.sv"]
+model = ["build/src/tb/models/fakeregfile_128x64.sv"]
 
 # Scan
 [[inserted]]

@@ -4,7 +4,7 @@ set -eu
 
 mutant=$1
 out=$2
-rtl=$(dirname "$0")/../../rtl
+rtl=${RTL_DIR:-$(dirname "$0")/../../rtl}
 mkdir -p "$out"
 
 # Rename the three modules

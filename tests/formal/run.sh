@@ -7,6 +7,7 @@ task=$2
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 out=${3:-$root/build/formal}
+rtl=${RTL_DIR:-$root/rtl}
 
 # Fill in the paths
 if [ "$target" = upstream ]; then
@@ -15,7 +16,7 @@ if [ "$target" = upstream ]; then
   rm -rf "$job"
   mkdir -p "$job"
   script=upstream.sby
-  sed -e "s|@RTL@|$root/rtl|" -e "s|@HERE@|$here|" "$here/$script" > "$job/$script"
+  sed -e "s|@RTL@|$rtl|" -e "s|@HERE@|$here|" "$here/$script" > "$job/$script"
 else
   job=$out/mutant_$target
   echo "formal: mutant $target, task $task, in $job"
@@ -24,7 +25,7 @@ else
   "$here/mutate.sh" "$target" "$job/mutant" > "$job/mutation.diff"
   cat "$job/mutation.diff"
   script=deskew.sby
-  sed -e "s|@RTL@|$root/rtl|" -e "s|@BENCH@|$root/tb|" -e "s|@HERE@|$here|" -e "s|@MUTANT@|$job/mutant|" \
+  sed -e "s|@RTL@|$rtl|" -e "s|@BENCH@|$root/tb|" -e "s|@HERE@|$here|" -e "s|@MUTANT@|$job/mutant|" \
       "$here/$script" > "$job/$script"
 fi
 

@@ -7,6 +7,7 @@ task=$2
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${3:-$root/build/formal}
+rtl=${RTL_DIR:-$root/rtl}
 job=$out/shift106_${mutant}_$task
 
 # Make the mutant copies
@@ -17,7 +18,7 @@ mkdir -p "$job"
 cat "$job/mutation.diff"
 
 # Fill in the paths
-sed -e "s|@RTL@|$root/rtl|" -e "s|@HERE@|$here|" -e "s|@MUTANT@|$job/mutant|" \
+sed -e "s|@RTL@|$rtl|" -e "s|@HERE@|$here|" -e "s|@MUTANT@|$job/mutant|" \
     "$here/shift106.sby" > "$job/shift106.sby"
 
 # Run and report

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Patched copy of the design for release 1.5"""
+"""Patched copy of the design"""
 
 import argparse
 import json
@@ -10,13 +10,13 @@ from pathlib import Path
 
 
 def log(message):
-    print(f"eco source: {message}", flush=True)
+    print(f"source: {message}", flush=True)
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--out", default="build/eco/src")
+parser.add_argument("--out", default="build/src")
 parser.add_argument("--patch", action="append", default=[])
-parser.add_argument("--design-patch", default="eco/design.json.patch")
+parser.add_argument("--design-patch", action="append", default=[])
 args = parser.parse_args()
 
 out = Path(args.out)
@@ -30,16 +30,16 @@ for folder in ("rtl", "tb"):
 shutil.copy("design.json", out / "design.json")
 
 # Apply the release's patches
-for patch in args.patch + [args.design_patch]:
+for patch in args.patch + args.design_patch:
     if not Path(patch).exists():
-        sys.exit(f"eco source: no patch {patch}")
+        sys.exit(f"source: no patch {patch}")
     log(f"applying {patch}")
     result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", str(out), "-i", str(Path(patch).resolve())],
                             capture_output=True, text=True)
     print(result.stdout, end="")
     if result.returncode != 0 or "FAILED" in result.stdout or "offset" in result.stdout.lower() or "fuzz" in result.stdout.lower():
         print(result.stderr, end="")
-        sys.exit(f"eco source: {patch} does not apply cleanly")
+        sys.exit(f"source: {patch} does not apply cleanly")
 
 # Point the design description at the copy
 design = json.loads((out / "design.json").read_text())
