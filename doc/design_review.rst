@@ -138,8 +138,9 @@ Testbench runs are named by their plusargs.
      - After a reset the core side comes up before the rx side writes its
        first word, and the 8-cycle timeout can take the lane down again.
      - minor
-     - The timeout runs only after the first word since the lane came up.
-     - +test=resets +seed=7
+     - The lane comes up only once a word has arrived since its pointer read
+       zero, so the timeout can run from the come-up.
+     - +test=resets +seed=7, +test=reset_sweep +seed=8
    * - R15
      - The entry that ends an overflow can hold the tail of the cut frame and
        its FCS mark ahead of the new start block.

@@ -237,9 +237,10 @@ four bytes after the data), 128 bits per cycle with the loop closed in one
 cycle. The verdict is known at the terminate block. A frame with fewer than
 four bytes counts as an FCS error and is left as it is.
 
-Two frames can end close together, and the parser then spreads their
-frame_done pulses over the following cycles through a count of pending ends
-that saturates at 7.
+A pair can end up to three frames, one at each block and one by an alignment
+loss. The parser passes the number of frames that each pair ends to FRAMES in
+the next cycle, so every end is counted however close together the ends
+fall.
 
 Edit and write queue
 --------------------
@@ -349,8 +350,12 @@ line_ready must be high in at least 78.1% of the cycles (1.5625 / 2.0).
 The testbench measures the drain rate as FIGURE line_blocks_per_cycle V, where
 V is 4 x transfers / cycles, counted over whole transfers from the first
 transfer after a mapper gap to two cycles after the last transfer before
-staging is empty. The goal is at least 2.0, so the read side must deliver an
-entry every other cycle without a gap.
+staging is empty. The goal is at least 2.0, so the read side and FCS
+regeneration must deliver an entry every other cycle without a gap, wherever
+the first FCS bytes lie. The testbench also drains frames of 18 to 23 bytes,
+in which almost every entry holds a first FCS byte, prints the rate as FIGURE
+short_frame_blocks_per_cycle, and fails if any transfer of that drain comes
+more than two cycles after the one before.
 
 FCS regeneration
 ----------------
@@ -364,6 +369,15 @@ frames whose first FCS bytes fall in one entry, which only frames under about
 17 bytes can do) leave unchanged. With edit_enable clear, or where
 sdo_filter leaves the message alone, a frame with a good FCS leaves unchanged
 and a frame with a bad FCS leaves with the complement of its correct FCS.
+This holds down to a frame of only an FCS (four bytes), whose correct FCS is
+that of no bytes, 00 00 00 00.
+
+Each entry takes two cycles, one for each half. The FCS is formed two cycles
+after the step of the half that holds the first FCS byte, so an entry whose
+first FCS byte lies in block 2 or 3 leaves one cycle later, which the
+transcoder's register absorbs. The CRC never waits for the entry ahead, and
+up to two formed FCS values wait for their entries, so FCS regeneration
+passes one entry every two cycles whatever the frame lengths.
 
 Transcoder and scrambler
 ------------------------
@@ -555,8 +569,7 @@ Lane loss
 
 A lane goes down on the core side when its lane hold is set (rx_rst_nN or
 core_rst_n), or when no word has been read for TIMEOUT (8) core cycles while
-the lane is up. The timeout runs only after the lane has read its first word
-since it came up. A stopped rx_clkN is found by this timeout within 8 ns, and
+the lane is up. The timeout runs whenever the lane is up. A stopped rx_clkN is found by this timeout within 8 ns, and
 at 0.645 words per cycle a running lane never reads fewer than one word in
 three cycles. While a lane is down:
 
@@ -566,11 +579,15 @@ three cycles. While a lane is down:
   ends the frame in flight as errored so that staging releases it,
 * each rising edge of a lane's down state counts once in LANE_DOWNS.
 
-The lane comes up when its lane hold is released and the synchronized write
-pointer is zero. Reading then resumes from entry zero. After an rx reset the
-pointer is zero already. After a stopped clock that resumes without a reset,
-the pointer is still Gray-coded and comes up at its next pass through zero.
-The write pointer can change by more than one Gray step only while the rx
+A down lane comes up when its lane hold is released and the synchronized
+write pointer, having read zero while the lane was down, has moved off zero.
+Entry zero then holds a word written since that zero, and reading resumes
+from entry zero. After an rx reset the pointer reads zero during the hold, so
+the lane comes up with the first word written after the reset. After a
+stopped clock that resumes without a reset, the pointer is still Gray-coded,
+and the lane comes up one word after the pointer's next pass through zero.
+While the clock stays stopped, the lane stays down wherever its pointer
+stopped. The write pointer can change by more than one Gray step only while the rx
 domain is in reset, and the lane hold is set by then.
 
 Ingress timestamp
@@ -808,9 +825,10 @@ holding, head and header registers and the per-lane times) and the gearboxes
 of the virtual lanes. EB_DEPTH stays at 8, because a larger depth would move
 the count further from the planned size.
 
-With every register counted as its scan flop, the core is about 294 by 114 um
-at 54%, in a die of about 298 by 119 um. The flow computes the outline from
-the synthesized netlist.
+Release 1.4's synthesized netlist, with every register counted as its scan
+flop, gave a core of 298.08 by 116.64 um in a die of 302.40 by 120.96 um. The
+flow keeps that core for every later netlist (``core_fixed`` in the settings),
+so that the block keeps its place in the chip and its pins.
 
 Regions
 -------

@@ -16,7 +16,7 @@ module regs_check
   input logic [VLANES-1:0]   vl_bip_error,
   input logic                aligned,
   input logic                align_loss,
-  input logic                frame_done,
+  input logic [1:0]          frame_done,
   input logic                fcs_error,
   input logic                ptp_edited,
   input logic                overflow
