@@ -1121,27 +1121,9 @@ must then be joined to its clock by metal too. It has no scan pin, so it
 joins a chain only through a spare AO22 in front of its D pin that scan
 enable switches between the data and the chain.
 
-Release 1.5 ECO
----------------
-
-Release 1.5 adds sdo_filter as a metal-only ECO on release 1.4's routed
-layout. The RTL change is the patch ``eco/rtl.patch``, which
-``make eco-source`` applies to a copy of the sources, so ``rtl/`` stays as
-released for release 1.4.
-
-The ECO uses 88 spare cells, 87 gates and one flip-flop, and no cell is
-added, removed, moved or resized. The flip-flop (the spare
-``spare_grid_9_15``, a DFFHQNx1) is the sdo_filter register. It holds
-sdo_filter, is reset synchronously through the logic in front of its D pin,
-and is clocked from a core_clk leaf net. It takes the RTL register's name
-(``u_regs.sdo_filter$_SDFFE_PP1P_``), so that equivalence checks pair the
-two. It is a scan register, and joins chain 0 through a
-spare AO22 as its scan multiplexer (see Scan). The spares that the ECO
-leaves idle keep every rule above.
-
-The ECO changes only M1 to M5 and the vias V1 to V4 (VIA12, VIA23, VIA34 and
-VIA45). The base layers (cells and fill), M6 to M9, V5 to V8, the pins, the
-pin order and the outline are as in release 1.4.
+Release 1.5 used 88 spares for a metal-only change on release 1.4's layout
+(see the releases page). The layouts of release 1.7 are new, and every spare
+in them is idle.
 
 Clocking
 ========
@@ -1336,11 +1318,9 @@ clock runs during shift. In shift mode the tester drives every clock port at
      - west edge, after the register port pins
 
 The pass-through stages are scan flops at the west and east pins, on chains
-0 and 15, which are no longer than the others. In release 1.4's layout (run
-rel15) chains 0, 4, 8 and 12 hold 1,315 registers and the other twelve core
-chains 1,316. In release 1.5 the sdo_filter register joins chain 0 between
-u_regs.reg_rdata[3] and u_regs.reg_rdata[2], so chain 0 grows from 1,315 to
-1,316 registers, and every other chain is unchanged. Once the clock
+0 and 15, which are no longer than the others. In release 1.7's 1.0 GHz
+layout chains 0, 5 and 10 hold 1,317 registers and the other thirteen core
+chains 1,318, each rx chain 370 and the mgmt_clk chain 83. Once the clock
 tree stands, each chain is ordered by clock leaf in the order of the tree, so
 that a shift between two leaves joins leaves of one branch, and among the
 leaves of one buffer the latest comes first. A shift then launches no earlier
