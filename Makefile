@@ -99,18 +99,21 @@ early: place
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-# Both layouts: the 1.1 GHz grade's first, then the 1.0 GHz one. One sign-off
-# run at a time, as one takes most of the memory; the grade's own checks run
-# beside the next sign-off, and the 1.0 GHz layout's after it.
+# Both layouts side by side, each sign-off followed by its layout's own
+# checks. Two sign-off runs at -j 4 to -j 6 took about 34 GB together.
 signoff: finish grade-finish grade-source source
 	mkdir -p build
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(GRADE).log 2>&1; grade=$$?; \
-	tail -n 1 build/signoff_$(GRADE).log; \
-	$(MAKE) grade-own-checks > build/grade_own_checks.log 2>&1 & grade_own_pid=$$!; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(TOP).log 2>&1; main=$$?; \
-	tail -n 1 build/signoff_$(TOP).log; \
-	wait $$grade_own_pid; grade_own=$$?; tail -n 5 build/grade_own_checks.log; \
-	$(MAKE) own-checks > build/own_checks.log 2>&1; own=$$?; tail -n 5 build/own_checks.log; \
+	{ signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(GRADE).log 2>&1; \
+	  echo $$? > build/signoff_$(GRADE).status; \
+	  $(MAKE) grade-own-checks > build/grade_own_checks.log 2>&1; echo $$? > build/grade_own_checks.status; } & grade_pid=$$!; \
+	{ signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(TOP).log 2>&1; \
+	  echo $$? > build/signoff_$(TOP).status; \
+	  $(MAKE) own-checks > build/own_checks.log 2>&1; echo $$? > build/own_checks.status; } & main_pid=$$!; \
+	wait $$grade_pid $$main_pid; \
+	grade=$$(cat build/signoff_$(GRADE).status); main=$$(cat build/signoff_$(TOP).status); \
+	grade_own=$$(cat build/grade_own_checks.status); own=$$(cat build/own_checks.status); \
+	tail -n 1 build/signoff_$(GRADE).log build/signoff_$(TOP).log; \
+	tail -n 5 build/grade_own_checks.log build/own_checks.log; \
 	echo "signoff: $(GRADE) exit $$grade, $(TOP) exit $$main, grade own checks exit $$grade_own, own checks exit $$own"; \
 	test $$main -eq 0 && test $$grade -eq 0 && test $$own -eq 0 && test $$grade_own -eq 0
 

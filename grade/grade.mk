@@ -1,7 +1,12 @@
-# The 1.1 GHz grade of the same source, in the 1.0 GHz layout's outline and
-# pins. Its layout scripts are a patched copy of the flow.
+# The 1.1 GHz grade as released in 1.6, in the 1.0 GHz layout's outline and
+# pins. Its source is release 1.5's patched copy, without the fixes of
+# release 1.7, and its layout scripts are a patched copy of the flow.
 
 GRADE := $(TOP)_1100
+GRADE_SRC := build/grade_src
+GRADE_RTL_PATCHES := eco/rtl.patch
+GRADE_BENCH_PATCHES := eco/tb.patch
+GRADE_RTL := $(wildcard rtl/*.sv) design.json $(GRADE_RTL_PATCHES) scripts/source.py
 GRADE_DIR := build/$(GRADE)
 GRADE_FLOW := $(GRADE_DIR)/flow
 GRADE_PNR := $(GRADE_DIR)/pnr
@@ -17,11 +22,17 @@ GRADE_SIGNOFF_DIR := build/signoff/$(GRADE)
 
 grade_logged = mkdir -p $(GRADE_LOGS) && { $(2) > $(GRADE_LOGS)/$(1).log 2>&1 || { tail -n 40 $(GRADE_LOGS)/$(1).log; exit 1; }; }
 
-.PHONY: grade grade-source grade-flow grade-synth grade-equiv grade-equiv-placed grade-floorplan grade-place grade-cts grade-route grade-eco grade-finish \
+.PHONY: grade grade-src grade-source grade-flow grade-synth grade-equiv grade-equiv-placed grade-floorplan grade-place grade-cts grade-route grade-eco grade-finish \
   grade-floorplan-check grade-early grade-census grade-timestamp grade-crosstalk grade-own-checks grade-image grade-equiv-crc \
   grade-classes grade-handoff grade-port-timing
 
 grade: grade-finish grade-source
+
+# Release 1.5's patched copy of the RTL, the testbench and the design description
+grade-src:
+	$(STAGE) grade_src $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) design.json $(GRADE_RTL_PATCHES) $(GRADE_BENCH_PATCHES) \
+	  scripts/source.py -- \
+	  python3 scripts/source.py --out $(GRADE_SRC) $(addprefix --patch ,$(GRADE_RTL_PATCHES) $(GRADE_BENCH_PATCHES))
 
 # The layout scripts: the flow with the grade's patch
 grade-flow:
@@ -31,26 +42,26 @@ grade-flow:
 
 # The design description with core_clk at the grade's period, for
 # sign-off's bench, workload and power
-grade-source: source
-	$(STAGE) grade_source $(SRC)/design.json grade/design.py -- \
-	  python3 grade/design.py --source $(SRC)/design.json --out $(GRADE_DIR)/design.json
+grade-source: grade-src
+	$(STAGE) grade_source $(GRADE_SRC)/design.json grade/design.py -- \
+	  python3 grade/design.py --source $(GRADE_SRC)/design.json --out $(GRADE_DIR)/design.json
 
 # Synthesis at the grade's period
-grade-synth: source
-	$(STAGE) grade_synth $(SRC)/design.json $(RTL) $(GRADE_SDC) $(TOOLS) -- \
-	  env DESIGN=$(SRC)/design.json $(MAKE) -f tools/tools.mk synth-run TOP=$(TOP) BUILD=$(GRADE_DIR) \
+grade-synth: grade-src
+	$(STAGE) grade_synth $(GRADE_SRC)/design.json $(GRADE_RTL) $(GRADE_SDC) $(TOOLS) -- \
+	  env DESIGN=$(GRADE_SRC)/design.json $(MAKE) -f tools/tools.mk synth-run TOP=$(TOP) BUILD=$(GRADE_DIR) \
 	  SYNTH_SDC=$(GRADE_SDC) SYNTH_FLAVORS="$(GRADE_SYNTH_FLAVORS)"
 
 grade-equiv: grade-synth
-	$(STAGE) grade_equiv $(GRADE_DIR)/synth/synth.v $(RTL) $(TOOLS) -- \
-	  env DESIGN=$(SRC)/design.json $(MAKE) -f tools/tools.mk equiv-run TOP=$(TOP) BUILD=$(GRADE_DIR)
+	$(STAGE) grade_equiv $(GRADE_DIR)/synth/synth.v $(GRADE_RTL) $(TOOLS) -- \
+	  env DESIGN=$(GRADE_SRC)/design.json $(MAKE) -f tools/tools.mk equiv-run TOP=$(TOP) BUILD=$(GRADE_DIR)
 
 # Netlist of the grade's placed database against the RTL
 grade-equiv-placed: grade-place
 	$(STAGE) grade_placed_netlist $(GRADE_PNR)/2_placed.odb scripts/placed_netlist.tcl -- \
 	  sh -c '$(call grade_logged,placed_netlist,PNR_DIR=$(GRADE_PNR) $(PNR) scripts/placed_netlist.tcl)'
-	$(STAGE) grade_equiv_placed $(GRADE_PNR)/2_placed.v $(GRADE_DIR)/synth/synth.v $(RTL) $(TOOLS) -- \
-	  env DESIGN=$(SRC)/design.json $(MAKE) -f tools/tools.mk equiv-run TOP=$(TOP) BUILD=$(GRADE_DIR) \
+	$(STAGE) grade_equiv_placed $(GRADE_PNR)/2_placed.v $(GRADE_DIR)/synth/synth.v $(GRADE_RTL) $(TOOLS) -- \
+	  env DESIGN=$(GRADE_SRC)/design.json $(MAKE) -f tools/tools.mk equiv-run TOP=$(TOP) BUILD=$(GRADE_DIR) \
 	  EQUIV_NETLIST=$(GRADE_PNR)/2_placed.v
 
 # Release 1.4's core and pins, macros, taps, grid and scan twins
@@ -95,8 +106,8 @@ grade-early: grade-place grade-source
 
 # Timestamp error of the patched copy with core_clk at 909.09 ps, timed to
 # the femtosecond so that the half period is not rounded to 455 ps
-grade-timestamp: source
-	DESIGN=$(SRC)/design.json $(MAKE) -f tools/tools.mk timestamp-run TOP=$(TOP) BUILD=$(GRADE_DIR) \
+grade-timestamp: grade-src
+	DESIGN=$(GRADE_SRC)/design.json $(MAKE) -f tools/tools.mk timestamp-run TOP=$(TOP) BUILD=$(GRADE_DIR) \
 	  TIMESTAMP_PERIOD=0.90909 TIMESTAMP_TIMESCALE=1ns/1fs
 
 # Setup ends by class at SS, on the placed database by the placement
@@ -135,7 +146,7 @@ grade-census: grade-finish
 GRADE_EQUIV_NETLIST ?= $(GRADE_SIGNOFF_DIR)/layout/final.v
 
 grade-equiv-crc: grade-synth
-	env DESIGN=$(SRC)/design.json $(MAKE) -f tools/tools.mk equiv-crc-run TOP=$(TOP) BUILD=$(GRADE_DIR) \
+	env DESIGN=$(GRADE_SRC)/design.json $(MAKE) -f tools/tools.mk equiv-crc-run TOP=$(TOP) BUILD=$(GRADE_DIR) \
 	  EQUIV_NETLIST=$(GRADE_EQUIV_NETLIST)
 
 # The project's own checks on the grade's layout
