@@ -1,20 +1,21 @@
 name,figure,value
 ctx_top,bench_line_blocks_per_cycle,2
+ctx_top,bench_short_frame_blocks_per_cycle,2
 ctx_top,bench_timestamp_deviation_max_ns,0.425
-ctx_top,bench_timestamp_deviation_min_ns,-0.57
-ctx_top,cell_area_um2,15901.9
+ctx_top,bench_timestamp_deviation_min_ns,-0.569
+ctx_top,cell_area_um2,15928.4
 ctx_top,core_area_um2,34768.1
 ctx_top,die_area_um2,36578.3
 ctx_top,excepted_endpoints,1172
 ctx_top,exceptions,18
-ctx_top,hold_slack_ns,0.015355
+ctx_top,hold_slack_ns,0.014103
 ctx_top,max_delays_ns,0.8
 ctx_top,period_ns,1
-ctx_top,power_mw,78.909
-ctx_top,setup_slack_ns,0.04997
-ctx_top,synth_cells,83281
-ctx_top,timed_endpoints,93874
-ctx_top,wire_length_um,861040
+ctx_top,power_mw,80.7964
+ctx_top,setup_slack_ns,0.10153
+ctx_top,synth_cells,82943
+ctx_top,timed_endpoints,94006
+ctx_top,wire_length_um,851546
 ctx_top_1100,bench_line_blocks_per_cycle,2
 ctx_top_1100,bench_timestamp_deviation_max_ns,0.378
 ctx_top_1100,bench_timestamp_deviation_min_ns,-0.495
