@@ -653,25 +653,26 @@ Error budget
      - 0 to -1.000 ns
    * - Lane-to-lane spread of rx insertion delay and pointer path delay in
        the routed design, with the mean taken into RESIDENCE (measured
-       spreads 47.5 ps and 30.0 ps at SS, added)
-     - +/-0.039 ns
+       spreads 26.1 ps and 28.6 ps at SS, added)
+     - +/-0.027 ns
    * - BLOCK_TIME at +/-100 ppm, 12.8 ns x 100 ppm x up to 25 blocks back
      - +/-0.032 ns
    * - Rounding of UI_TIME, BLOCK_TIME and ROW_SLOT_TIME, and UI at
        +/-100 ppm over the words back to a block's first bit
      - 0.0014 ns
    * - Total
-     - -1.572 to +0.572 ns
+     - -1.560 to +0.560 ns
 
-The total stays within the +/-2 ns target with 0.43 ns of margin. The routed
-spread was measured by ``scripts/timestamp_spread.tcl`` on the layout of
-sign-off run full5 (commit 2444616) with sign-off's SS and FF parasitics of
-that layout. At SS
-the rx_clkN insertion delay to the port, buffer and write pointer registers
-spreads by 47.5 ps over the four lanes, and the path from the write_gray clock
-pin to the first synchronizer stage spreads by 30.0 ps. Both spreads are
-smaller at FF. The budget adds the two, although the arrival at the first
-stage measured against core_clk there spreads by 53.2 ps between the lanes' means. A new layout
+The total stays within the +/-2 ns target with 0.44 ns of margin. The routed
+spread was measured by ``scripts/timestamp_spread.tcl`` (``make
+timestamp-spread``) on release 1.7's 1.0 GHz layout (routed DEF MD5
+4cd68567) with sign-off's SS and FF parasitics of that layout from run
+rel20r. At SS the rx_clkN insertion delay to the port, buffer and write
+pointer registers spreads by 26.1 ps over the four lanes' registers, and the
+path from the write_gray clock pin to the first synchronizer stage spreads
+by 28.6 ps. Both spreads are smaller at FF (14.6 and 11.9 ps). The budget
+adds the two, although the arrival at the first stage measured against
+core_clk there spreads by 30.7 ps between the lanes' means. A new layout
 needs a new measurement.
 
 In RTL simulation the routed delays are absent and the bound is -1.533 to
@@ -704,24 +705,24 @@ above.
      - -0.045 ns
    * - Choice of the reference lane
      - 0 to -1.000 ns
-   * - Lane-to-lane spread in the routed design (release 1.4's layout)
-     - +/-0.039 ns
+   * - Lane-to-lane spread in the grade's routed design (38.5 and 36.6 ps
+       at SS, added)
+     - +/-0.038 ns
    * - BLOCK_TIME at +/-100 ppm
      - +/-0.032 ns
    * - Rounding of the time constants and UI at +/-100 ppm
      - 0.0014 ns
    * - Total
-     - -1.572 to +0.482 ns
+     - -1.571 to +0.481 ns
 
-The total stays within the +/-2 ns target with 0.43 ns of margin, as at
-1.0 GHz. In RTL simulation the bound is -1.533 to +0.443 ns, and the mean
-error of each timestamp-error run (``make grade-timestamp``, core_clk at
-909.09 ps) lies within 0.1 ns of -0.045 ns. On the grade's release layout
-``scripts/timestamp_spread.tcl`` reads a spread of 38.5 ps in rx insertion
-over the lanes' registers and 36.6 ps in the Gray path at SS (24.8 and
-15.8 ps at FF), with the extraction of a sign-off slack run of the same
-layout (DEF MD5 ce5d8501). Added, they come to +/-0.038 ns, inside the
-table's +/-0.039 ns.
+The total stays within the +/-2 ns target with 0.43 ns of margin. In RTL
+simulation the bound is -1.533 to +0.443 ns, and the mean error of each
+timestamp-error run (``make grade-timestamp``, core_clk at 909.09 ps) lies
+within 0.1 ns of -0.045 ns. The grade's spread was measured by
+``scripts/timestamp_spread.tcl`` on its own layout (routed DEF MD5
+ce5d8501), with the extraction of a sign-off slack run of that layout: 38.5
+ps in rx insertion over the lanes' registers and 36.6 ps in the Gray path at
+SS (24.8 and 15.8 ps at FF).
 
 Special cases
 =============

@@ -119,6 +119,48 @@ clocks. The budget adds the two SS spreads (77.5 ps) and takes half of it,
      - 0.32 ns
      - 0.43 ns
 
+Routed spread of release 1.7
+----------------------------
+
+Release 1.7's 1.0 GHz layout is new, so ``make timestamp-spread`` (the same
+script, now among the own checks) read it again, on the routed DEF of run
+rel20r (MD5 4cd68567, the release layout) with that run's sign-off SS and FF
+parasitics. It took about 9 minutes for both corners on a busy machine.
+
+.. list-table:: Lane-to-lane spread in ps, release 1.7's 1.0 GHz layout
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - rx_clkN insertion at the port, buffer and write pointer registers,
+       every register
+     - 26.1
+     - 14.6
+   * - rx_clkN insertion, lane means
+     - 18.6
+     - 11.4
+   * - write_gray clock pin to the first synchronizer stage, every bit
+     - 28.6
+     - 11.9
+   * - Arrival at the first stage less core_clk there, lane means
+     - 30.7
+     - 25.5
+
+.. code-block:: text
+
+   lane   flops    ins min    ins max   ins mean   path min   path max  lead mean
+   0        368      119.7      128.1      125.5      115.1      117.5      -47.9
+   1        368      124.2      130.6      128.3      107.6      129.4      -41.7
+   2        368      142.5      145.9      144.1      110.0      134.0      -17.2
+   3        368      137.9      141.6      140.1      105.5      117.5      -21.5
+
+The two SS spreads add to 54.7 ps, so the budget's term becomes +/-0.027 ns
+(from +/-0.039 ns on full5's layout), and the total -1.560 to +0.560 ns, with
+0.44 ns of margin to +/-2 ns. The grade's term is its own layout's, +/-0.038
+ns (38.5 and 36.6 ps at SS, see ``runs/timestamp_1100.rst``); the
+specification's grade table had labelled it release 1.4's.
+
 Not checked
 -----------
 
