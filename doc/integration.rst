@@ -9,51 +9,43 @@ place one in the chip. Its ports and registers are in *Crabapple-CTX
 interface*, and its function, floorplan and clocking in *Crabapple-CTX
 specification*.
 
-Release 1.5
+Release 1.7
 ===========
 
-Release 1.5 adds one function, CONTROL bit 1 (sdo_filter). While it is set,
-the block edits only the event messages whose majorSdoId is 0, and passes
-those of other profiles as they came. CONTROL now resets to 0x3, so the
-filter is on after every core reset. Software written for release 1.4 that
-writes CONTROL with 0x1 or 0x0 also clears sdo_filter. Your software must
-therefore read CONTROL, change the bit that it means to change and write the
-value back, or write 0x3 to keep both functions on.
+Release 1.7 has release 1.5's function with four defects mended, in a new
+layout with core_clk at 1.0 GHz. The 1.1 GHz grade stays release 1.6's
+layout without the fixes (see The 1.1 GHz grade). What you see at the ports
+of the 1.0 GHz layout changes only where the old behaviour was wrong:
 
-The release is a metal-only ECO on release 1.4's routed layout, built from
-the spare cells that release 1.4 placed. No cell is added, removed, moved or
-resized. These masks change and must be made again:
+* A frame of only an FCS now leaves with the FCS of no bytes (00 00 00 00),
+  or its complement if it came bad.
+* Staging drains two blocks per core cycle whatever the frame lengths, so
+  short frames no longer overflow staging while line_ready is high.
+* A lane whose rx clock stops stays down, wherever its write pointer
+  stopped, until words arrive again.
+* FRAMES counts every frame end, also under long runs of start blocks.
 
-* the metal layers M1 to M5
-* the via layers V1 to V4 (VIA12, VIA23, VIA34 and VIA45)
+CONTROL bit 1 (sdo_filter) is as in release 1.5. While it is set, the block
+edits only the event messages whose majorSdoId is 0, and passes those of
+other profiles as they came. CONTROL resets to 0x3, so the filter is on after
+every core reset. Software written for release 1.4 that writes CONTROL with
+0x1 or 0x0 also clears sdo_filter. Your software must therefore read CONTROL,
+change the bit that it means to change and write the value back, or write
+0x3 to keep both functions on.
 
-The base layers (cells and fill), M6 to M9, V5 to V8, the pins, the pin order
-and the outline are as in release 1.4. The new sdo_filter register is the
-spare flip-flop ``spare_grid_9_15`` in its place, renamed
-``u_regs.sdo_filter$_SDFFE_PP1P_`` so that equivalence checks pair it with the
-RTL's register. A netlist comparison by name shows that one cell as removed
-and added. The register joins scan chain 0, which grows from 1,315 to 1,316
-registers, and every other chain keeps its length.
+The 1.0 GHz layout is new, so every mask differs from releases 1.4 and 1.5.
+The outline (302.40 x 120.96 um), the pins, their positions and layers, and
+the pin order are release 1.4's (*Crabapple-CTX pin order*), so either grade
+drops into the place that release 1.4 took. The 125 spare clusters stand in
+release 1.4's places, all idle. The hand-off views of the 1.0 GHz layout and
+the tables under Port timing come from run rel20.
 
-The hand-off views of release 1.5 come from the ECO layout (run rel16), and
-so do the tables under Port timing. The figures under Port budgets in the
-SDC, Margin with crosstalk, Clocks and Power and IR drop were measured on
-release 1.4's layout (runs rel15r and rel15). On release 1.5's ECO, run rel16
-read the same port skew (31.0 ps at SS, 24.5 ps at TT, 21.7 ps at FF), the
-same core_clk skew and insertion (55.3 and 288.9 ps at SS), 78.9 mW and an
-IR drop of 2.42 %, and the crosstalk check +13.3 ps of setup at SS (release
-1.4: +14.7 ps) with the same hold margins.
+The 1.1 GHz grade
+=================
 
-The 1.1 GHz grade (release 1.6)
-===============================
-
-Release 1.6 is a second grade of release 1.5's function for a chip that runs
-core_clk and the line FEC's 544-bit bus at 1.1 GHz. It drops into the place
-that release 1.5 takes: the outline (302.40 x 120.96 um), the pins, their
-positions and layers, and the pin order are release 1.4's, and sign-off's
-frozen check holds them to release 1.4's routed DEF. The function and the
-registers are release 1.5's. The layout is new, so every mask differs from
-release 1.5's.
+The grade is release 1.6's layout of release 1.5's function, for a chip that
+runs core_clk and the line FEC's 544-bit bus at 1.1 GHz. Sign-off's frozen
+check holds its outline, pins and pin order to the 1.0 GHz layout.
 
 What changes for the chip:
 
@@ -72,21 +64,23 @@ What changes for the chip:
   is about 45 ps early at 1.1 GHz. The error stays within +/-2 ns
   (*Crabapple-CTX specification*, Ingress timestamp).
 * Power and IR drop. Sign-off of run rel19 read 85.5 mW at the sustained
-  workload (release 1.5: 78.9 mW), 1.80 mW of it leakage at SS, and a
-  static drop of 1.95% on VDD against 3%. The grade uses more SLVT cells
-  (8.07% against 2.02%), mostly in FCS regeneration and on the pass-through
-  bus.
+  workload (the 1.0 GHz layout: 80.8 mW), 1.80 mW of it leakage at SS, and
+  a static drop of 1.95% on VDD against 3%. The grade uses more SLVT cells
+  (8.07% against 5.92%), mostly in FCS regeneration and on the
+  pass-through bus.
+* Function. The grade is release 1.6's layout, built from release 1.5's
+  source, and does not have release 1.7's four fixes (see Release 1.7).
 * Hand-off. The grade's views are built by ``make grade-handoff`` into
-  ``build/ctx_top_1100/handoff``, with the same 21 files as release 1.5's.
-  Its port tables are in ``doc/port_timing_1100.rst``. The pin order is
-  release 1.5's (``doc/pin_order.rst``).
+  ``build/ctx_top_1100/handoff``, with the same 21 files as the 1.0 GHz
+  layout's. Its port tables are in ``doc/port_timing_1100.rst``. The pin
+  order is the 1.0 GHz layout's (``doc/pin_order.rst``).
 
 Hand-off views
 ==============
 
-``make handoff`` builds every view from the final routed database, which for
-release 1.5 is the ECO layout in ``build/eco/pnr``, into
-``build/eco/handoff``, reads each one back, and lists them with their
+``make handoff`` builds every view from the final routed database of the
+1.0 GHz layout in ``build/ctx_top/pnr`` into ``build/ctx_top/handoff``,
+reads each one back, and lists them with their
 sizes. It fails when a view is missing, empty or does not read back cleanly.
 The views are build output. Only the pin order (*Crabapple-CTX pin order*)
 and the timing tables below are kept in the repository, and ``make pin-order``
@@ -305,8 +299,9 @@ The block's insertion delay is under 350 ps for core_clk and for each
 rx_clkN, with skew under 80 ps, at the slow corner, counted at the real
 arrivals of every register and memory clock pin. The memories, the
 pass-through west registers and the deskew holding registers are clocked
-early on purpose inside that spread (specification, clock section). The
-sign-off run rel15r (the layout of release 1.4) measured the figures below.
+early on purpose inside that spread (specification, clock section). Sign-off
+of release 1.7's 1.0 GHz layout (runs rel20r and rel20, the same layout)
+measured the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -317,32 +312,28 @@ sign-off run rel15r (the layout of release 1.4) measured the figures below.
      - TT
      - FF
    * - core_clk mean arrival (ps)
-     - 248.3
-     - 189.3
-     - 157.1
-   * - rx_clk0 to rx_clk2 mean arrival (ps)
-     - 111.2 to 127.6
-     - 80.8 to 92.4
-     - 64.5 to 73.8
-   * - rx_clk3 mean arrival (ps)
-     - 140.1
-     - 101.4
-     - 81.0
+     - 255.0
+     - 187.1
+     - 149.8
+   * - rx_clk0 to rx_clk3 mean arrival (ps)
+     - 113.9 to 132.0
+     - 82.7 to 96.3
+     - 66.1 to 77.1
    * - mgmt_clk mean arrival (ps)
-     - 51.8
-     - 38.1
-     - 31.1
+     - 56.3
+     - 41.9
+     - 34.4
    * - Worst port register off the mean (ps)
-     - 30.9
-     - 24.5
-     - 21.7
+     - 41.6
+     - 26.7
+     - 18.6
 
 At every corner the worst port register is a pass-through west register,
 which sits early by design, and sign-off holds every port register within
-50 ps of the mean at each corner.
-At SS rx_clk3 reaches its registers about 13 to 29 ps later than the other
-lane clocks. Each rx_clkN has its own budget against its own pin, and the
-timestamp budget in the specification takes the lane spread into account.
+50 ps of the mean at each corner. At SS the four lane clocks reach their
+registers within 18 ps of each other. Each rx_clkN has its own budget
+against its own pin, and the timestamp budget in the specification takes
+the lane spread into account.
 
 Balance your tree to the block's mean arrival at each corner. The core_clk port
 budgets count from the mean clock arrival at the block's registers, so you
@@ -363,17 +354,17 @@ with each single-port SRAM taken at 3 mW and each two-port SRAM at 2 mW:
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure (rel15r)
+   * - Figure (rel20)
      - Value
      - Limit
    * - Static IR drop at SS, VDD
-     - 15.3 mV (2.42%)
+     - 12.3 mV (1.95%)
      - 18.9 mV (3%)
    * - Static IR drop at SS, VSS
-     - 10.7 mV (1.70%)
+     - 9.5 mV (1.51%)
      - 18.9 mV (3%)
    * - Total power at the sustained workload
-     - 78.9 mW
+     - 80.8 mW
      -
    * - Memories' share of the power
      - 47.7 mW
@@ -410,9 +401,7 @@ Scan
      - north
      - high for shift, low in the functional mode
 
-The chains have these lengths in release 1.5. In release 1.4's layout (run
-rel15) chain 0 held 1,315 registers, and every other chain had the length
-given here.
+The chains have these lengths in release 1.7's 1.0 GHz layout.
 
 .. list-table::
    :header-rows: 1
@@ -421,16 +410,12 @@ given here.
    * - Chains
      - Clock
      - Registers in each
-   * - 0
+   * - 0, 5 and 10
      - core_clk
-     - 1,316, with the sdo_filter register between u_regs.reg_rdata[3] and
-       u_regs.reg_rdata[2]
-   * - 4, 8 and 12
+     - 1,317
+   * - 1 to 4, 6 to 9, 11 to 15
      - core_clk
-     - 1,315
-   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
-     - core_clk
-     - 1,316
+     - 1,318
    * - 16 to 19
      - rx_clk0 to rx_clk3
      - 370

@@ -2,11 +2,33 @@
 Crabapple-CTX open items
 ========================
 
-Release 1.6 of Crabapple-CTX (commit 61a0ea2, run rel19) is the current
-release. It adds the 1.1 GHz grade of release 1.5's function, a new layout
-in release 1.4's outline and pins, and keeps releases 1.4 and 1.5 as they
-were. The points below stay open or weak, and each section says what was
-checked and what was not.
+Release 1.7 of Crabapple-CTX (commit 32d83ac, run rel20) is the current
+release: a new 1.0 GHz layout of release 1.5's function with four defects
+mended, and the 1.1 GHz grade as released in 1.6. The points below stay open
+or weak, and each section says what was checked and what was not.
+
+The grade without the fixes
+===========================
+
+The 1.1 GHz grade is release 1.6's layout (routed DEF MD5 ce5d8501), built
+from release 1.5's patched copy, so it still has the four defects that
+release 1.7 mends in the 1.0 GHz layout: a frame of only an FCS leaves with a
+wrong FCS, short frames drain below two blocks per cycle, a lane whose clock
+stops at write pointer zero comes up again, and FRAMES loses ends under long
+runs of start blocks (`runs/fixes_1_7.rst <../runs/fixes_1_7.rst>`__).
+
+A grade built from the fixed source (the clone of run rel20r at 1e28143, routed
+DEF MD5 bf7bc5a7) met its sign-off checks as far as they ran, with the flow
+reading +59.1 ps at SS, but the crosstalk check on sign-off's extraction read
+input-port hold 4.0 ps at FF on tod_in[40] and tod_in[57] against 6 ps. The
+routed ECO had read 11.0 ps at its worst input, because it reads the
+constraints before the extraction and its port budgets count from the mean
+clock arrival of the estimated wires. A trial that padded the input ports to
+16 ps in the ECO brought them to 10.3 ps on the flow's extraction but took
+tod_in[57]'s setup with the estimate to -14.9 ps at SS. The mend that the
+evidence points at is to read the port budgets again after each extraction
+in the ECO, and to pad with a smaller delay where the setup window is
+narrow. Neither was built or run.
 
 Record rows of the grade
 ========================
@@ -14,12 +36,10 @@ Record rows of the grade
 ``runs/signoff.csv``'s ctx_top_1100 rows were written by run rel17r, a
 ``--record`` sign-off of the grade's first layout (attempt 1), which placed
 115 spare clusters instead of 125 and padded the input ports to 8 ps. The
-release layout is attempt 3 (`runs/grade_1100.rst
-<../runs/grade_1100.rst>`__), and run rel19 compared its figures with those
-rows (18 of 18 within 2%). No ``--record`` run of attempt 3 was made, and
-the ctx_top and ctx_top_eco rows were not recorded again in release 1.6
-(they come from runs rel15r and eco_record), for time: each whole sign-off
-takes about an hour, and the release run takes three.
+grade's layout is attempt 3 (`runs/grade_1100.rst
+<../runs/grade_1100.rst>`__), and runs rel19 and rel20 compared its figures
+with those rows within 2%. No ``--record`` run of attempt 3 was made. The
+ctx_top rows come from run rel20r, on the same 1.0 GHz layout as rel20.
 
 Thin margins of the grade
 =========================
@@ -40,30 +60,6 @@ the wire and the setup of the second stage, to settle: about 91 ps less at
 909 ps than at 1.0 GHz (review finding R43). The kit states no resolution
 time constant for its flip-flops, so no MTBF is given, and the crossing
 report does not list the settling slack of each pair.
-
-Renamed spare and the frozen figures
-====================================
-
-The spare flip-flop that becomes sdo_filter takes the name that synthesis of
-the patched RTL gives the register (``u_regs.sdo_filter$_SDFFE_PP1P_``),
-because sign-off's equiv and rtl checks pair registers by name. Under its
-spare name, or holding the inverse, the register had no partner and both
-checks failed on reg_rdata[1] and field_event (run eco_record). The frozen
-check counts the renamed cell as one cell removed and one added, so
-``cells_added`` and ``cells_removed`` are 1, not the 0 that the ECO aimed at,
-and the configuration's goals allow 1. Its base layers show the same cells in
-the same places (0 changes), and no cell moved or changed size. An ``except``
-entry could not stand in: the frozen check's items pass, and it refuses
-names that match no failing change.
-
-Record rows of the ECO
-======================
-
-``runs/signoff.csv``'s ctx_top_eco rows were written by run eco_record on
-the ECO before its register took the RTL's name and held sdo_filter itself,
-one inverter and a few wires away from release 1.5's layout. Release 1.5's
-run compared its figures with those rows (18 of 18 within 2%). No whole
-``--record`` run of release 1.5's ECO was made, for time.
 
 Write of sdo_filter between a frame's start and its message byte
 ================================================================
@@ -133,7 +129,8 @@ on the grade) are proved register by register by ``make equiv-crc``, 475 of
 of full5, releases 1.1, 1.2 and 1.4, release 1.5's ECO and the grade
 (`runs/equiv_crc.rst <../runs/equiv_crc.rst>`__). That proof takes the
 registers feeding those cones as paired by name, which the whole-design
-equivalence step covers. It was not run on release 1.3's routed netlist.
+equivalence step covers. It was not run on release 1.3's routed netlist, nor
+on release 1.7's 1.0 GHz layout, whose FCS regeneration changed.
 
 Flow timing against sign-off
 ============================
@@ -143,8 +140,10 @@ its own extraction and timer
 (`runs/timer_correlation.rst <../runs/timer_correlation.rst>`__). This costs
 repair cells, not margin. The routed ECO also reads the constraints before
 the extraction, so its port budgets count from another reference register
-than sign-off's. It closed release 1.4's crosstalk check all the same, but
-it may repair a port path against a budget a few ps off.
+than sign-off's. It closed the crosstalk check of releases 1.4 and 1.7 at
+1.0 GHz all the same, but on the grade built from the fixed source the
+difference was 7 ps at the tod_in ports and the check failed (see The grade
+without the fixes).
 
 Hold cells
 ==========
@@ -153,8 +152,8 @@ Release 1.3 set out to halve the cells whose only job is hold, to 4,582 or
 fewer, and reached 7,337 (release 1.2: 9,165)
 (`runs/recovery_1_3.rst <../runs/recovery_1_3.rst>`__). Release 1.4 has
 5,844, after the clock tree changes of
-`runs/clock_skew_1_4.rst <../runs/clock_skew_1_4.rst>`__, so the target is
-still not met. The largest groups are the pass-through west registers
+`runs/clock_skew_1_4.rst <../runs/clock_skew_1_4.rst>`__, and release 1.7's
+1.0 GHz layout 5,717 (run rel20), so the target is still not met. The largest groups are the pass-through west registers
 (1,209), the register file inputs (908), logic gates on hold paths (1,100)
 and the scan shift inputs (458). Trials with alike leads counted from 5,844
 to 7,845 hold-only cells, so the count follows the arrivals that the hold
@@ -177,7 +176,10 @@ their worst slack only, not endpoint by endpoint.
 DRC coverage
 ============
 
-On the grade's release layout sign-off's deck ran on 371 of the 403
+On release 1.7's 1.0 GHz layout sign-off's deck ran on 81 of the 403 windows
+(seed 0, runs rel20r and rel20), with no marker outside the rules that stock
+blocks break too. No further draws were made on it. On the grade's layout
+sign-off's deck ran on 371 of the 403
 windows, in fourteen draws (`runs/drc_1100.rst <../runs/drc_1100.rst>`__), each draw with no
 marker outside the rules that stock blocks break too. Draws on the grade's
 two earlier layouts do not count for it. The 32 windows not run lie mostly
@@ -193,17 +195,43 @@ memories.
 Spare cells
 ===========
 
-The grade places release 1.4's 125 clusters and 2,250 spare cells, all tied
-and idle, within a few microns of release 1.4's places; its dense grids take
-release 1.4's unit areas from the grade's settings. A fix to the grade would
-find the spares where release 1.4 had them, not the 88 that release 1.5 used.
+Both layouts place release 1.4's 125 clusters and 2,250 spare cells, all
+tied and idle, in release 1.4's places; the dense grids take release 1.4's
+unit areas from the flow's settings. The reach of the spares was measured by
+a scratch script on release 1.4's routed DEF, which found 33 of 99,544 logic
+cells farther than 20 um from a cluster (the farthest 21.5 um), and was not
+measured again on the new layout. A spare flip-flop has no scan pin, so a
+new register joins a chain through a spare AO22 as its scan multiplexer, as
+release 1.5's did. The spares' leakage is the SS Liberty figure in the tied
+state (0.0024 mW), not a power tool's.
 
-Release 1.5 uses 88 of the 2,125 spare gates and flip-flops
-(`runs/eco_1_5.rst <../runs/eco_1_5.rst>`__). The nibble test of 16 lanes took
-most of the spares over the PTP parser (33 of 153), so a later fix there has
-fewer cells at hand. The reach of the spares was measured by a scratch script
-on release 1.4's routed DEF, which found 33 of 99,544 logic cells farther
-than 20 um from a cluster (the farthest 21.5 um). A spare flip-flop has no
-scan pin: release 1.5's joins chain 0 through a spare AO22 as its scan
-multiplexer. The spares' leakage is the SS Liberty figure in the tied state
-(0.0024 mW), not a power tool's.
+Bench run time
+==============
+
+Sign-off aims at 40 s for the twelve bench runs together, because the
+gate-level and mutant checks repeat them. With release 1.7's cases they took
+39 to 54 s in sign-off's bench check on a busy machine (43 s in a CI dry
+run), and 39 to 53 s without the cases under similar load. Sign-off notes the
+time and does not fail on it.
+
+Frames that share an entry's FCS tag
+====================================
+
+The specification says that only frames under about 17 bytes can put the
+first FCS bytes of two frames in one entry. A reading of the RTL during
+release 1.7 found that a frame of 18 or 19 bytes can too, after a frame
+whose FCS begins in its terminate block, so the bound is under 20 bytes. The
+drain case allows for this. It was not checked by a run, and the
+specification's figure was left as it stands.
+
+CI time
+=======
+
+A dry run of ``.ci/run`` with an empty HOME at 1e28143 (``make -j 2 ci``)
+passed in 1,529 s, over the 20 minutes that CI aims at, on a machine busy
+with two sign-off runs: the bench with its mutants and the deskew proofs held
+both job slots while the placements waited. ``.ci/run`` now runs four jobs.
+Its dry run at 6c17c5d passed the lock, the bench, the placements and the
+grade's placed-netlist proof, and was stopped there, because together with
+the release run's two sign-offs it had taken the machine's memory. No dry run
+of four jobs ran to the end.

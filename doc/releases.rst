@@ -3,21 +3,93 @@ Crabapple-CTX releases
 ======================
 
 A release of Crabapple-CTX is a commit that a run from a clean clone took
-through ``make signoff`` with ``SIGNOFF_FLAGS=--release`` to SIGNOFF PASS,
-on both sign-off configurations in release 1.5 and on all three since
-release 1.6. The
-run's record in ``runs/`` holds its log lines and figures, and the README's
-targets table gives the figures of the newest release.
+through ``make signoff`` with ``SIGNOFF_FLAGS=--release`` to SIGNOFF PASS on
+every configuration that ``make signoff`` signs off: two in release 1.5,
+three in release 1.6, and two (the 1.0 GHz layout and the 1.1 GHz grade) from
+release 1.7. The run's record in ``runs/`` holds its log lines and figures,
+and the README's targets table gives the figures of the newest release.
+
+Release 1.7 (32d83ac)
+=====================
+
+Release 1.7 is commit 32d83ac (run rel20). The run took it from a clean clone
+beside the locked limits through
+``make -j 3 signoff release-1-3 THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release``,
+which signs off both layouts side by side, then
+``make handoff THREADS=8 HANDOFF_RUN=rel20``. The 1.0 GHz sign-off of that
+call was killed by the out-of-memory killer when a CI dry run was started
+beside it, and ran again in the same clone with the same command
+(`runs/signoff_rel20.rst <../runs/signoff_rel20.rst>`__).
+``signoff/ctx_top.toml``, on the new 1.0 GHz layout (routed DEF MD5
+4cd68567c0db0b65cff7249a094f2bd1), ended in SIGNOFF PASS with 29 checks and nothing open: equiv, rtl, bench
+(with the four new cases), gatesim, coverage and mutants on the fixed source,
+setup +101.5 ps and hold +14.1 ps, 80.8 mW, the goals 2 of 2 and the record
+19 of 19 against run rel20r's rows.
+``signoff/ctx_top_1100.toml``, on the grade as released in 1.6 (routed DEF
+MD5 ce5d85017477719f9a51ef1eea330d0f), ended in SIGNOFF PASS with 30 checks and nothing open, frozen 3 of 3
+against the 1.0 GHz layout, the goals 3 of 3 and the record 18 of 18, with
+rel19's figures. The project's own
+checks passed on both layouts, and the hand-off built and read back the 1.0
+GHz layout's 21 views. The ctx_top record rows come from run rel20r, a
+``--record`` sign-off of the same layout (SIGNOFF PASS, 28 checks).
+
+The grade is not rebuilt from the fixed source and keeps defects 1 to 4 of
+the list below (`doc/open_items.rst <open_items.rst>`__).
+
+Changes since release 1.6
+-------------------------
+
+* Four defects of release 1.5's function, which releases 1.5 and 1.6
+  carried, are mended by ``fixes/rtl.patch``, applied after release 1.5's RTL
+  patch, each with a bench case in ``fixes/tb.patch`` that fails without the
+  mend (`runs/fixes_1_7.rst <../runs/fixes_1_7.rst>`__):
+
+  * A frame of only an FCS (/S/ then /T4/ in one pair, /S/ in block 0 or 2)
+    left with 50 2F 1B 10, or AF D0 E4 EF if bad. It now leaves with
+    00 00 00 00, or FF FF FF FF.
+  * FCS regeneration held the CRC step of an entry while the entry ahead
+    waited for its FCS, so short frames drained at one entry every three
+    cycles (1.33 blocks per cycle) and staging could overflow with
+    line_ready high. It now passes an entry every two cycles whatever the
+    frame lengths.
+  * A lane whose rx clock stopped with its write pointer at zero came up
+    again while stopped. It now stays down until words arrive again.
+  * FRAMES lost frame ends when runs of /S/ blocks ended more than one frame
+    a cycle for long. Every end is now counted.
+
+* The 1.0 GHz layout is new. ``make source`` builds the patched copy in
+  ``build/src`` (release 1.4's RTL and bench with the patches of releases
+  1.5 and 1.7), and the flow lays it out for ``signoff/ctx_top.toml``. The
+  flow keeps release 1.4's core and spare-grid areas from its settings, so
+  the layout keeps release 1.4's outline, pins and pin order and its 125
+  spare clusters, all idle.
+* The 1.1 GHz grade (``signoff/ctx_top_1100.toml``) is release 1.6's layout,
+  built as before from release 1.5's patched copy (``make grade-src``), so it
+  does not have the fixes. Its frozen check now holds its pins, pin order and
+  outline to the 1.0 GHz layout.
+* Releases 1.4 and 1.5 are no longer built or signed off by ``make``: they
+  carry the four defects, and release 1.7's 1.0 GHz layout takes their
+  place. Release 1.5's ECO scripts (``eco/``, ``signoff/ctx_top_eco.toml``)
+  stay in the tree outside the build, and run at commit 61a0ea2
+  (``make eco-layout`` there), as release 1.4's layout runs at 13897f7.
+* CI proves the netlists written from the placed databases of both flows
+  equal to the RTL (``make equiv-placed``, ``make grade-equiv-placed``), in
+  place of the synthesized netlists
+  (`runs/equiv_placed.rst <../runs/equiv_placed.rst>`__).
+* The timestamp budget's routed lane spread is measured on the 1.0 GHz
+  layout with sign-off's extraction (``make timestamp-spread``, among the
+  own checks).
+* The deskew proofs read the patched copy's RTL.
 
 Release 1.6 (61a0ea2)
 =====================
 
-Release 1.6 is commit 61a0ea2 (run rel17). The run took it from a clean clone
+Release 1.6 is commit 61a0ea2 (run rel19). The run took it from a clean clone
 beside the locked limits through
 ``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release``, which
 signs off the three layouts one after the other, then
-``make grade-handoff THREADS=8 HANDOFF_RUN=rel17`` and
-``make handoff THREADS=8 HANDOFF_RUN=rel17``.
+``make grade-handoff THREADS=8 HANDOFF_RUN=rel19`` and
+``make handoff THREADS=8 HANDOFF_RUN=rel19``.
 ``signoff/ctx_top_1100.toml``, on the grade's layout (attempt 3, routed DEF
 MD5 ce5d85017477719f9a51ef1eea330d0f), ended in SIGNOFF PASS with 30 checks
 and nothing open: frozen (the pins, pin order and outline of release 1.4's
