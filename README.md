@@ -42,7 +42,7 @@ Release 1.7's 1.0 GHz layout, beside the grade as released in 1.6:
 | SLVT share | <= 28 % | 5.92 % | `vt_share.py`, rel20 | 8.07 % |
 | Power at the sustained workload; leakage at SS | reported (grade: <= 91 mW) | 80.8 mW; 1.60 mW | sign-off power, rel20 | 85.5 mW (goal 91 mW); 1.80 mW |
 | Static IR drop per rail | < 3 % | VDD 1.95 % | sign-off ir, rel20 | VDD 1.95 % |
-| Ingress timestamp error | +/-2 ns | not yet read at this commit (rel20's own checks running) | `make timestamp`, rel20 | -0.550 to +0.409 ns at 909.09 ps, 7 of 7 |
+| Ingress timestamp error | +/-2 ns | -0.561 to +0.502 ns, 7 of 7 pass | `make timestamp`, rel20 | -0.550 to +0.409 ns at 909.09 ps, 7 of 7 |
 | Routed lane spread of the ingress time | measured on the shipped layout | 26.1 and 28.6 ps at SS, so +/-0.027 ns in the budget (was +/-0.039 ns from full5's layout) | `make timestamp-spread` on sign-off's extraction, rel20 | 38.5 and 36.6 ps (rel19's extraction) |
 | Placed netlist against the RTL | proved in CI | equivalent | `make equiv-placed` | equivalent (`make grade-equiv-placed`) |
 | Spare cells | 125 clusters, 2,250 cells, tied and idle | 2,250 spare cells unchanged since placement, in 125 clusters, tied and idle | census, floorplan and scan check, rel20 | 125 and 2,250, tied and idle |
