@@ -225,45 +225,45 @@ setup and hold against the estimate, so the block meets 1.0 GHz with it:
      - With the estimate (ps)
    * - func, SS
      - setup
-     - +50.0
-     - +14.7
+     - +101.5
+     - +28.5
    * - func, TT
      - setup
-     - +215.0
-     - +156.9
+     - +228.5
+     - +183.6
    * - func, TT
      - hold
-     - +28.3
-     - +19.2
+     - +25.8
+     - +19.9
    * - func, FF
      - hold
-     - +15.4
-     - +3.5
+     - +14.1
+     - +3.8
    * - func, FF
      - hold from the input ports
      -
-     - +10.5
+     - +11.4
    * - func, FF
      - setup
-     - +278.4
-     - +232.2
+     - +282.7
+     - +248.9
    * - shift, SS
      - setup
-     - +479.7
-     - +370.8
+     - +468.5
+     - +376.9
    * - shift, FF
      - hold
-     - +15.4
-     - +3.5
+     - +14.1
+     - +3.8
 
-The figures come from the sign-off run rel15r on the layout of release 1.4;
-the column with the estimate is the router's timer on sign-off's SPEF. The
-least setup margin with the estimate is +14.7 ps, into the line port's
-``line_valid`` register. Hold at the first register behind each input port
-is at least +10.5 ps with the estimate, so a top that times crosstalk and
-loses 4 to 6 ps of hold in flat timing keeps at least 4 ps there. The least
-hold with the estimate inside the block is +3.5 ps, at the payload memory's
-write enable, whose clock leads by less than in release 1.3. The estimate is
+The figures come from run rel20 on release 1.7's 1.0 GHz layout; the column
+with the estimate is the router's timer on sign-off's SPEF. The least setup
+margin with the estimate is +28.5 ps, into a pass-through east register.
+Hold at the first register behind each input port is at least +11.4 ps with
+the estimate, so a top that times crosstalk and
+loses 4 to 6 ps of hold in flat timing keeps at least 5 ps there. The least
+hold with the estimate inside the block is +3.8 ps, at a payload memory's
+write data. The estimate is
 not a sign-off crosstalk analysis: if your chip's analysis is harsher than
 it by more than a few ps, expect hold misses first at the memory inputs
 inside the block, which no top path reaches.

@@ -105,8 +105,14 @@ hold +1.7 ps, input-port hold +8.6 ps).
 On the 1.0 GHz layout, with sign-off's extraction: crossings (worst 331.5 ps,
 rx_clk1 to core_clk, Gray spread at most 24.1 ps at SS), clock trees
 (core_clk skew 73.7 ps and insertion 302.5 ps at SS over 21,140 sinks; rx_clk
-at most 13.8 ps and 145.9 ps), SLVT share 5.92%, and the census (2,250 spare
-cells unchanged since placement, 5,717 hold-only cells) passed.
+at most 13.8 ps and 145.9 ps), SLVT share 5.92%, scan shift on 21 chains,
+the reset X check, the census (2,250 spare cells unchanged since placement,
+5,717 hold-only cells), the floorplan and scan check on the routed layout
+(82 checks, 0 failed), the timestamp runs (7 of 7, -0.561 to +0.502 ns), the
+routed lane spread (26.1 ps rx insertion and 28.6 ps Gray path at SS, equal
+to rel20r's), the own checks' bad inputs (each failed as expected), and the
+crosstalk check (setup +28.5 ps at SS and +183.6 ps at TT, hold +3.8 ps,
+input-port hold +11.4 ps) passed.
 
 ``make handoff THREADS=8 HANDOFF_RUN=rel20 HANDOFF_NEEDS=finish`` (the
 timestamp report made beforehand by ``make timestamp`` in the same clone)

@@ -33,8 +33,8 @@ Release 1.7's 1.0 GHz layout, beside the grade as released in 1.6:
 | Drain rate, short frames (18 to 23 bytes) and the workload | 2.0 blocks per core cycle | 2.0 and 2.0 (2.0 G blocks/s) | sign-off bench and goals, rel20 | 2.0 on the workload (2.2 G blocks/s); short frames not run |
 | core_clk period | 1,000 ps / 909 ps | 1,000 ps | rel20 | 909 ps |
 | Setup and hold, both modes, SS/TT/FF | >= 0 | 42 of 42; setup +101.5 ps (func SS), hold +14.1 ps (FF) | sign-off slack, rel20 | 42 of 42; setup +49.1 ps (func SS), hold +14.4 ps (FF) |
-| Setup with the crosstalk estimate | >= 0 at SS and TT | not yet read at this commit (rel20's own checks running) | `make crosstalk` on sign-off's extraction, rel20 | +8.5 ps at SS (tod_in), +118.8 ps at TT |
-| Hold with the estimate; input-port hold | >= 0; >= 6 ps | not yet read at this commit (rel20's own checks running) | `make crosstalk`, rel20 | +1.7 ps; input-port hold +8.6 ps |
+| Setup with the crosstalk estimate | >= 0 at SS and TT | +28.5 ps at SS, +183.6 ps at TT | `make crosstalk` on sign-off's extraction, rel20 | +8.5 ps at SS (tod_in), +118.8 ps at TT |
+| Hold with the estimate; input-port hold | >= 0; >= 6 ps | +3.8 ps; input-port hold +11.4 ps | `make crosstalk`, rel20 | +1.7 ps; input-port hold +8.6 ps |
 | Pins, pin order, outline | release 1.4's | as release 1.4's (hand-off pin order equal to `doc/pin_order.rst`); die 302.40 x 120.96 um | `make handoff`, rel20 | 3 of 3 unchanged against the 1.0 GHz layout (sign-off frozen) |
 | core_clk skew at the real arrivals and insertion, SS | < 80 ps, < 350 ps | 73.7 ps and 302.5 ps over 21,140 sinks; rx_clk at most 13.8 ps and 145.9 ps | `clock_tree.tcl`, rel20 | 67.4 ps and 301.3 ps |
 | Port registers off the mean clock arrival | within sign-off's bar (5% of the period) | 41.6 ps (bar 50 ps) | sign-off clocks, rel20 | 36.6 ps (bar 45.45 ps) |
