@@ -29,7 +29,9 @@ setup +101.5 ps and hold +14.1 ps, 80.8 mW, the goals 2 of 2 and the record
 MD5 ce5d85017477719f9a51ef1eea330d0f), ended in SIGNOFF PASS with 30 checks and nothing open, frozen 3 of 3
 against the 1.0 GHz layout, the goals 3 of 3 and the record 18 of 18, with
 rel19's figures. The project's own
-checks passed on both layouts, and the hand-off built and read back the 1.0
+checks passed on both layouts (the 1.0 GHz layout's in the repeated
+``make own-checks``, exit 0; the single ``make signoff`` call exited 2, since
+it counted the killed attempt), and the hand-off built and read back the 1.0
 GHz layout's 21 views. The ctx_top record rows come from run rel20r, a
 ``--record`` sign-off of the same layout (SIGNOFF PASS, 28 checks).
 

@@ -18,6 +18,20 @@ stopped, and the same command, ``signoff run signoff/ctx_top.toml -j 4
 on the same layout. The killed attempt's logs are kept in the clone as
 ``build/signoff_ctx_top.killed.log`` and ``build/own_checks.killed.log``.
 
+The make call therefore exited 2, after 180 min 46 s. It read the status
+files when the grade's own checks ended, by which time the repeated 1.0 GHz
+sign-off had written its status and the stopped own checks theirs:
+
+.. code-block:: text
+
+   signoff: ctx_top_1100 exit 0, ctx_top exit 0, grade own checks exit 0, own checks exit 2
+   make: *** [Makefile:106: signoff] Error 1
+
+The repeated ``signoff run signoff/ctx_top.toml -j 4 --release`` ended in
+SIGNOFF PASS (below), and the repeated ``make own-checks THREADS=8`` exited
+0. No make call in this clone ran both sign-offs and all own checks to exit
+0 in one go.
+
 The routed DEFs have these MD5 sums:
 
 .. list-table::

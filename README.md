@@ -20,7 +20,7 @@ Release 1.7 is commit 32d83ac (run rel20, [runs/signoff_rel20.rst](runs/signoff_
 
 The release has two configurations. `signoff/ctx_top.toml` is the 1.0 GHz layout, new and built from the fixed source, in release 1.4's outline with release 1.4's pins and pin order and its 125 spare clusters, all idle. `signoff/ctx_top_1100.toml` is the 1.1 GHz grade **as released in 1.6**: its layout (routed DEF MD5 ce5d8501) is built from release 1.5's patched copy without the fixes, so **the grade still has defects 1 to 4 open**. A grade rebuilt from the fixed source met every target but the input-port hold of the crosstalk check (4.0 ps against 6 ps on sign-off's extraction, at the tod_in ports), and padding those ports further cost their setup (-14.9 ps with the estimate in a trial), so it was not released ([doc/open_items.rst](doc/open_items.rst#the-grade-without-the-fixes)).
 
-The run took commit 32d83ac from a clean clone beside the locked limits through `make -j 3 signoff release-1-3 THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`, which rebuilt both layouts and signed them off side by side: `signoff/ctx_top_1100.toml` on the grade (routed DEF MD5 ce5d8501, release 1.6's) ended in SIGNOFF PASS with 30 checks and nothing open (the pins, pin order and outline held to the 1.0 GHz layout, power 85.5 mW against the 91 mW goal, the record 18 of 18) and `signoff/ctx_top.toml` on the 1.0 GHz layout (routed DEF MD5 4cd68567, equal to run rel20r's) in SIGNOFF PASS with 29 checks and nothing open (setup +101.5 ps, hold +14.1 ps, 80.8 mW, the record 19 of 19 against rel20r's rows). The first 1.0 GHz sign-off of that call was killed by the out-of-memory killer when a CI dry run was started beside it; the same sign-off command and then `make own-checks` ran again in the same clone ([runs/signoff_rel20.rst](runs/signoff_rel20.rst)). The project's own checks passed on both layouts, and `make signoff` exited 0. In the same clone `make handoff THREADS=8 HANDOFF_RUN=rel20` built and read back the 1.0 GHz layout's 21 views. Releases 1.4 to 1.6 are described in [doc/releases.rst](doc/releases.rst); release 1.5's ECO scripts (`eco/`, `signoff/ctx_top_eco.toml`) stay in the tree outside the build and run at commit 61a0ea2 (`make eco-layout`), and release 1.4's layout at 13897f7.
+The run took commit 32d83ac from a clean clone beside the locked limits through `make -j 3 signoff release-1-3 THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`, which rebuilt both layouts and signed them off side by side: `signoff/ctx_top_1100.toml` on the grade (routed DEF MD5 ce5d8501, release 1.6's) ended in SIGNOFF PASS with 30 checks and nothing open (the pins, pin order and outline held to the 1.0 GHz layout, power 85.5 mW against the 91 mW goal, the record 18 of 18) and `signoff/ctx_top.toml` on the 1.0 GHz layout (routed DEF MD5 4cd68567, equal to run rel20r's) in SIGNOFF PASS with 29 checks and nothing open (setup +101.5 ps, hold +14.1 ps, 80.8 mW, the record 19 of 19 against rel20r's rows). The first 1.0 GHz sign-off of that call was killed by the out-of-memory killer when a CI dry run was started beside it; the same sign-off command and then `make own-checks` ran again in the same clone ([runs/signoff_rel20.rst](runs/signoff_rel20.rst)). The project's own checks passed on both layouts (the 1.0 GHz layout's in the repeated `make own-checks`, exit 0); the single `make signoff` call exited 2, because it counted the killed attempt. In the same clone `make handoff THREADS=8 HANDOFF_RUN=rel20` built and read back the 1.0 GHz layout's 21 views. Releases 1.4 to 1.6 are described in [doc/releases.rst](doc/releases.rst); release 1.5's ECO scripts (`eco/`, `signoff/ctx_top_eco.toml`) stay in the tree outside the build and run at commit 61a0ea2 (`make eco-layout`), and release 1.4's layout at 13897f7.
 
 ## Targets
 
