@@ -1,12 +1,10 @@
-# The 1.1 GHz grade as released in 1.6, in the 1.0 GHz layout's outline and
-# pins. Its source is release 1.5's patched copy, without the fixes of
-# release 1.7, and its layout scripts are a patched copy of the flow.
+# The 1.1 GHz grade, in the 1.0 GHz layout's outline and pins. Its source
+# is the 1.0 GHz layout's patched copy, and its layout scripts are a patched
+# copy of the flow.
 
 GRADE := $(TOP)_1100
-GRADE_SRC := build/grade_src
-GRADE_RTL_PATCHES := eco/rtl.patch
-GRADE_BENCH_PATCHES := eco/tb.patch
-GRADE_RTL := $(wildcard rtl/*.sv) design.json $(GRADE_RTL_PATCHES) scripts/source.py
+GRADE_SRC := $(SRC)
+GRADE_RTL := $(RTL)
 GRADE_DIR := build/$(GRADE)
 GRADE_FLOW := $(GRADE_DIR)/flow
 GRADE_PNR := $(GRADE_DIR)/pnr
@@ -28,11 +26,8 @@ grade_logged = mkdir -p $(GRADE_LOGS) && { $(2) > $(GRADE_LOGS)/$(1).log 2>&1 ||
 
 grade: grade-finish grade-source
 
-# Release 1.5's patched copy of the RTL, the testbench and the design description
-grade-src:
-	$(STAGE) grade_src $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) design.json $(GRADE_RTL_PATCHES) $(GRADE_BENCH_PATCHES) \
-	  scripts/source.py -- \
-	  python3 scripts/source.py --out $(GRADE_SRC) $(addprefix --patch ,$(GRADE_RTL_PATCHES) $(GRADE_BENCH_PATCHES))
+# The patched copy that the 1.0 GHz layout is built from
+grade-src: source
 
 # The layout scripts: the flow with the grade's patch
 grade-flow:

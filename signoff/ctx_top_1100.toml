@@ -1,4 +1,4 @@
-# Crabapple-CTX sign-off configuration, the 1.1 GHz grade of release 1.6
+# Crabapple-CTX sign-off configuration, the 1.1 GHz grade
 
 include = "signoff/ctx_top_1100.limits.toml"
 design = "build/ctx_top_1100/design.json"
@@ -32,7 +32,7 @@ name = "fakeram7_256x32"
 # The kit's model of the register file lacks the LEF's pins
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/grade_src/tb/models/fakeregfile_128x64.sv"]
+model = ["build/src/tb/models/fakeregfile_128x64.sv"]
 
 # Scan
 [[inserted]]
