@@ -382,13 +382,12 @@ Where requests meet
    * - A write to AM_PERIOD while virtual lanes are searching or locked
      - A virtual lane takes AM_PERIOD at the marker that ends its search and
        keeps that value until it returns to the search, so locked lanes are
-       not affected. A value that is not a multiple of the client's period
-       prevents marker lock. A multiple gives marker lock at that multiple,
-       but the virtual lanes then lock on markers of different rounds and the
-       unit does not align. ALIGN_LOSSES does not count these attempts. A lane
-       locked on a multiple never misses a marker, so it keeps that value
-       after the right one is written. After you correct AM_PERIOD, reset the
-       lanes (rx_rst_nN) so that they search with the new value.
+       not affected. AM_PERIOD must equal the client's marker spacing
+       whenever a lane searches. With any other value, marker lock,
+       alignment, ALIGN_LOSSES and the data that leaves are undefined, and a
+       lane that locked on a multiple keeps that value after the right one is
+       written. After you correct AM_PERIOD, reset the lanes (rx_rst_nN) that
+       searched with the wrong value, so that they search with the new value.
    * - A write to CONTROL.edit_enable during a frame
      - A frame uses the value that edit_enable has when the parser has
        completed the message's correctionField, in the next cycle in which
