@@ -21,7 +21,7 @@ GRADE_SIGNOFF_DIR := build/signoff/$(GRADE)
 grade_logged = mkdir -p $(GRADE_LOGS) && { $(2) > $(GRADE_LOGS)/$(1).log 2>&1 || { tail -n 40 $(GRADE_LOGS)/$(1).log; exit 1; }; }
 
 .PHONY: grade grade-src grade-source grade-flow grade-synth grade-equiv grade-equiv-placed grade-floorplan grade-place grade-cts grade-route grade-eco grade-finish \
-  grade-floorplan-check grade-early grade-census grade-timestamp grade-crosstalk grade-own-checks grade-image grade-equiv-crc \
+  grade-floorplan-check grade-early grade-census grade-timestamp grade-timestamp-spread grade-crosstalk grade-own-checks grade-image grade-equiv-crc \
   grade-classes grade-handoff grade-port-timing
 
 grade: grade-finish grade-source
@@ -105,6 +105,11 @@ grade-timestamp: grade-src
 	DESIGN=$(GRADE_SRC)/design.json $(MAKE) -f tools/tools.mk timestamp-run TOP=$(TOP) BUILD=$(GRADE_DIR) \
 	  TIMESTAMP_PERIOD=0.90909 TIMESTAMP_TIMESCALE=1ns/1fs
 
+# Lane spread of the ingress time on the grade's routed layout, on
+# sign-off's extraction where a sign-off run left one
+grade-timestamp-spread: grade-finish
+	$(GRADE_OWN_ENV) REPORT_DIR=$(GRADE_DIR)/timestamp_spread openroad -no_init -exit scripts/timestamp_spread.tcl
+
 # Setup ends by class at SS, on the placed database by the placement
 # estimate and on the routed one by the flow's extraction
 grade-classes: grade-finish
@@ -159,7 +164,7 @@ grade-own-checks: grade-finish
 	python3 signoff/scripts/xprop.py --netlist $(GRADE_DIR)/synth/synth.v --work $(GRADE_DIR)/xprop
 	$(MAKE) grade-census
 	PNR_DIR=$(GRADE_PNR) PLACED_DEF=$(GRADE_PNR)/final.def $(OPENROAD) scripts/check_floorplan.tcl
-	$(MAKE) grade-timestamp
+	$(MAKE) grade-timestamp grade-timestamp-spread
 	$(MAKE) grade-crosstalk
 
 # Layout picture of the grade, for the README
