@@ -17,21 +17,22 @@ ctx_top,synth_cells,82943
 ctx_top,timed_endpoints,94006
 ctx_top,wire_length_um,851546
 ctx_top_1100,bench_line_blocks_per_cycle,2
+ctx_top_1100,bench_short_frame_blocks_per_cycle,2
 ctx_top_1100,bench_timestamp_deviation_max_ns,0.378
 ctx_top_1100,bench_timestamp_deviation_min_ns,-0.495
-ctx_top_1100,cell_area_um2,15994.7
+ctx_top_1100,cell_area_um2,16119.8
 ctx_top_1100,core_area_um2,34768.1
 ctx_top_1100,die_area_um2,36578.3
 ctx_top_1100,excepted_endpoints,1172
 ctx_top_1100,exceptions,18
-ctx_top_1100,hold_slack_ns,0.013848
+ctx_top_1100,hold_slack_ns,0.014342
 ctx_top_1100,max_delays_ns,0.8
 ctx_top_1100,period_ns,0.909
-ctx_top_1100,power_mw,85.5366
-ctx_top_1100,setup_slack_ns,0.037511
-ctx_top_1100,synth_cells,83527
-ctx_top_1100,timed_endpoints,93878
-ctx_top_1100,wire_length_um,843117
+ctx_top_1100,power_mw,87.3614
+ctx_top_1100,setup_slack_ns,0.053573
+ctx_top_1100,synth_cells,83487
+ctx_top_1100,timed_endpoints,94006
+ctx_top_1100,wire_length_um,853290
 ctx_top_eco,bench_line_blocks_per_cycle,2
 ctx_top_eco,bench_timestamp_deviation_max_ns,0.425
 ctx_top_eco,bench_timestamp_deviation_min_ns,-0.569
