@@ -100,7 +100,8 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 # Both layouts side by side, each sign-off followed by its layout's own
-# checks. Two sign-off runs at -j 4 to -j 6 took about 34 GB together.
+# checks. Two sign-off runs at -j 4 took about 34 GB together, and at -j 6
+# one of them was killed for memory on a 47 GB machine.
 signoff: finish grade-finish grade-source source
 	mkdir -p build
 	{ signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(GRADE).log 2>&1; \

@@ -2,18 +2,20 @@
 The 1.1 GHz grade
 =====================
 
-Release 1.6 is a second grade of release 1.5's function with core_clk and the
-line bus at 1.1 GHz. It takes release 1.4's place in the chip: the same
-outline, pins, pin positions and layers, and pin order. Releases 1.4 and 1.5
-stay as released, and ``make signoff`` signs off all three layouts.
+The grade is the 1.0 GHz layout's function with core_clk and the line bus
+at 1.1 GHz, laid out on its own. It takes the 1.0 GHz layout's place in the
+chip: the same outline, pins, pin positions and layers, and pin order.
+``make signoff`` signs off both layouts side by side.
 
 What the grade keeps
 ====================
 
-* Source: release 1.5's patched copy (``rtl/`` with ``eco/rtl.patch``, ``tb/``
-  with ``eco/tb.patch``). The grade changes no RTL and no testbench.
-* Outline 302.40 x 120.96 um, with release 1.4's core of 298.08 x 116.64 um
-  set directly instead of sized from the netlist's area.
+* Source: the 1.0 GHz layout's patched copy in ``build/src`` (``rtl/`` and
+  ``tb/`` with the patches of ``eco/`` and ``fixes/``). The grade changes no
+  RTL and no testbench, so its sign-off bench runs every case of the 1.0 GHz
+  layout's, the four cases of ``fixes/tb.patch`` among them.
+* Outline 302.40 x 120.96 um, with the core of 298.08 x 116.64 um set
+  directly instead of sized from the netlist's area.
 * Pins, their positions, layers and order, the seven macros and their
   places, signals on M1 to M7 and supplies on M8 and M9, the 21 scan chains
   and the spare-cell plan (125 clusters, 2,250 cells, tied and idle). The
@@ -26,19 +28,23 @@ What the grade changes
 * ``constraints/func_1100.sdc``: core_clk at 909 ps. The port delays stay at
   the same nanoseconds, since the neighbors' delays do not shrink with the
   clock. The core scan ports' budgets are 30% of the period (272.7 ps). The
-  crossings keep their 800 ps. The shift constraints are release 1.4's.
+  crossings keep their 800 ps. The shift constraints are the 1.0 GHz
+  layout's.
 * Its own synthesis at 909 ps, floorplan, placement, clock trees, routing
   and ECO in ``build/ctx_top_1100``, each stage saving a database. The
   layout scripts are the flow with ``grade/flow.patch``, applied to a copy in
-  the build folder, so that the flow itself stays as released.
-* Its own design description, release 1.5's with core_clk at 0.909 ns as
-  period and target and the bench at a time precision of 100 fs, so that
-  sign-off's bench and workload run core_clk at 909.0 ps. The bench itself
-  does not change.
+  the build folder. The patch changes only the routed ECO: it reads the
+  constraints again after each extraction, so that the port budgets count
+  from the same register as in sign-off, and it pads the hold of the first
+  register behind each input port to 10 ps with a BUFx2 in L rather than a
+  delay cell.
+* Its own design description, the patched copy's with core_clk at 0.909 ns
+  as period and target and the bench at a time precision of 100 fs, so that
+  sign-off's bench and workload run core_clk at 909.0 ps.
 * Its own sign-off configuration, ``signoff/ctx_top_1100.toml``, with the
-  grade's limits, power at most 91 mW (release 1.5's 78.9 mW scaled to
-  1.1 GHz plus 5% for upsized and swapped cells) and the pins held to release
-  1.4's.
+  grade's limits, power at most 91 mW (78.9 mW at 1.0 GHz scaled to 1.1 GHz
+  plus 5% for upsized and swapped cells) and the pins, pin order and outline
+  held to the 1.0 GHz layout's.
 
 Budgets at 909 ps
 =================
@@ -83,25 +89,21 @@ takes more. Both are read by class on the grade's routed layout
 Pass-through
 ============
 
-pt_in reaches pt_out through exactly two flop stages on core_clk. In release
-1.4 the first sits in a 10.8 um strip at the west edge and the second in one
-at the east edge, so the whole 302 um crossing lies in the middle segment,
-which has the largest budget. The west registers are clocked early, which
-gives the input segment hold without padding and the middle segment the lead
-as extra time. At 909 ps the middle segment and the clocking of its ends are
-read on the first placement, and the strips may move inward where the port
-segments have room. The stages stay two, with no reset, no enable and no
-logic between them.
+pt_in reaches pt_out through exactly two flop stages on core_clk. As in the
+1.0 GHz layout, the first sits in a 10.8 um strip at the west edge and the
+second in one at the east edge, so the whole 302 um crossing lies in the
+middle segment, which has the largest budget. The west registers are clocked
+early, which gives the input segment hold without padding and the middle
+segment the lead as extra time. The stages stay two, with no reset, no
+enable and no logic between them.
 
 Synchronizers
 =============
 
 Every crossing keeps its two-stage synchronizer. At 909 ps the first stage's
 output has one core cycle, less the clock to output, the wire to the second
-stage and its setup, to settle. On release 1.5's layout timed at 909 ps that
-time is 749.9 ps on the Gray pointer pairs, 752.4 ps on the request pair,
-741.4 ps on the core reset pair and 691.2 ps on the lane hold pairs, each
-91 ps less than at 1.0 GHz. The kit states no resolution time constant for
+stage and its setup, to settle, which is 91 ps less than at 1.0 GHz. The
+kit states no resolution time constant for
 its flip-flops, so no MTBF is claimed. The crossings stay bounded at 800 ps
 from launch to capture, and each Gray pointer's bits within 200 ps of each
 other.
@@ -128,40 +130,31 @@ lane spread is measured again on the grade's routed layout.
 Power and IR drop
 =================
 
-Dynamic power scales with the clock, so release 1.5's 78.9 mW becomes about
-86.8 mW at the same cells. Cells that repair upsizes or swaps to a lower
-threshold voltage add dynamic power and leakage. An SLVT cell leaks about 43
-times an RVT cell at SS, but the cells leak only about 0.28 mW of release
-1.5's 1.35 mW and the memories 0.90 mW, so 28% SLVT would add about 1.2 mW. The goal is 91 mW.
-Static IR drop scales with the current, from 2.42% to about 2.7% against
-3%. SLVT is used where a path needs it, limited to 28% of cells.
+Dynamic power scales with the clock, so the 78.9 mW that the goal was set
+from becomes about 86.8 mW at the same cells. Cells that repair upsizes or
+swaps to a lower threshold voltage add dynamic power and leakage. An SLVT
+cell leaks about 43 times an RVT cell at SS, but the cells leak only about
+0.28 mW of 1.35 mW and the memories 0.90 mW, so 28% SLVT would add about
+1.2 mW. The goal is 91 mW. Static IR drop scales with the current, to about
+2.7% against 3%. SLVT is used where a path needs it, limited to 28% of
+cells.
 
 Spares and scan
 ===============
 
 The spare clusters are placed by the same script after the grade's own
 timing-driven placement. The 20 um grid over the core depends only on the
-core and its keep-outs, which the grade shares with release 1.4. The denser
-grids cover five unit areas (PTP parse, PTP edit, register port, registers
-and deskew control), which the script takes from the units' placed cells.
-The grade fixes those areas at release 1.4's in its settings, so that it
-places the same 125 clusters of 2,250 cells under the same names, all tied
-and idle, within a few microns of release 1.4's places. The grade does not
-inherit the 88 spares that release 1.5's ECO used. The scan chains are
+core and its keep-outs, which the grade shares with the 1.0 GHz layout. The
+denser grids cover five unit areas (PTP parse, PTP edit, register port,
+registers and deskew control), which the flow's settings fix, so that the
+grade places the same 125 clusters of 2,250 cells under the same names as
+the 1.0 GHz layout, all tied and idle. The scan chains are
 stitched by location on the grade's placement, 21 chains as before. The
 floorplan and scan check runs on the grade's placed and routed layouts and
 counts the clusters and cells against the plan.
 
-Closure plan
-============
+Closure
+=======
 
-1. Synthesize at 909 ps and read the worst classes at 909 ps on the first
-   placement and route, before any fix.
-2. Put every fix that a class justifies into the next run: synthesis at the
-   target with the threshold voltages that the paths need, placement and
-   clocking of the pass-through stages, useful skew within the 80 ps skew
-   limit, and the crosstalk repair of release 1.2.
-3. Record each attempt with its cause and figures, failed ones too, in
-   ``runs/grade_1100.rst``.
-4. Only after three well-founded physical attempts fail may a fourth change
-   the RTL for the grade alone, as its own patch after release 1.5's.
+The grade's attempts, each with its cause and figures, are recorded in
+``runs/grade_1100.rst``.

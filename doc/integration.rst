@@ -9,13 +9,14 @@ place one in the chip. Its ports and registers are in *Crabapple-CTX
 interface*, and its function, floorplan and clocking in *Crabapple-CTX
 specification*.
 
-Release 1.7
+Release 1.8
 ===========
 
-Release 1.7 has release 1.5's function with four defects mended, in a new
-layout with core_clk at 1.0 GHz. The 1.1 GHz grade stays release 1.6's
-layout without the fixes (see The 1.1 GHz grade). What you see at the ports
-of the 1.0 GHz layout changes only where the old behaviour was wrong:
+Release 1.8 has release 1.5's function with four defects mended, in two
+layouts: release 1.7's layout with core_clk at 1.0 GHz, and a new 1.1 GHz
+grade built from the same source (see The 1.1 GHz grade). What you see at
+the ports of either layout differs from releases 1.4 to 1.6 only where the
+old behaviour was wrong:
 
 * A frame of only an FCS now leaves with the FCS of no bytes (00 00 00 00),
   or its complement if it came bad.
@@ -33,19 +34,19 @@ every core reset. Software written for release 1.4 that writes CONTROL with
 change the bit that it means to change and write the value back, or write
 0x3 to keep both functions on.
 
-The 1.0 GHz layout is new, so every mask differs from releases 1.4 and 1.5.
-The outline (302.40 x 120.96 um), the pins, their positions and layers, and
-the pin order are release 1.4's (*Crabapple-CTX pin order*), so either grade
-drops into the place that release 1.4 took. The 125 spare clusters stand in
+Every mask of either layout differs from releases 1.4 and 1.5. The outline
+(302.40 x 120.96 um), the pins, their positions and layers, and the pin
+order are release 1.4's (*Crabapple-CTX pin order*), so either grade drops
+into the place that release 1.4 took. The 125 spare clusters stand in
 release 1.4's places, all idle. The hand-off views of the 1.0 GHz layout and
 the tables under Port timing come from run rel20.
 
 The 1.1 GHz grade
 =================
 
-The grade is release 1.6's layout of release 1.5's function, for a chip that
-runs core_clk and the line FEC's 544-bit bus at 1.1 GHz. Sign-off's frozen
-check holds its outline, pins and pin order to the 1.0 GHz layout.
+The grade is a layout of the 1.0 GHz layout's function, for a chip that runs
+core_clk and the line FEC's 544-bit bus at 1.1 GHz. Sign-off's frozen check
+holds its outline, pins and pin order to the 1.0 GHz layout.
 
 What changes for the chip:
 
@@ -63,13 +64,13 @@ What changes for the chip:
 * Timestamp. RESIDENCE keeps its 1.0 GHz value, so every ingress timestamp
   is about 45 ps early at 1.1 GHz. The error stays within +/-2 ns
   (*Crabapple-CTX specification*, Ingress timestamp).
-* Power and IR drop. Sign-off of run rel19 read 85.5 mW at the sustained
-  workload (the 1.0 GHz layout: 80.8 mW), 1.80 mW of it leakage at SS, and
-  a static drop of 1.95% on VDD against 3%. The grade uses more SLVT cells
-  (8.07% against 5.92%), mostly in FCS regeneration and on the
-  pass-through bus.
-* Function. The grade is release 1.6's layout, built from release 1.5's
-  source, and does not have release 1.7's four fixes (see Release 1.7).
+* Power and IR drop. Sign-off of run rel21 read 87.4 mW at the sustained
+  workload (the 1.0 GHz layout: 80.8 mW), 1.90 mW of it leakage at SS, and
+  a static drop of 2.27% on VDD against 3%. The grade uses more SLVT cells
+  (9.38% against 5.92%), spread over the line output (23% of them), deskew
+  (22%), lane alignment (20%) and the pass-through bus (19%).
+* Function. The grade is built from the 1.0 GHz layout's source and has
+  the same function, the four mends of Release 1.8 included.
 * Hand-off. The grade's views are built by ``make grade-handoff`` into
   ``build/ctx_top_1100/handoff``, with the same 21 files as the 1.0 GHz
   layout's. Its port tables are in ``doc/port_timing_1100.rst``. The pin
@@ -266,7 +267,11 @@ hold with the estimate inside the block is +3.8 ps, at a payload memory's
 write data. The estimate is
 not a sign-off crosstalk analysis: if your chip's analysis is harsher than
 it by more than a few ps, expect hold misses first at the memory inputs
-inside the block, which no top path reaches.
+inside the block, which no top path reaches. On the grade, with sign-off's
+extraction of run rel21r, the least setup margin with the estimate is
++9.5 ps at SS, on the tod_in inputs, the input-port hold at least +8.6 ps
+and the least hold inside the block +1.2 ps, also at a payload memory's
+write data.
 
 Clocks
 ======

@@ -2,55 +2,21 @@
 Crabapple-CTX open items
 ========================
 
-Release 1.7 of Crabapple-CTX (commit 32d83ac, run rel20) is the current
-release: a new 1.0 GHz layout of release 1.5's function with four defects
-mended, and the 1.1 GHz grade as released in 1.6. The points below stay open
-or weak, and each section says what was checked and what was not.
-
-The grade without the fixes
-===========================
-
-The 1.1 GHz grade is release 1.6's layout (routed DEF MD5 ce5d8501), built
-from release 1.5's patched copy, so it still has the four defects that
-release 1.7 mends in the 1.0 GHz layout: a frame of only an FCS leaves with a
-wrong FCS, short frames drain below two blocks per cycle, a lane whose clock
-stops at write pointer zero comes up again, and FRAMES loses ends under long
-runs of start blocks (`runs/fixes_1_7.rst <../runs/fixes_1_7.rst>`__).
-
-A grade built from the fixed source (the clone of run rel20r at 1e28143, routed
-DEF MD5 bf7bc5a7) met its sign-off checks as far as they ran, with the flow
-reading +59.1 ps at SS, but the crosstalk check on sign-off's extraction read
-input-port hold 4.0 ps at FF on tod_in[40] and tod_in[57] against 6 ps. The
-routed ECO had read 11.0 ps at its worst input, because it reads the
-constraints before the extraction and its port budgets count from the mean
-clock arrival of the estimated wires. A trial that padded the input ports to
-16 ps in the ECO brought them to 10.3 ps on the flow's extraction but took
-tod_in[57]'s setup with the estimate to -14.9 ps at SS. The mend that the
-evidence points at is to read the port budgets again after each extraction
-in the ECO, and to pad with a smaller delay where the setup window is
-narrow. Neither was built or run.
-
-Record rows of the grade
-========================
-
-``runs/signoff.csv``'s ctx_top_1100 rows were written by run rel17r, a
-``--record`` sign-off of the grade's first layout (attempt 1), which placed
-115 spare clusters instead of 125 and padded the input ports to 8 ps. The
-grade's layout is attempt 3 (`runs/grade_1100.rst
-<../runs/grade_1100.rst>`__), and runs rel19 and rel20 compared its figures
-with those rows within 2%. No ``--record`` run of attempt 3 was made. The
-ctx_top rows come from run rel20r, on the same 1.0 GHz layout as rel20.
+Release 1.8 of Crabapple-CTX is the current release: release 1.7's 1.0 GHz
+layout of release 1.5's function with four defects mended, and a 1.1 GHz
+grade built from the same source. The points below stay open or weak, and
+each section says what was checked and what was not.
 
 Thin margins of the grade
 =========================
 
 The grade meets every target, some with little to spare. On the extraction
-of its sign-off (run rel19) the crosstalk check reads +8.5 ps of setup at SS
+of its record run (rel21r) the crosstalk check reads +9.5 ps of setup at SS
 with the estimate, on the tod_in inputs, whose registers sit in the early
-west tree and whose paths are mostly the hold cells that keep their input
-hold at FF. Hold with the estimate is +1.7 ps on a payload memory's write
-data (release 1.5: +3.5 ps), and the input-port hold +8.6 ps against 6 ps.
-The margins are the router's estimate, as below.
+west tree and whose paths are mostly the cells that keep their input hold
+at FF. Hold with the estimate is +1.2 ps on a payload memory's write data,
+and the input-port hold 8.6 ps against 6 ps. The margins are the router's
+estimate, as below.
 
 Synchronizers at 1.1 GHz
 ========================
@@ -103,6 +69,18 @@ through the deskew unit did not end.
 
 Neither is proved equivalent or killed.
 
+Mutant 18 at the grade's period
+===============================
+
+The whole-design draw's mutant 18 (bit 9 of lane 0's reference time stuck
+at 0 where the deskew time unit takes its snapshot) is caught at 1.0 GHz, by
+the workload run, and survives in the grade's sign-off (29 of 30 caught,
+bar 85%), as it did on release 1.6's grade. Bit 9 is 2^-7 ns, so the mutant
+moves a timestamp by at most 7.8 ps, far inside the bench's timestamp
+tolerance. Why the workload run sees it at 1.0 GHz was not traced, and no
+test was added for it. A check that sees it would compare the deskew unit's
+row time with the reference lane's time bit for bit.
+
 Crosstalk figures from an estimate
 ==================================
 
@@ -138,12 +116,17 @@ Flow timing against sign-off
 The flow reads setup up to 20 ps worse than sign-off on the worst paths, from
 its own extraction and timer
 (`runs/timer_correlation.rst <../runs/timer_correlation.rst>`__). This costs
-repair cells, not margin. The routed ECO also reads the constraints before
-the extraction, so its port budgets count from another reference register
-than sign-off's. It closed the crosstalk check of releases 1.4 and 1.7 at
-1.0 GHz all the same, but on the grade built from the fixed source the
-difference was 7 ps at the tod_in ports and the check failed (see The grade
-without the fixes).
+repair cells, not margin. The 1.0 GHz layout's routed ECO reads the
+constraints before the extraction, so its port budgets count from another
+reference register than sign-off's. It closed the crosstalk check of
+release 1.7's layout all the same (input-port hold +11.4 ps). The grade's ECO
+reads them again after each extraction (``grade/flow.patch``), where the
+difference was 7 ps at the tod_in ports. With both corners loaded it still
+reads the input-port hold about 1 ps above sign-off's one-corner reading.
+Per net, sign-off's extraction and the flow's can differ by more: on a trial
+layout of the grade the crosstalk estimate read tod_in[35]'s setup as
++2.7 ps on the flow's extraction and +15.3 ps on sign-off's
+(`runs/grade_1100.rst <../runs/grade_1100.rst>`__).
 
 Hold cells
 ==========
@@ -211,8 +194,8 @@ Bench run time
 Sign-off aims at 40 s for the twelve bench runs together, because the
 gate-level and mutant checks repeat them. With release 1.7's cases they took
 39 to 54 s in sign-off's bench check on a busy machine (43 s in a CI dry
-run), and 39 to 53 s without the cases under similar load. Sign-off notes the
-time and does not fail on it.
+run), and 39 to 53 s without the cases under similar load. On the grade at
+909 ps they took 44 s (run rel21r). Sign-off notes the time and does not fail on it.
 
 Frames that share an entry's FCS tag
 ====================================
@@ -224,14 +207,3 @@ whose FCS begins in its terminate block, so the bound is under 20 bytes. The
 drain case allows for this. It was not checked by a run, and the
 specification's figure was left as it stands.
 
-CI time
-=======
-
-A dry run of ``.ci/run`` with an empty HOME at 1e28143 (``make -j 2 ci``)
-passed in 1,529 s, over the 20 minutes that CI aims at, on a machine busy
-with two sign-off runs: the bench with its mutants and the deskew proofs held
-both job slots while the placements waited. ``.ci/run`` now runs four jobs.
-Its dry run at 6c17c5d passed the lock, the bench, the placements and the
-grade's placed-netlist proof, and was stopped there, because together with
-the release run's two sign-offs it had taken the machine's memory. No dry run
-of four jobs ran to the end.

@@ -93,6 +93,15 @@ rel19, ``layout/final.v`` sha256 9073bc81) was proved the same way by
 ``make grade-equiv-crc THREADS=8`` in the rel19 clone of 61a0ea2: 475 of 475
 next-state bits, 1,057 inputs free.
 
+Release 1.7's 1.0 GHz layout (run rel20, ``layout/final.v`` of ``ctx_top``,
+sha256 ac5b4749, routed DEF MD5 4cd68567) was proved by ``make equiv-crc
+THREADS=8 EQUIV_NETLIST=...`` in the rel21 clone of eb05042, whose
+synthesis of the patched copy is release 1.7's: 475 of 475 next-state bits,
+1,062 inputs free, in 39 s. The rtl check of rel20 left 139 points on
+simulation, all of them bits of the seven registers below (crc_q 32,
+raw_crc 32, fcs_q 10, line_data 1, state 32, end_state 32). The registers
+that release 1.7 added to FCS regeneration were proved by that check.
+
 .. list-table::
    :header-rows: 1
 

@@ -129,3 +129,26 @@ does not fail on it.
 
 The whole sign-off, gate-level runs and mutants included, is recorded with
 the release run.
+
+At the grade's period
+---------------------
+
+Release 1.8 builds the 1.1 GHz grade from the same patched copy. The same
+scratch bench check ran twice at commit 7006dad with the grade's design
+description (``grade/design.py``: core_clk at 0.909 ns, bench at 1ns/100fs)
+and the grade's limits, once on a copy with ``eco/`` and ``fixes/tb.patch``
+but not ``fixes/rtl.patch`` (release 1.5's RTL) and once on the copy with
+all four patches. Release 1.5's RTL failed the same five runs, 15 of 20:
+
+.. code-block:: text
+
+   fail run/test=workload,seed=1: ... ERROR short-frame drain: transfer 7 came 3 cycles after the one before, expected 2
+   fail run/test=fcs,seed=3: ... ERROR mismatch in group 4575 (line word 2400) block 1: expected C:00000000000000cc got C:000000101b2f50cc
+   fail run/test=reset_sweep,seed=8: ... ERROR STATUS reads 0000000f 300 ns after rx_clk0 stopped 20 edges after rx_rst_n0 rose, expected bits 0 and 4 clear
+   fail run/test=regs,seed=10: ... ERROR FRAMES reads 278 after runs of start blocks, expected 333 (25 frames and 308 start blocks sent in runs)
+   fail run/test=lanefaults,seed=11,ppm=-100,am_period=65: ... ERROR STATUS reads 0000000f while rx_clk0 is stopped
+
+The mended copy passed 20 of 20, with line_blocks_per_cycle 2,
+short_frame_blocks_per_cycle 2 and a timestamp deviation of -0.495 to
++0.378 ns. The grade's sign-off bench in runs rel21r and rel21 runs the same
+cases on the grade's source.
