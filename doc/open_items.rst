@@ -101,14 +101,13 @@ CRC, FCS and scrambler compare points
 
 The compare points that sign-off's rtl check leaves on simulation (the CRC,
 FCS and scrambler registers of ``u_fcs_regen``, ``u_scrambler`` and
-``u_fcs_check``, 147 in release 1.4, 143 on release 1.5's ECO and about 138
-on the grade) are proved register by register by ``make equiv-crc``, 475 of
-475 next-state bits, on the synthesized netlist and on the routed netlists
-of full5, releases 1.1, 1.2 and 1.4, release 1.5's ECO and the grade
-(`runs/equiv_crc.rst <../runs/equiv_crc.rst>`__). That proof takes the
-registers feeding those cones as paired by name, which the whole-design
-equivalence step covers. It was not run on release 1.3's routed netlist, nor
-on release 1.7's 1.0 GHz layout, whose FCS regeneration changed.
+``u_fcs_check``, 139 on each of release 1.8's layouts) are proved register
+by register by ``make equiv-crc``, 475 of 475 next-state bits, on the
+synthesized netlist and on the routed netlists of full5, releases 1.1, 1.2
+and 1.4, release 1.5's ECO, both grade layouts and release 1.7's 1.0 GHz
+layout (`runs/equiv_crc.rst <../runs/equiv_crc.rst>`__). That proof takes
+the registers feeding those cones as paired by name, which the whole-design
+equivalence step covers. It was not run on release 1.3's routed netlist.
 
 Flow timing against sign-off
 ============================

@@ -102,6 +102,12 @@ simulation, all of them bits of the seven registers below (crc_q 32,
 raw_crc 32, fcs_q 10, line_data 1, state 32, end_state 32). The registers
 that release 1.7 added to FCS regeneration were proved by that check.
 
+Release 1.8's grade (run rel21r, ``layout/final.v`` of ``ctx_top_1100``,
+sha256 d5c989eb, routed DEF MD5 50bc4b4f) was proved by ``make
+grade-equiv-crc THREADS=8`` in the rel21 clone at d128137: 475 of 475
+next-state bits, 1,051 inputs free. The rtl check of rel21r and rel21 left
+139 points on simulation.
+
 .. list-table::
    :header-rows: 1
 
