@@ -119,7 +119,7 @@ early. The grade keeps RESIDENCE, because it is a constant of the RTL, which
 the grade does not change. The bias costs no margin, since the synchronizer
 phase narrows to +/-0.455 ns at the same time and the two together still
 reach -0.500 ns. The budget for the grade is given in the specification
-(Ingress timestamp, Error budget) and comes to -1.572 to +0.482 ns against
+(Ingress timestamp, Error budget) and comes to -1.555 to +0.465 ns against
 +/-2 ns. Each run's mean error is judged against the -0.045 ns bias.
 
 ``make grade-timestamp`` runs the seven timestamp-error cases on the patched

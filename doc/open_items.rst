@@ -160,14 +160,12 @@ DRC coverage
 
 On release 1.7's 1.0 GHz layout sign-off's deck ran on 81 of the 403 windows
 (seed 0, runs rel20r and rel20), with no marker outside the rules that stock
-blocks break too. No further draws were made on it. On the grade's layout
-sign-off's deck ran on 371 of the 403
-windows, in fourteen draws (`runs/drc_1100.rst <../runs/drc_1100.rst>`__), each draw with no
-marker outside the rules that stock blocks break too. Draws on the grade's
-two earlier layouts do not count for it. The 32 windows not run lie mostly
-over or beside the payload memories and the register files, and the draws'
-GDS was merged in another checkout from the same DEF as rel19's, so the two
-files were not compared byte for byte. On release 1.5's ECO layout the deck
+blocks break too. No further draws were made on it. On release 1.8's grade
+the deck ran on 176 of the 403 windows, in the draws of seeds 0, 1 and 2
+(runs rel21 and rel21's clone), each with no marker outside the rules that
+stock blocks break too. Release 1.6's grade layout had 371 windows in
+fourteen draws (`runs/drc_1100.rst <../runs/drc_1100.rst>`__); those do
+not count for the new layout. On release 1.5's ECO layout the deck
 ran on 313 windows in eight draws, covering the 50 that hold ECO wiring
 (`runs/eco_1_5.rst <../runs/eco_1_5.rst>`__), and on release 1.4's layout on
 364 (`runs/drc_seeds.rst <../runs/drc_seeds.rst>`__). A draw takes about 16

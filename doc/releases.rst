@@ -9,6 +9,48 @@ three in release 1.6, and two (the 1.0 GHz layout and the 1.1 GHz grade) from
 release 1.7. The run's record in ``runs/`` holds its log lines and figures,
 and the README's targets table gives the figures of the newest release.
 
+Release 1.8 (7fc6a6e)
+======================
+
+Release 1.8 is commit 7fc6a6e (run rel21). The run's clone was made clean at
+a96f0be beside the locked limits, and make built both layouts there, then
+redid the stages that the later commits changed (`runs/signoff_rel21.rst
+<../runs/signoff_rel21.rst>`__). At 7fc6a6e
+``make grade-signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``
+signed off the grade: ``signoff/ctx_top_1100.toml`` on its new layout
+(routed DEF MD5 50bc4b4f9d6c61061c380497566f1fb2) ended in SIGNOFF PASS with
+30 checks and nothing open, frozen 3 of 3 against the 1.0 GHz layout, the
+bench 20 of 20 with the four cases of release 1.7, setup +53.6 ps and hold
++14.3 ps, 87.4 mW against the 91 mW goal and the record 19 of 19 against run
+rel21r's rows, and the grade's own checks passed in the same call.
+``make grade-handoff THREADS=8 HANDOFF_RUN=rel21`` built and read back its 21 views, the six SDC files equal to sign-off at the printed 0.1 ps and the pin order equal to ``doc/pin_order.rst``. A dry run
+of ``.ci/run`` with an empty HOME passed in 626 s (run ci24, f97832b).
+
+The 1.0 GHz layout is release 1.7's (routed DEF MD5
+4cd68567c0db0b65cff7249a094f2bd1) and was not signed off again at this
+commit. Its sign-off, own checks and hand-off are run rel20's. A first call
+of ``make signoff`` with both sign-offs at ``-j 6`` was stopped when the
+grade's sign-off was killed for memory.
+
+Changes since release 1.7
+-------------------------
+
+* The 1.1 GHz grade is built from the 1.0 GHz layout's patched copy
+  (``build/src``), so it has release 1.7's four mends, and its sign-off
+  bench runs their cases. Its layout is new (routed DEF MD5
+  50bc4b4f9d6c61061c380497566f1fb2), with the pins, pin order and outline of
+  the 1.0 GHz layout (`runs/grade_1100.rst <../runs/grade_1100.rst>`__).
+* The grade's routed ECO reads the constraints again after each extraction,
+  so that its port budgets count from the same register as sign-off's, and
+  pads input-port hold to 10 ps with a BUFx2 in L instead of a delay cell
+  (``grade/flow.patch``).
+* The grade's own checks measure the routed lane spread of the ingress time
+  on its own layout (``make grade-timestamp-spread``).
+* The interface states that AM_PERIOD must equal the client's marker
+  spacing whenever a lane searches, and that any other value leaves marker
+  lock, alignment, ALIGN_LOSSES and the line data undefined.
+* The 1.0 GHz layout, its hand-off views and its sign-off are release 1.7's.
+
 Release 1.7 (32d83ac)
 =====================
 

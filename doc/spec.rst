@@ -705,24 +705,24 @@ above.
      - -0.045 ns
    * - Choice of the reference lane
      - 0 to -1.000 ns
-   * - Lane-to-lane spread in the grade's routed design (38.5 and 36.6 ps
+   * - Lane-to-lane spread in the grade's routed design (26.5 and 18.2 ps
        at SS, added)
-     - +/-0.038 ns
+     - +/-0.022 ns
    * - BLOCK_TIME at +/-100 ppm
      - +/-0.032 ns
    * - Rounding of the time constants and UI at +/-100 ppm
      - 0.0014 ns
    * - Total
-     - -1.571 to +0.481 ns
+     - -1.555 to +0.465 ns
 
-The total stays within the +/-2 ns target with 0.43 ns of margin. In RTL
+The total stays within the +/-2 ns target with 0.44 ns of margin. In RTL
 simulation the bound is -1.533 to +0.443 ns, and the mean error of each
 timestamp-error run (``make grade-timestamp``, core_clk at 909.09 ps) lies
 within 0.1 ns of -0.045 ns. The grade's spread was measured by
-``scripts/timestamp_spread.tcl`` on its own layout (routed DEF MD5
-ce5d8501), with the extraction of a sign-off slack run of that layout: 38.5
-ps in rx insertion over the lanes' registers and 36.6 ps in the Gray path at
-SS (24.8 and 15.8 ps at FF).
+``make grade-timestamp-spread`` on its own layout (routed DEF MD5
+50bc4b4f), with the extraction of its sign-off in run rel21: 26.5 ps in rx
+insertion over the lanes' registers and 18.2 ps in the Gray path at SS
+(16.2 and 7.8 ps at FF).
 
 Special cases
 =============

@@ -11,8 +11,10 @@ rebuilt by run rel17r from c746dab with the same MD5) met every timing
 target but placed 115 spare clusters instead of release 1.4's 125. Attempt 2
 (commit 902e82d, DEF MD5 787a593f) keeps the spare plan, but its input-port
 hold with the crosstalk estimate read 5.8 ps against 6 ps on sign-off's
-extraction. Attempt 3 pads the input ports further in the routed ECO and is
-the release layout.
+extraction. Attempt 3 pads the input ports further in the routed ECO and was
+release 1.6's layout, built from release 1.5's source. Attempt 4 builds the
+grade from release 1.7's mended source, with the ECO reading the port
+budgets again after each extraction, and is release 1.8's layout.
 
 Worst classes before any fix
 ============================
@@ -278,80 +280,151 @@ cost.
      - +44.2 and +14.6
      - +44.3 and +14.6
 
+Attempt 4: release 1.7's source
+===============================
+
+Release 1.8 builds the grade from the 1.0 GHz layout's patched copy, which
+has release 1.7's four mends, so that no released configuration keeps a
+known defect. Synthesis, placement, clock trees and routing are attempt 3's
+scripts on the new source.
+
+The first build of that source (the clone of run rel20r at 1e28143 with the
+grade pointed at the patched copy, routed DEF MD5 bf7bc5a7) passed every
+sign-off check that ran before the run was stopped, but the crosstalk check
+on sign-off's extraction read 4.0 ps of input-port hold at tod_in[40] and
+tod_in[57] against 6 ps. The routed ECO had read 11.0 ps at its worst input.
+
+Diagnosis. The ECO reads the constraints when it loads the routed database,
+before its extraction. The port budgets count from the register nearest the
+mean clock arrival, and on the routed estimate that is another register than
+on the extracted wires. On that ECO's result with sign-off's FF extraction
+and both corners loaded, tod_in[40] read 11.8 ps with the constraints read
+before the SPEF and 5.0 ps with them read again after it. The crosstalk
+check, one corner at a time as sign-off, read 4.0 ps.
+
+Fix 1. The grade's ECO reads the constraints again after each extraction
+(``grade/flow.patch``), and pads to 10 ps. Run rel21 at a96f0be rebuilt the
+grade from a clean clone. Its routed DEF before the ECO has the same MD5 as
+the first build's (f9a7e18c), so only the ECO changed. The ECO padded 37
+register inputs and stopped after one round with +4.2 ps of setup with the
+estimate. The crosstalk check on the flow's extraction then read:
+
+.. code-block:: text
+
+    setup at SS with the estimate   +2.7 ps  tod[35] <- tod_in[35]
+    input-port hold at FF           +8.5 ps  tod[20] <- tod_in[20]
+
+The tod_in ports with the least setup (35, 42, 45, 46 and 57, +2.7 to
++4.9 ps) read 15.5 to 16.1 ps of hold at FF, 5.5 to 6.1 ps above the 10 ps
+that the ECO pads to. Each had taken one HB1xp67 delay cell, 14.0 ps at FF
+and 34.6 ps at SS:
+
+.. code-block:: text
+
+    tod_in[35] -> tod[35], func at FF, with the estimate
+       15.08  155.93 v input786/Y (HB1xp67_ASAP7_75t_R)
+       40.41  196.34 v hold12837/Y (HB4xp67_ASAP7_75t_R)
+       13.96  210.29 v port_hold21393/Y (HB1xp67_ASAP7_75t_R)
+       15.54   slack (MET)
+
+Fix 2. The ECO pads with a BUFx2 in L instead, which gave tod_in[35] about
+the same hold (11.7 ps at FF in its place) and 10.3 ps more setup at SS.
+On the same routed database the ECO padded 37 register inputs in its first
+round and one in a second, and ended with +12.3 ps of setup with the
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's extraction, one corner (ps)
+     - Fix 1 (pad HB1xp67)
+     - Fix 2 (pad BUFx2 in L)
+   * - worst input setup at SS with the estimate
+     - +2.7 (tod_in[35])
+     - +12.2 (tod_in[6])
+   * - tod_in[35] setup at SS, hold at FF
+     - +2.7, 15.5
+     - +13.0, 15.5
+   * - input-port hold at FF with the estimate
+     - 8.5 (tod_in[20])
+     - 10.3 (pt_in[63])
+
+Sign-off's extraction reads some of these nets differently from the flow's.
+On fix 1's layout it read tod_in[35]'s setup with the estimate as +15.3 ps
+where the flow read +2.7 ps, and tod_in[27]'s as +4.7 ps where the flow read
++5.5 ps, so the release figures below come from sign-off's extraction.
+
 Final figures
 =============
 
-Run rel19 took commit 61a0ea2 from a clean clone through
-``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release``
-(``runs/signoff_rel19.rst``). Its grade layout has attempt 3's DEF
-(MD5 ce5d85017477719f9a51ef1eea330d0f).
+Run rel21 signed off the grade from commit 7fc6a6e with
+``make grade-signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``
+(``runs/signoff_rel21.rst``). Its layout is attempt 4 with fix 2 (routed DEF
+MD5 50bc4b4f9d6c61061c380497566f1fb2), the layout of the record run rel21r.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Grade (rel19)
+     - Grade (rel21)
      - Target
    * - sign-off
-     - SIGNOFF PASS, 30 checks, record 18 of 18
+     - SIGNOFF PASS, 30 checks, record 19 of 19
      - PASS with --release
    * - setup and hold, 42 items
-     - +49.1 ps (func SS), +14.4 ps (FF)
+     - +53.6 ps (func SS), +14.3 ps (FF)
      - >= 0
-   * - with the crosstalk estimate
-     - setup +8.5 ps SS, +118.8 ps TT; hold +1.7 ps; input-port hold +8.6 ps
+   * - with the crosstalk estimate (rel21r's extraction)
+     - setup +9.5 ps SS, +119.2 ps TT; hold +1.2 ps; input-port hold +8.6 ps
      - >= 0, >= 6 ps
    * - core_clk skew and insertion, SS
-     - 67.4 and 301.3 ps
+     - 71.4 and 299.1 ps
      - < 80, < 350 ps
    * - rx_clk skew and insertion, SS
-     - at most 11.6 and 161.4 ps
+     - at most 11.0 and 144.8 ps
      - < 80, < 350 ps
    * - port registers off the mean arrival
-     - 36.6 ps
+     - 39.0 ps
      - 45.45 ps (sign-off)
    * - worst crossing, Gray spread
-     - 315.1 ps, 34.7 ps
+     - 338.1 ps, 18.0 ps
      - < 800, < 200 ps
    * - SLVT share
-     - 8.07% (8,299 cells)
+     - 9.38% (9,635 cells)
      - <= 28%
    * - power, leakage at SS
-     - 85.5 mW, 1.80 mW
+     - 87.4 mW, 1.90 mW
      - <= 91 mW
    * - static IR drop
-     - VDD 1.95%, VSS 1.29%
+     - VDD 2.27%, VSS 1.43%
      - < 3%
    * - timestamp error at 909.09 ps
-     - -0.550 to +0.409 ns, 7 of 7
+     - -0.550 to +0.409 ns at 909.09 ps, 7 of 7 pass
      - +/-2 ns
    * - throughput
-     - 2.0 blocks per cycle (2.2 G blocks/s)
+     - 2.0 blocks per cycle on the workload and on short frames (2.2 G
+       blocks/s)
      - 2.0
    * - CRC, FCS and scrambler proof
-     - 475 of 475 bits
+     - 475 of 475 bits (rel21r's routed netlist)
      - all
    * - cells placed, cell area
-     - 102,823, 16,030.3 um2
+     - 102,770, 16,119.8 um2
      -
    * - hold-only cells
-     - 7,086
+     - 6,381
      -
    * - spare clusters, cells
-     - 125, 2,250, tied and idle
+     - 2,250 spare cells unchanged since placement, in 125 clusters, tied and idle
      - 125, 2,250
 
-The pass-through stages stay in release 1.4's strips, 10.8 um wide at the
-west and east edges beside their pins, and the bus crosses the die between
-them. On the release layout the west registers' clock leads the mean of the
-other registers by 42.1 ps at SS, and the middle segment keeps +29.0 ps with
-the estimate; neither port segment is among the ends under 30 ps.
+The pass-through stages stay in their 10.8 um strips at the west and east
+edges beside their pins, and the bus crosses the die between them. On the
+release layout the west registers' clock leads the mean of the other
+registers by 46.0 ps at SS.
 
-Not run or not closed: no ``--record`` run of attempt 3 (its figures were
-compared with attempt 1's rows, 18 of 18 within 2%); a design-rule check of
-every window (``runs/drc_1100.rst``); a sign-off crosstalk analysis with
-timing windows (the figures above are the router's estimate); an MTBF of the
-synchronizers at 909 ps, for want of the flip-flops' resolution time
-constant. The hold-only cells rose from release 1.4's 5,844 to 7,086, most
-of them the input-port padding of attempt 3 and the routed ECO's hold repair
-against the estimate at the shorter period; that was not traced further.
+Not run or not closed: a design-rule check of every window (176 of 403 windows in seeds 0 to 2, no marker outside the stock rules); a
+sign-off crosstalk analysis with timing windows (the figures above are the
+router's estimate); an MTBF of the synchronizers at 909 ps, for want of the
+flip-flops' resolution time constant; a test that kills mutant 18
+(``doc/open_items.rst``).
