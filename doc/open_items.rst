@@ -161,9 +161,9 @@ DRC coverage
 On release 1.7's 1.0 GHz layout sign-off's deck ran on 81 of the 403 windows
 (seed 0, runs rel20r and rel20), with no marker outside the rules that stock
 blocks break too. No further draws were made on it. On release 1.8's grade
-the deck ran on 176 of the 403 windows, in the draws of seeds 0, 1 and 2
-(runs rel21 and rel21's clone), each with no marker outside the rules that
-stock blocks break too. Release 1.6's grade layout had 371 windows in
+the deck ran on 316 of the 403 windows, in the draws of seeds 0 (run rel21),
+1, 2, 4, 7, 10, 17, 19 and 27 (in rel21's clone), each with no marker outside
+the rules that stock blocks break too. Release 1.6's grade layout had 371 windows in
 fourteen draws (`runs/drc_1100.rst <../runs/drc_1100.rst>`__); those do
 not count for the new layout. On release 1.5's ECO layout the deck
 ran on 313 windows in eight draws, covering the 50 that hold ECO wiring

@@ -423,7 +423,7 @@ edges beside their pins, and the bus crosses the die between them. On the
 release layout the west registers' clock leads the mean of the other
 registers by 46.0 ps at SS.
 
-Not run or not closed: a design-rule check of every window (176 of 403 windows in seeds 0 to 2, no marker outside the stock rules); a
+Not run or not closed: a design-rule check of every window (316 of 403 windows in nine draws, no marker outside the stock rules); a
 sign-off crosstalk analysis with timing windows (the figures above are the
 router's estimate); an MTBF of the synchronizers at 909 ps, for want of the
 flip-flops' resolution time constant; a test that kills mutant 18

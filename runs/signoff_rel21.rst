@@ -155,9 +155,10 @@ What was not run
 ----------------
 
 The 1.0 GHz layout's sign-off and own checks at this commit (above). DRC
-beyond 176 of the grade's 403 windows: besides seed 0 of the sign-off, the
-draws of seeds 1 and 2 ran with ``signoff run signoff/ctx_top_1100.toml
---only drc --seed N -j 3``, each with no marker outside the rules that stock
-blocks break too, and ``scripts/drc_windows.py cover`` counts 176 windows
-between the three. No single make call ran both sign-offs and all own
+beyond 316 of the grade's 403 windows: besides seed 0 of the sign-off, the
+draws of seeds 1, 2, 4, 7, 10, 17, 19 and 27 ran with ``signoff run
+signoff/ctx_top_1100.toml --only drc --seed N -j 2`` (``-j 3`` for seeds 1
+and 2), each with no marker outside the rules that stock blocks break too,
+and ``scripts/drc_windows.py cover`` counts 316 windows between the nine.
+Seeds 4, 27, 19, 7, 17 and 10 came from release 1.6's cover order. No single make call ran both sign-offs and all own
 checks to exit 0.

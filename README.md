@@ -51,7 +51,7 @@ Release 1.8's two layouts:
 | Spare cells | 125 clusters, 2,250 cells, tied and idle | 2,250 spare cells unchanged since placement, in 125 clusters, tied and idle | census, floorplan and scan check, rel20 | 2,250 spare cells unchanged since placement, in 125 clusters, tied and idle (rel21) |
 | Scan chains | 21 | 21 (core chains 1,317 and 1,318 registers); the shift simulation passes | floorplan and scan check, `scan_shift.py`, rel20 | 21 (core chains 1,317 and 1,318 registers); the shift simulation passes (rel21) |
 | Hold-only cells | goal 4,582 (open) | 5,717 (release 1.4: 5,844) | census, rel20 | 6,381 (rel21) |
-| DRC beyond the stock rules | 0 | 0 on 81 of 403 windows (seed 0) | sign-off drc, rel20 | 0 on 176 of 403 windows (seeds 0 to 2, rel21) |
+| DRC beyond the stock rules | 0 | 0 on 81 of 403 windows (seed 0) | sign-off drc, rel20 | 0 on 316 of 403 windows (nine draws, rel21) |
 | Hand-off | 21 views, each SDC within 1 ps of sign-off | 21 views read back, six SDC files equal to sign-off at the printed 0.1 ps (func SS +101.5 and +42.9 ps, func FF +282.7 and +14.1 ps); pin order equal to `doc/pin_order.rst` | `make handoff`, rel20 | 21 views read back, six SDC files equal to sign-off at the printed 0.1 ps (func SS +53.6 and +45.5 ps, func FF +199.7 and +14.3 ps); pin order equal to `doc/pin_order.rst` (`make grade-handoff`, rel21) |
 | CI | within 20 minutes | a dry run of `.ci/run` with an empty HOME (`make -j 4 ci`) at f97832b passed in 626 s (run ci24) | | |
 
@@ -61,7 +61,7 @@ The die is 302.40 x 120.96 um (aspect 2.5, long side east to west). The cell cou
 
 Each item is explained in [doc/open_items.rst](doc/open_items.rst).
 
-- [DRC coverage](doc/open_items.rst#drc-coverage): sign-off's deck ran on 81 of the 403 windows of the 1.0 GHz layout and 176 of the grade's, in three draws.
+- [DRC coverage](doc/open_items.rst#drc-coverage): sign-off's deck ran on 81 of the 403 windows of the 1.0 GHz layout and 316 of the grade's, in nine draws.
 - [Thin margins of the grade](doc/open_items.rst#thin-margins-of-the-grade) with the crosstalk estimate.
 - [Synchronizers at 1.1 GHz](doc/open_items.rst#synchronizers-at-1-1-ghz): no MTBF is stated.
 - [A write of sdo_filter between a frame's start and its message byte](doc/open_items.rst#write-of-sdo-filter-between-a-frame-s-start-and-its-message-byte) has no bench case.
